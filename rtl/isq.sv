@@ -110,10 +110,17 @@ module isq
   logic lsu_fill_discard_q;
   logic [PREG_W-1:0] lsu_fill_preg_q;
   logic [5:0] lsu_fill_delay_q;
-  logic flush_valid;
-  logic [ROB_W-1:0] flush_tag;
+  // flush copies: booking side (dispatch, then one per slice), issue side
+  // (one per replay queue, then one per slice's pipes)
+  localparam int BOOK_FLUSH = SLICES + 1;
+  localparam int ISSUE_FLUSH = 2 * SLICES;
 
-  isq_input_regs u_inputs (
+  logic [BOOK_FLUSH+ISSUE_FLUSH-1:0] flush_valid;
+  logic [BOOK_FLUSH+ISSUE_FLUSH-1:0][ROB_W-1:0] flush_tag;
+
+  isq_input_regs #(
+    .FLUSH_COPIES(BOOK_FLUSH + ISSUE_FLUSH)
+  ) u_inputs (
     .clk(clk_free),
     .rst(rst),
     .lsu_done_valid(lsu_done_valid),
@@ -278,8 +285,8 @@ module isq
     .clk_main(clk_main),
     .rst(rst),
     .now(now),
-    .flush_valid(flush_valid),
-    .flush_tag(flush_tag),
+    .flush_valid(flush_valid[BOOK_FLUSH-1:0]),
+    .flush_tag(flush_tag[BOOK_FLUSH-1:0]),
     .lat_alu(lat_alu),
     .lat_branch(lat_branch),
     .lat_mul(lat_mul),
@@ -347,8 +354,8 @@ module isq
     .clk(clk_main),
     .rst(rst),
     .now(now),
-    .flush_valid(flush_valid),
-    .flush_tag(flush_tag),
+    .flush_valid(flush_valid[BOOK_FLUSH+:ISSUE_FLUSH]),
+    .flush_tag(flush_tag[BOOK_FLUSH+:ISSUE_FLUSH]),
     .lat_alu(lat_alu),
     .lat_branch(lat_branch),
     .lat_mul(lat_mul),

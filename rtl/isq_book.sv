@@ -7,8 +7,9 @@ module isq_book
   output logic [STAMP_W-1:0] now,
 
   // control
-  input  logic flush_valid,
-  input  logic [ROB_W-1:0] flush_tag,
+  // flush copies: dispatch, then one per slice
+  input  logic [SLICES:0] flush_valid,
+  input  logic [SLICES:0][ROB_W-1:0] flush_tag,
   input  logic [LAT_W-1:0] lat_alu,
   input  logic [LAT_W-1:0] lat_branch,
   input  logic [LAT_W-1:0] lat_mul,
@@ -239,8 +240,8 @@ module isq_book
     .now,
     .origin,
     .upper,
-    .flush_valid,
-    .flush_tag,
+    .flush_valid(flush_valid[0]),
+    .flush_tag(flush_tag[0]),
     .lat_alu,
     .lat_branch,
     .lat_mul,
@@ -311,8 +312,8 @@ module isq_book
       .rst,
       .read_hot,
       .upper,
-      .flush_valid,
-      .flush_tag,
+      .flush_valid(flush_valid[1+s]),
+      .flush_tag(flush_tag[1+s]),
       .lane_valid(lane_valid[s]),
       .lane_pipe(lane_pipe[s]),
       .lane_reads(lane_reads[s]),

@@ -1,6 +1,8 @@
 module isq_input_regs
   import isq_pkg::*;
-(
+#(
+  parameter int FLUSH_COPIES = 1
+) (
   input  logic clk,
   input  logic rst,
 
@@ -23,8 +25,8 @@ module isq_input_regs
   output logic lsu_fill_discard_q,
   output logic [PREG_W-1:0] lsu_fill_preg_q,
   output logic [5:0] lsu_fill_delay_q,
-  output logic flush_valid,
-  output logic [ROB_W-1:0] flush_tag,
+  output logic [FLUSH_COPIES-1:0] flush_valid,
+  output logic [FLUSH_COPIES-1:0][ROB_W-1:0] flush_tag,
   output logic input_active
 );
 
@@ -33,11 +35,9 @@ module isq_input_regs
     if (rst) begin
       lsu_done_valid_q <= '0;
       lsu_fill_valid_q <= 1'b0;
-      flush_valid <= 1'b0;
     end else begin
       lsu_done_valid_q <= lsu_done_valid;
       lsu_fill_valid_q <= lsu_fill_valid;
-      flush_valid <= rob_flush_valid;
     end
   end
 
@@ -49,9 +49,23 @@ module isq_input_regs
     lsu_fill_discard_q <= lsu_fill_discard;
     lsu_fill_preg_q <= lsu_fill_preg;
     lsu_fill_delay_q <= lsu_fill_delay;
-    flush_tag <= rob_flush_tag;
   end
 
-  assign input_active = |lsu_done_valid_q | lsu_fill_valid_q | flush_valid;
+  // flush registers, one copy beside each group of compares
+  // The flush reaches about 500 tag compares across the core in the cycle
+  // after it is registered, so each group gets its own copy of the register
+  // and the port net carries the fan-out in the cycle before.
+  for (genvar k = 0; k < FLUSH_COPIES; k++) begin : g_flush
+    isq_flush_copy u_copy (
+      .clk,
+      .rst,
+      .rob_flush_valid,
+      .rob_flush_tag,
+      .flush_valid(flush_valid[k]),
+      .flush_tag(flush_tag[k])
+    );
+  end
+
+  assign input_active = |lsu_done_valid_q | lsu_fill_valid_q | flush_valid[0];
 
 endmodule
