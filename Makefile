@@ -3,10 +3,10 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/isq.toml
 JOBS ?= 8
 
-.PHONY: test function early check-floorplan model signoff help
+.PHONY: test function ci-flow early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function model synth floorplan place ci-place early check-floorplan signoff"
+	@echo "targets: test function ci-flow model synth floorplan place ci-place early check-floorplan signoff"
 
 # sign-off groups that need only the sources
 function:
@@ -17,7 +17,17 @@ model:
 
 -include flow/flow.mk
 
-test: function
+# the CI test: the sign-off groups on the RTL beside the flow through global
+# placement with its checks
+test:
+	$(MAKE) -j2 function ci-flow
+
+ci-flow:
+	$(MAKE) ci-place
+	$(MAKE) ci-checks-fault
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fault
 
 model-faults:
 	$(MAKE) -C model model-faults BUILD=$(abspath $(BUILD))/model

@@ -5,7 +5,7 @@ FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 # the platform overwrites DONT_USE_CELLS, so it is set here. DFFHQx4 has no
 # scan twin. thread count is pinned so that runs repeat.
-flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(1) WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=8 \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 ORFS = $(call flow_orfs,flow/config.mk)
