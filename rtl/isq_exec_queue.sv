@@ -34,9 +34,35 @@ module isq_exec_queue
   output logic bist_fail
 );
 
-  localparam int READY_W = 2 ** PREG_W;
+  // readiness is looked up by groups of 32 registers
+  localparam int SPAN_W = 5;
+  localparam int SPAN = 2 ** SPAN_W;
+  localparam int SPANS = (NUM_PREGS + SPAN - 1) / SPAN;
 
-  logic [READY_W-1:0] ready_wide;
+  function automatic logic ready_of(input logic [SPANS*SPAN-1:0] ready, input logic [PREG_W-1:0] preg);
+    logic [SPAN-1:0] member;
+    logic found;
+    member = SPAN'(1) << preg[SPAN_W-1:0];
+    found = 1'b0;
+    for (int g = 0; g < SPANS; g++) begin
+      found = found | (preg[PREG_W-1:SPAN_W] == (PREG_W - SPAN_W)'(g) && (|(member & ready[SPAN*g +: SPAN])));
+    end
+    return found;
+  endfunction
+
+  // flush compare: a tag is younger when tag - flush_tag - 1 lies below 256,
+  // which is the carry out of tag + ~flush_tag; a distance of exactly 256
+  // cannot occur with at most 256 operations in the ROB
+  function automatic logic younger_than_flush(input logic [ROB_W-1:0] rob, input logic [ROB_W-1:0] flushed);
+    logic carry;
+    carry = 1'b0;
+    for (int b = 0; b < ROB_W - 1; b++) begin
+      carry = (rob[b] & ~flushed[b]) | (rob[b] & carry) | (~flushed[b] & carry);
+    end
+    return ~(rob[ROB_W-1] ^ ~flushed[ROB_W-1] ^ carry);
+  endfunction
+
+  logic [SPANS*SPAN-1:0] ready_wide;
   logic src1_ready;
   logic src2_ready;
   logic flushed;
@@ -69,12 +95,13 @@ module isq_exec_queue
   end
 
   // d6 check
-  // The register fields are eight bits at every NUM_PREGS, so the vector is
-  // widened with zeros and each source needs only one selection.
-  assign ready_wide = READY_W'(preg_ready);
-  assign src1_ready = !d6_uop.src1_valid || ready_wide[d6_uop.src1];
-  assign src2_ready = !d6_uop.src2_valid || ready_wide[d6_uop.src2];
-  assign flushed = flush_valid && rob_younger(d6_uop.rob, flush_tag);
+  // Each source selects its bit by a one-hot member within a group of 32 and
+  // by its group. A register beyond NUM_PREGS matches no group and is never
+  // ready, as if the vector were widened with zeros to 256 bits.
+  assign ready_wide = (SPANS*SPAN)'(preg_ready);
+  assign src1_ready = !d6_uop.src1_valid || ready_of(ready_wide, d6_uop.src1);
+  assign src2_ready = !d6_uop.src2_valid || ready_of(ready_wide, d6_uop.src2);
+  assign flushed = flush_valid && younger_than_flush(d6_uop.rob, flush_tag);
 
   assign d6_pass = d6_valid && src1_ready && src2_ready && !flushed;
   assign d6_fail = d6_valid && !(src1_ready && src2_ready) && !flushed;
@@ -94,5 +121,9 @@ module isq_exec_queue
       issue_uop <= d6_uop;
     end
   end
+
+  // checks
+  assert property (@(posedge clk) disable iff (rst) !(flush_valid && d6_valid && d6_uop.rob - flush_tag == ROB_W'(256)))
+  else $error("exec queue: d6 tag 256 from the flush tag");
 
 endmodule

@@ -58,6 +58,9 @@ module isq_replay_queue
   // only registers below NUM_PREGS occur, so entries keep the low bits
   localparam int PREG_BITS = $clog2(NUM_PREGS);
 
+  // broadcast codes reach NUM_PREGS itself, which marks an idle broadcast
+  localparam int CODE_W = $clog2(NUM_PREGS + 1);
+
   typedef struct packed {
     logic [STAMP_W-1:0] stamp;
     logic spec;
@@ -91,6 +94,30 @@ module isq_replay_queue
     return {group, member};
   endfunction
 
+  function automatic logic [ROWS-1:0] row_hot(input logic valid, input logic [ROW_W-1:0] row);
+    logic [GROUPS-1:0] group_hot;
+    logic [GROUP-1:0] member_hot;
+    logic [ROWS-1:0] hot;
+    group_hot = valid ? GROUPS'(1) << row[ROW_W-1:GROUP_W] : '0;
+    member_hot = GROUP'(1) << row[GROUP_W-1:0];
+    for (int r = 0; r < ROWS; r++) begin
+      hot[r] = group_hot[r / GROUP] & member_hot[r % GROUP];
+    end
+    return hot;
+  endfunction
+
+  // flush compare: a tag is younger when tag - flush_tag - 1 lies below 256,
+  // which is the carry out of tag + ~flush_tag; a distance of exactly 256
+  // cannot occur with at most 256 operations in the ROB
+  function automatic logic younger_than_flush(input logic [ROB_W-1:0] rob, input logic [ROB_W-1:0] flushed);
+    logic carry;
+    carry = 1'b0;
+    for (int b = 0; b < ROB_W - 1; b++) begin
+      carry = (rob[b] & ~flushed[b]) | (rob[b] & carry) | (~flushed[b] & carry);
+    end
+    return ~(rob[ROB_W-1] ^ ~flushed[ROB_W-1] ^ carry);
+  endfunction
+
   // broadcasts of one register never meet in a cycle, so an and-or will do
   function automatic wake_t select_wake(input logic [SLICES:0] hit, input wake_t [SLICES:0] wake);
     wake_t picked;
@@ -102,11 +129,10 @@ module isq_replay_queue
   endfunction
 
   function automatic logic [SLICES:0] match_broadcast(input logic [PREG_BITS-1:0] preg,
-                                                      input logic [SLICES:0] valid,
-                                                      input logic [SLICES:0][PREG_W-1:0] bc);
+                                                      input logic [SLICES:0][CODE_W-1:0] code);
     logic [SLICES:0] hit;
     for (int k = 0; k <= SLICES; k++) begin
-      hit[k] = valid[k] && bc[k][PREG_BITS-1:0] == preg;
+      hit[k] = code[k] == CODE_W'(preg);
     end
     return hit;
   endfunction
@@ -118,10 +144,12 @@ module isq_replay_queue
   logic [ROWS-1:0] entry_src2;
   wake_t [ROWS-1:0] entry_wake;
   logic [ROWS-1:0][2:0] entry_age;
-  logic [ROWS-1:0] entry_cancel;
+  logic [ROWS-1:0] entry_alive;
   logic [ROWS-1:0] entry_urgent;
+  logic [ROWS-1:0] entry_senior;
 
   wake_t [SLICES:0] bc_wake;
+  logic [SLICES:0][CODE_W-1:0] bc_code;
 
   logic fail_valid;
   uop_t fail_uop;
@@ -130,6 +158,7 @@ module isq_replay_queue
 
   logic write_valid;
   logic [ROW_W-1:0] write_row;
+  logic [ROWS-1:0] write_hot;
   uop_t write_uop;
   logic write_src2;
   logic [PREG_W-1:0] write_preg;
@@ -139,8 +168,10 @@ module isq_replay_queue
 
   logic read_valid;
   logic [ROW_W-1:0] read_row;
+  logic [ROWS-1:0] read_hot;
   logic lane_valid;
   logic [ROW_W-1:0] lane_row;
+  logic [ROWS-1:0] lane_hot;
   uop_t lane_uop;
   uop_t sram_uop;
 
@@ -153,13 +184,25 @@ module isq_replay_queue
   logic [ROW_W-1:0] pick_row;
   logic [ROW_W-1:0] rotate_start;
 
+  logic read_src2;
+  wake_t read_wake;
+  logic [PREG_BITS-1:0] read_preg;
+  logic [SLICES:0] read_hit;
+  logic lane_src2;
+  logic lane_urgent;
+  wake_t lane_wake;
+
+  logic lane_rewait;
   logic [PREG_BITS-1:0] rewait_preg;
   logic [SLICES:0] rewait_hit;
 
   logic [ROW_W:0] used_base;
 
+  // An idle broadcast carries the all-ones code, which is no register, so
+  // the entry compares need no valid term.
   for (genvar k = 0; k <= SLICES; k++) begin : g_broadcast
     assign bc_wake[k] = '{stamp: bc_stamp[k], spec: bc_spec[k], passed: bc_stamp[k] == now};
+    assign bc_code[k] = bc_valid[k] ? CODE_W'(bc_preg[k][PREG_BITS-1:0]) : '1;
   end
 
   // failure register
@@ -173,66 +216,61 @@ module isq_replay_queue
     end
   end
 
+  // only a speculative operation fails, so the word is taken every cycle
+  // and no load enable is needed
   always_ff @(posedge clk) begin
-    if (d6_spec) begin
-      fail_uop <= d6_fail_uop;
-      fail_src2 <= d6_fail_src2;
-    end
+    fail_uop <= d6_fail_uop;
+    fail_src2 <= d6_fail_src2;
   end
 
-  assign fail_cancel = flush_valid && rob_younger(fail_uop.rob, flush_tag);
+  assign fail_cancel = flush_valid && younger_than_flush(fail_uop.rob, flush_tag);
 
   // write port
-  assign dr_taken = dr_valid && !fail_valid && !(flush_valid && rob_younger(dr_uop.rob, flush_tag));
+  assign dr_taken = dr_valid && !fail_valid && !(flush_valid && younger_than_flush(dr_uop.rob, flush_tag));
   assign write_valid = (fail_valid && !fail_cancel) || dr_taken;
   assign write_uop = fail_valid ? fail_uop : dr_uop;
   assign write_src2 = fail_valid ? fail_src2 : dr_wait_src2;
   assign write_preg = write_src2 ? write_uop.src2 : write_uop.src1;
   assign write_row = first_set(~entry_valid);
+  assign write_hot = row_hot(write_valid, write_row);
 
   // state of the waited register at write time
   assign sbq_preg = write_preg;
-  assign write_hit = match_broadcast(write_preg[PREG_BITS-1:0], bc_valid, bc_preg);
+  assign write_hit = match_broadcast(write_preg[PREG_BITS-1:0], bc_code);
   assign write_eligible = !sbq_waiting || (|write_hit);
   assign write_wake = (|write_hit) ? select_wake(write_hit, bc_wake)
                                    : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready || sbq_stamp == now};
 
   // rewait on the other source
-  assign rewait_preg = rp_wait_src2 ? lane_uop.src1[PREG_BITS-1:0] : lane_uop.src2[PREG_BITS-1:0];
-  assign rewait_hit = match_broadcast(rewait_preg, bc_valid, bc_preg);
+  assign lane_rewait = rp_rewait && !rp_booked;
+  assign rewait_preg = lane_src2 ? lane_uop.src1[PREG_BITS-1:0] : lane_uop.src2[PREG_BITS-1:0];
+  assign rewait_hit = match_broadcast(rewait_preg, bc_code);
 
   // entries
   for (genvar i = 0; i < ROWS; i++) begin : g_entry
-    logic write_here;
-    logic present_here;
-    logic booked_here;
     logic rewait_here;
     logic keep;
     logic [SLICES:0] hit;
-    logic [SLICES:0] waited_hit;
 
-    assign write_here = write_valid && write_row == ROW_W'(i);
-    assign present_here = lane_valid && lane_row == ROW_W'(i) && entry_eligible[i];
-    assign booked_here = present_here && rp_booked;
-    assign rewait_here = present_here && rp_rewait && !rp_booked;
-    assign entry_cancel[i] = flush_valid && rob_younger(entry_rob[i], flush_tag);
-    assign keep = entry_valid[i] && !entry_cancel[i] && !booked_here;
-    assign waited_hit = match_broadcast(entry_preg[i], bc_valid, bc_preg);
-    assign hit = rewait_here ? rewait_hit : waited_hit;
+    assign rewait_here = lane_hot[i] && lane_rewait;
+    assign entry_alive[i] = entry_valid[i] && !(flush_valid && younger_than_flush(entry_rob[i], flush_tag));
+    assign keep = entry_alive[i] && !(lane_hot[i] && rp_booked);
+    assign hit = rewait_here ? rewait_hit : match_broadcast(entry_preg[i], bc_code);
     assign entry_urgent[i] = entry_age[i] == AGE_URGENT;
+    assign entry_senior[i] = entry_age[i][2] && entry_age[i][1];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         entry_valid[i] <= 1'b0;
         entry_eligible[i] <= 1'b0;
       end else begin
-        entry_valid[i] <= write_here || keep;
-        entry_eligible[i] <= write_here ? write_eligible : keep && ((entry_eligible[i] && !rewait_here) || (|hit));
+        entry_valid[i] <= write_hot[i] || keep;
+        entry_eligible[i] <= write_hot[i] ? write_eligible : keep && ((entry_eligible[i] && !rewait_here) || (|hit));
       end
     end
 
     always_ff @(posedge clk) begin
-      if (write_here) begin
+      if (write_hot[i]) begin
         entry_rob[i] <= write_uop.rob;
         entry_preg[i] <= write_preg[PREG_BITS-1:0];
         entry_src2[i] <= write_src2;
@@ -244,7 +282,7 @@ module isq_replay_queue
 
     // wake stamp
     always_ff @(posedge clk) begin
-      if (write_here) begin
+      if (write_hot[i]) begin
         entry_wake[i] <= write_wake;
       end else if (|hit) begin
         entry_wake[i] <= select_wake(hit, bc_wake);
@@ -263,18 +301,10 @@ module isq_replay_queue
   // Entries in the read and presentation stages are left out, so one entry
   // is never in two stages. Urgent entries go first, in rotation from the
   // last one served. The rest go lowest row first.
+  assign read_hot = row_hot(read_valid, read_row);
+  assign lane_hot = row_hot(lane_valid, lane_row);
   assign upper_mask = {ROWS{1'b1}} << rotate_start;
-
-  always_comb begin
-    candidate = entry_eligible;
-    if (read_valid) begin
-      candidate[read_row] = 1'b0;
-    end
-    if (lane_valid) begin
-      candidate[lane_row] = 1'b0;
-    end
-  end
-
+  assign candidate = entry_eligible & ~read_hot & ~lane_hot;
   assign urgent_candidate = candidate & entry_urgent;
   assign upper_candidate = urgent_candidate & upper_mask;
   assign any_candidate = |candidate;
@@ -307,7 +337,22 @@ module isq_replay_queue
     .bist_fail(bist_fail)
   );
 
-  // read and presentation stages
+  // read stage
+  // The entry in the read stage can only be woken or pass its stamp, so its
+  // fields for the next cycle are formed here and the lane reads registers.
+  // Its waited register comes from the word just read, which is cheaper than
+  // a readout of the per-entry compares.
+  assign read_src2 = |(read_hot & entry_src2);
+  assign read_preg = read_src2 ? sram_uop.src2[PREG_BITS-1:0] : sram_uop.src1[PREG_BITS-1:0];
+  assign read_hit = match_broadcast(read_preg, bc_code);
+
+  always_comb begin
+    read_wake = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      read_wake = read_wake | ({WAKE_W{read_hot[r]}} & entry_wake[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
@@ -315,7 +360,7 @@ module isq_replay_queue
       rotate_start <= '0;
     end else begin
       read_valid <= any_candidate;
-      lane_valid <= read_valid && entry_valid[read_row] && !entry_cancel[read_row];
+      lane_valid <= |(read_hot & entry_alive);
       rotate_start <= any_urgent ? pick_row + ROW_W'(1) : rotate_start;
     end
   end
@@ -323,22 +368,28 @@ module isq_replay_queue
   always_ff @(posedge clk) begin
     read_row <= pick_row;
     lane_row <= read_row;
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      lane_uop <= sram_uop;
+    lane_src2 <= read_src2;
+    lane_urgent <= |(read_hot & entry_senior);
+    if (|read_hit) begin
+      lane_wake <= select_wake(read_hit, bc_wake);
+    end else begin
+      lane_wake <= '{stamp: read_wake.stamp, spec: read_wake.spec, passed: read_wake.passed || read_wake.stamp == now};
     end
   end
 
+  // the macro holds its output between reads, so the register follows it
+  always_ff @(posedge clk) begin
+    lane_uop <= sram_uop;
+  end
+
   // replay lane
-  assign rp_valid = lane_valid && entry_eligible[lane_row];
+  assign rp_valid = lane_valid;
   assign rp_uop = lane_uop;
-  assign rp_wait_src2 = entry_src2[lane_row];
-  assign rp_stamp = entry_wake[lane_row].stamp;
-  assign rp_passed = entry_wake[lane_row].passed;
-  assign rp_spec = entry_wake[lane_row].spec;
-  assign rp_urgent = entry_urgent[lane_row];
+  assign rp_wait_src2 = lane_src2;
+  assign rp_stamp = lane_wake.stamp;
+  assign rp_passed = lane_wake.passed;
+  assign rp_spec = lane_wake.spec;
+  assign rp_urgent = lane_urgent;
 
   // occupancy
   // Frees and cancels are seen one cycle late, which only overstates the
@@ -384,8 +435,28 @@ module isq_replay_queue
   assert property (@(posedge clk) disable iff (rst) !(write_valid && (&entry_valid)))
   else $error("replay: write to a full queue");
 
+  assert property (@(posedge clk) disable iff (rst) !(write_valid && write_preg >= PREG_W'(NUM_PREGS)))
+  else $error("replay: write of an entry waiting on a register beyond NUM_PREGS");
+
+  assert property (@(posedge clk) disable iff (rst) !(d6_fail && !d6_spec))
+  else $error("replay: failure without a speculative operation in d6");
+
   assert property (@(posedge clk) disable iff (rst) !(rp_valid && rp_booked && rp_rewait))
   else $error("replay: lane answered both booked and rewait");
+
+  assert property (@(posedge clk) disable iff (rst)
+    !lane_valid || (entry_eligible[lane_row] && entry_src2[lane_row] == lane_src2 && entry_wake[lane_row] == lane_wake
+                    && entry_urgent[lane_row] == lane_urgent))
+  else $error("replay: lane registers differ from the presented entry");
+
+  assert property (@(posedge clk) disable iff (rst)
+    !lane_valid || entry_preg[lane_row] == (lane_src2 ? lane_uop.src2[PREG_BITS-1:0] : lane_uop.src1[PREG_BITS-1:0]))
+  else $error("replay: waited register differs from the presented word");
+
+  for (genvar i = 0; i < ROWS; i++) begin : g_entry_check
+    assert property (@(posedge clk) disable iff (rst) !(flush_valid && entry_valid[i] && entry_rob[i] - flush_tag == ROB_W'(256)))
+    else $error("replay: entry tag 256 from the flush tag");
+  end
 
   for (genvar k = 0; k <= SLICES; k++) begin : g_broadcast_check
     assert property (@(posedge clk) disable iff (rst) !(bc_valid[k] && bc_preg[k] >= PREG_W'(NUM_PREGS)))

@@ -21,6 +21,18 @@ module isq_result_due
   output logic active
 );
 
+  // flush compare: a tag is younger when tag - flush_tag - 1 lies below 256,
+  // which is the carry out of tag + ~flush_tag; a distance of exactly 256
+  // cannot occur with at most 256 operations in the ROB
+  function automatic logic younger_than_flush(input logic [ROB_W-1:0] rob, input logic [ROB_W-1:0] flushed);
+    logic carry;
+    carry = 1'b0;
+    for (int b = 0; b < ROB_W - 1; b++) begin
+      carry = (rob[b] & ~flushed[b]) | (rob[b] & carry) | (~flushed[b] & carry);
+    end
+    return ~(rob[ROB_W-1] ^ ~flushed[ROB_W-1] ^ carry);
+  endfunction
+
   // stage s holds an operation that passed d6 s cycles ago
   localparam int STAGES = LAT_MAX - 1;
 
@@ -49,7 +61,7 @@ module isq_result_due
     logic [LAT_W-1:0] latency;
 
     assign latency = stage_alt[s] ? lat_alt : lat_alu;
-    assign stage_live[s] = stage_valid[s] && !(flush_valid && rob_younger(stage_rob[s], flush_tag));
+    assign stage_live[s] = stage_valid[s] && !(flush_valid && younger_than_flush(stage_rob[s], flush_tag));
     assign stage_set[s] = stage_live[s] && latency == LAT_W'(s + 1);
     assign stage_more[s] = stage_live[s] && latency > LAT_W'(s + 1);
   end
@@ -90,6 +102,11 @@ module isq_result_due
   assign active = |stage_valid;
 
   assign set_sources = {stage_set, d6_set};
+
+  for (genvar s = 1; s <= STAGES; s++) begin : g_stage_check
+    assert property (@(posedge clk) disable iff (rst) !(flush_valid && stage_valid[s] && stage_rob[s] - flush_tag == ROB_W'(256)))
+    else $error("result-due: stage tag 256 from the flush tag");
+  end
 
   assert property (@(posedge clk) disable iff (rst) (set_sources & (set_sources - 1'b1)) == '0)
   else $error("result-due: two results of one pipe due in one cycle");

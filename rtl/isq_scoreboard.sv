@@ -50,6 +50,35 @@ module isq_scoreboard
   output logic pending_any
 );
 
+  // Register numbers are split into a group (upper bits) and a member (low
+  // five bits). Every port decodes the two halves once, and a register is
+  // selected by one group line and one member line.
+  localparam int MEMBER_W = 5;
+  localparam int MEMBERS = 2 ** MEMBER_W;
+  localparam int GROUPS = (NUM_PREGS + MEMBERS - 1) / MEMBERS;
+  localparam int GROUP_W = PREG_W - MEMBER_W;
+
+  typedef struct packed {
+    logic [GROUPS-1:0] group;
+    logic [MEMBERS-1:0] member;
+  } lines_t;
+
+  // a register beyond NUM_PREGS selects no group line
+  function automatic lines_t predecode(input logic valid, input logic [PREG_W-1:0] preg);
+    lines_t lines;
+    for (int g = 0; g < GROUPS; g++) begin
+      lines.group[g] = valid && preg[PREG_W-1:MEMBER_W] == GROUP_W'(g) && preg < PREG_W'(NUM_PREGS);
+    end
+    for (int m = 0; m < MEMBERS; m++) begin
+      lines.member[m] = preg[MEMBER_W-1:0] == MEMBER_W'(m);
+    end
+    return lines;
+  endfunction
+
+  function automatic logic selects(input lines_t lines, input int r);
+    return lines.group[r / MEMBERS] && lines.member[r % MEMBERS];
+  endfunction
+
   // per register: a stamp and a state; a pending register turns ready at the
   // end of cycle stamp - 2, the last moment for a dependent's D6 check
   logic [NUM_PREGS-1:0][STAMP_W-1:0] stamp;
@@ -64,134 +93,170 @@ module isq_scoreboard
   assign due = now + STAMP_W'(2);
   assign fill_due_now = fill_stamp == due;
 
-  function automatic logic [NUM_PREGS-1:0] decode(input logic valid, input logic [PREG_W-1:0] preg);
-    logic [NUM_PREGS-1:0] hot;
-    for (int r = 0; r < NUM_PREGS; r++) begin
-      hot[r] = valid & (preg == PREG_W'(r));
-    end
-    return hot;
-  endfunction
-
-  // events decoded once per port
-  logic [BOOKS-1:0][NUM_PREGS-1:0] book_hot;
-  logic [NUM_PREGS-1:0] booked;
-  logic [NUM_PREGS-1:0] entered_wait;
-  logic [NUM_PREGS-1:0] made_ready;
-  logic [NUM_PREGS-1:0] load_hit;
-  logic [NUM_PREGS-1:0] settled;
-  logic [NUM_PREGS-1:0] filled;
+  // event ports
+  // A booking's valid bit comes late (it carries the flush compare), so it
+  // joins after the register lines.
+  lines_t [BOOKS-1:0] book_lines;
+  lines_t [WAITS-1:0] wait_lines;
+  lines_t [READIES-1:0] ready_lines;
+  lines_t [HITS-1:0] hit_lines;
+  lines_t [SETTLES-1:0] settle_lines;
+  lines_t fill_lines;
 
   always_comb begin
-    booked = '0;
-    entered_wait = '0;
-    made_ready = '0;
-    load_hit = '0;
-    settled = '0;
     for (int k = 0; k < BOOKS; k++) begin
-      book_hot[k] = decode(book_valid[k], book_preg[k]);
-      booked = booked | book_hot[k];
+      book_lines[k] = predecode(1'b1, book_preg[k]);
     end
     for (int k = 0; k < WAITS; k++) begin
-      entered_wait = entered_wait | decode(wait_valid[k], wait_preg[k]);
+      wait_lines[k] = predecode(wait_valid[k], wait_preg[k]);
     end
     for (int k = 0; k < READIES; k++) begin
-      made_ready = made_ready | decode(ready_valid[k], ready_preg[k]);
+      ready_lines[k] = predecode(ready_valid[k], ready_preg[k]);
     end
     for (int k = 0; k < HITS; k++) begin
-      load_hit = load_hit | decode(hit_valid[k], hit_preg[k]);
+      hit_lines[k] = predecode(hit_valid[k], hit_preg[k]);
     end
     for (int k = 0; k < SETTLES; k++) begin
-      settled = settled | decode(settle_valid[k], settle_preg[k]);
+      settle_lines[k] = predecode(settle_valid[k], settle_preg[k]);
     end
-    filled = decode(fill_valid, fill_preg);
+    fill_lines = predecode(fill_valid, fill_preg);
   end
 
   // a hit may come several cycles early, and a dependent booked on an older
   // stamp of a replayed load must still fail its check until the write
   // cycle, so a hit waits for stamp - 2 like a fill
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stamp <= '0;
-      ready <= '1;
-      waiting <= '0;
-      spec <= '0;
-      pending <= '0;
-    end else begin
-      for (int r = 0; r < NUM_PREGS; r++) begin
-        logic [STAMP_W-1:0] booked_stamp;
-        logic booked_spec;
-        logic due_now;
-        booked_stamp = '0;
-        booked_spec = 1'b0;
-        for (int k = 0; k < BOOKS; k++) begin
-          booked_stamp = booked_stamp | ({STAMP_W{book_hot[k][r]}} & book_stamp[k]);
-          booked_spec = booked_spec | (book_hot[k][r] & book_spec[k]);
-        end
-        due_now = stamp[r] == due;
-        if (booked[r]) begin
-          stamp[r] <= booked_stamp;
-          ready[r] <= 1'b0;
-          waiting[r] <= 1'b0;
-          spec[r] <= booked_spec;
-          pending[r] <= 1'b0;
-        end else if (entered_wait[r]) begin
-          ready[r] <= 1'b0;
-          waiting[r] <= 1'b1;
-          spec[r] <= 1'b0;
-          pending[r] <= 1'b0;
-        end else if (filled[r]) begin
-          stamp[r] <= fill_stamp;
-          ready[r] <= fill_due_now;
-          waiting[r] <= 1'b0;
-          spec[r] <= 1'b0;
-          pending[r] <= ~fill_due_now;
-        end else if (load_hit[r]) begin
-          ready[r] <= due_now;
-          spec[r] <= 1'b0;
-          pending[r] <= ~due_now;
-        end else if (made_ready[r] || (pending[r] && stamp[r][ROW_W-1:0] == due[ROW_W-1:0])) begin
-          ready[r] <= 1'b1;
-          waiting[r] <= 1'b0;
-          spec[r] <= 1'b0;
-          pending[r] <= 1'b0;
-        end else if (settled[r]) begin
-          spec[r] <= 1'b0;
-        end
+  for (genvar r = 0; r < NUM_PREGS; r++) begin : g_reg
+    logic [BOOKS-1:0] book_hot;
+    logic booked;
+    logic entered_wait;
+    logic made_ready;
+    logic load_hit;
+    logic settled;
+    logic filled;
+    logic take_fill;
+    logic [STAMP_W-1:0] stamp_next;
+    logic low_due;
+    logic due_now;
+
+    always_comb begin
+      entered_wait = 1'b0;
+      made_ready = 1'b0;
+      load_hit = 1'b0;
+      settled = 1'b0;
+      for (int k = 0; k < BOOKS; k++) begin
+        book_hot[k] = book_valid[k] && selects(book_lines[k], r);
+      end
+      for (int k = 0; k < WAITS; k++) begin
+        entered_wait = entered_wait | selects(wait_lines[k], r);
+      end
+      for (int k = 0; k < READIES; k++) begin
+        made_ready = made_ready | selects(ready_lines[k], r);
+      end
+      for (int k = 0; k < HITS; k++) begin
+        load_hit = load_hit | selects(hit_lines[k], r);
+      end
+      for (int k = 0; k < SETTLES; k++) begin
+        settled = settled | selects(settle_lines[k], r);
+      end
+      filled = selects(fill_lines, r);
+    end
+
+    assign booked = |book_hot;
+    assign take_fill = filled && !booked && !entered_wait;
+
+    // the pending compare uses the row bits only, the hit the whole stamp
+    assign low_due = stamp[r][ROW_W-1:0] == due[ROW_W-1:0];
+    assign due_now = low_due && stamp[r][STAMP_W-1] == due[STAMP_W-1];
+
+    // bookings of one register never meet in a cycle, so the stamp is an
+    // and-or of the ports, the fill and the held value
+    always_comb begin
+      stamp_next = take_fill ? fill_stamp : '0;
+      stamp_next = stamp_next | (booked || take_fill ? '0 : stamp[r]);
+      for (int k = 0; k < BOOKS; k++) begin
+        stamp_next = stamp_next | (book_hot[k] ? book_stamp[k] : '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stamp[r] <= '0;
+      end else begin
+        stamp[r] <= stamp_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ready[r] <= 1'b1;
+        waiting[r] <= 1'b0;
+        spec[r] <= 1'b0;
+        pending[r] <= 1'b0;
+      end else if (booked) begin
+        ready[r] <= 1'b0;
+        waiting[r] <= 1'b0;
+        spec[r] <= |(book_hot & book_spec);
+        pending[r] <= 1'b0;
+      end else if (entered_wait) begin
+        ready[r] <= 1'b0;
+        waiting[r] <= 1'b1;
+        spec[r] <= 1'b0;
+        pending[r] <= 1'b0;
+      end else if (filled) begin
+        ready[r] <= fill_due_now;
+        waiting[r] <= 1'b0;
+        spec[r] <= 1'b0;
+        pending[r] <= ~fill_due_now;
+      end else if (load_hit) begin
+        ready[r] <= due_now;
+        spec[r] <= 1'b0;
+        pending[r] <= ~due_now;
+      end else if (made_ready || (pending[r] && low_due)) begin
+        ready[r] <= 1'b1;
+        waiting[r] <= 1'b0;
+        spec[r] <= 1'b0;
+        pending[r] <= 1'b0;
+      end else if (settled) begin
+        spec[r] <= 1'b0;
       end
     end
   end
 
-  // reads as one-hot AND-OR trees; a register beyond NUM_PREGS reads ready
-  logic [STAMP_W-1:0][NUM_PREGS-1:0] stamp_bit;
+  // reads
+  // The three state bits read as a 2-bit code: ready, waiting, speculative
+  // or neither, in that order of precedence. Each port selects a group with
+  // its member lines and then the group with its group lines. A register
+  // beyond NUM_PREGS selects no group and reads ready.
+  localparam int ENTRY_W = STAMP_W + 2;
+
+  logic [NUM_PREGS-1:0][ENTRY_W-1:0] entry;
 
   always_comb begin
     for (int r = 0; r < NUM_PREGS; r++) begin
-      for (int b = 0; b < STAMP_W; b++) begin
-        stamp_bit[b][r] = stamp[r][b];
-      end
+      entry[r] = {ready[r] | waiting[r], ready[r] | (~waiting[r] & spec[r]), stamp[r]};
     end
   end
 
-  // the three state bits read as a 2-bit code: ready, waiting, speculative
-  // or neither, in that order of precedence
-  logic [1:0][NUM_PREGS-1:0] state_code;
-
-  assign state_code[1] = ready | waiting;
-  assign state_code[0] = ready | (~waiting & spec);
-
   always_comb begin
     for (int k = 0; k < READS; k++) begin
-      logic [NUM_PREGS-1:0] hot;
+      lines_t lines;
+      logic [GROUPS-1:0][ENTRY_W-1:0] part;
+      logic [ENTRY_W-1:0] word;
       logic [1:0] code;
-      hot = decode(1'b1, read_preg[k]);
-      code[1] = ~(|hot) | (|(hot & state_code[1]));
-      code[0] = ~(|hot) | (|(hot & state_code[0]));
+      lines = predecode(1'b1, read_preg[k]);
+      word = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        part[g] = '0;
+        for (int m = 0; m < MEMBERS && MEMBERS * g + m < NUM_PREGS; m++) begin
+          part[g] = part[g] | (entry[MEMBERS*g+m] & {ENTRY_W{lines.member[m]}});
+        end
+        word = word | (part[g] & {ENTRY_W{lines.group[g]}});
+      end
+      code = word[ENTRY_W-1:STAMP_W] | {2{~(|lines.group)}};
       read_ready[k] = code[1] & code[0];
       read_waiting[k] = code[1] & ~code[0];
       read_spec[k] = ~code[1] & code[0];
-      for (int b = 0; b < STAMP_W; b++) begin
-        read_stamp[k][b] = |(hot & stamp_bit[b]);
-      end
+      read_stamp[k] = word[STAMP_W-1:0];
     end
   end
 
