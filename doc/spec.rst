@@ -210,8 +210,8 @@ Execution queues and D6
 D4 writes each booked operation into its row. In cycle *x*, D5 reads row (*x* + 2) mod 64 of every
 queue whose booked-row valid bit is set, and the row number is formed once from the counter for all
 six queues. In D6 the word arrives from the SRAM. A source is ready when its valid bit is low or
-its bit of the readiness vector is set. The vector is widened with zeros to 256 bits, so each
-source takes one selection by its 8-bit field at any ``NUM_PREGS``. An operation younger than the
+its bit of the readiness vector is set. A register number at or above ``NUM_PREGS`` never reads
+ready, and each source's selection is made in groups of 32 registers. An operation younger than the
 registered flush is cancelled in D6.
 
 An operation in D6 that is not cancelled issues in the next cycle if both sources are ready, and

@@ -86,27 +86,49 @@ module isq_dispatch
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_W = $clog2(QUEUE_DEPTH);
 
-  // beyond and wrap describe the stamp against the next cycle's origin, so
-  // that a lane's bound needs no subtraction in the booking loop
+  // records of the dispatch lanes, numbered 2 * slice + lane - 1
+  localparam int RECORDS = 2 * SLICES;
+
   typedef struct packed {
     logic pending;
     logic waiting;
     logic spec;
     logic passed;
-    logic beyond;
-    logic wrap;
     logic [STAMP_W-1:0] stamp;
   } source_t;
 
+  // rows a source lets its lane book: every row, none, or the rows from a
+  // row on, where wrap marks a row below the origin
+  typedef struct packed {
+    logic all;
+    logic none;
+    logic wrap;
+    logic [ROW_W-1:0] row;
+  } bound_t;
+
+  typedef bound_t [1:0] bounds_t;
+
+  // the latency is looked up again from the class when an entry enters a
+  // lane, which is safe because the latencies change only on an empty block
   typedef struct packed {
     logic valid;
     logic late;
     logic slice;
     logic [1:0] pipe;
-    logic [LAT_W-1:0] lat;
     source_t [1:0] src;
     uop_t uop;
   } entry_t;
+
+  // an entry after this cycle's flush and records. fresh marks the record
+  // that resolved a source, whose passed bit then already holds the check
+  // of the next cycle. the kept stamps are carried beside, so that their
+  // place is found apart from the records
+  typedef struct packed {
+    entry_t entry;
+    logic [1:0][RECORDS-1:0] fresh;
+    logic [1:0][STAMP_W-1:0] kept;
+    logic [1:0] kept_passed;
+  } view_t;
 
   typedef struct packed {
     logic valid;
@@ -117,60 +139,70 @@ module isq_dispatch
     logic [LAT_W-1:0] lat;
   } record_t;
 
-  localparam source_t SOURCE_READY = '{pending: 1'b0, waiting: 1'b0, spec: 1'b0, passed: 1'b1, beyond: 1'b0, wrap: 1'b0,
-                                       stamp: '0};
+  localparam source_t SOURCE_READY = '{pending: 1'b0, waiting: 1'b0, spec: 1'b0, passed: 1'b1, stamp: '0};
 
   // time
   logic [STAMP_W-1:0] now_plus_2;
+  logic [STAMP_W-1:0] now_plus_5;
   logic [STAMP_W-1:0] origin_next;
 
   assign now_plus_2 = now + STAMP_W'(2);
+  assign now_plus_5 = now + STAMP_W'(5);
   assign origin_next = origin + STAMP_W'(1);
 
   // a stamp kept from the next cycle on still bounds a booking there when
   // it lies 6 to 74 cycles ahead now; otherwise it is marked passed, which
-  // also catches a stamp taken in after it had already dropped below
+  // also catches a stamp taken in after it had already dropped below.
+  // a stamp is checked in full only when it is taken in. once live, it can
+  // leave the range only by reaching now + 5, so a kept stamp is compared
+  // with now + 5 alone. this relies on the main clock running in every
+  // cycle in which the buffer holds anything
   function automatic logic stamp_live(input logic [STAMP_W-1:0] stamp, input logic [STAMP_W-1:0] base);
     logic [STAMP_W-1:0] ahead;
     ahead = stamp - base;
     return (ahead >= STAMP_W'(6)) && (ahead <= STAMP_W'(74));
   endfunction
 
-  function automatic source_t source_after_cycle(input source_t s, input logic [STAMP_W-1:0] base);
-    source_t result;
-    result = s;
-    result.passed = s.passed | ~stamp_live(s.stamp, base);
-    return result;
-  endfunction
-
-  // place of a stamp against an origin: past the window, or below it
-  function automatic source_t with_place(input source_t s, input logic [STAMP_W-1:0] next);
-    source_t result;
+  // place of a stamp against the next origin: past the window, or below it
+  function automatic logic stamp_beyond(input logic [STAMP_W-1:0] stamp, input logic [STAMP_W-1:0] next);
     logic [STAMP_W-1:0] offset;
-    result = s;
-    offset = s.stamp - next;
-    result.beyond = offset[STAMP_W-1];
-    result.wrap = s.stamp[ROW_W-1:0] < next[ROW_W-1:0];
+    offset = stamp - next;
+    return offset[STAMP_W-1];
+  endfunction
+
+  function automatic logic stamp_wrap(input logic [STAMP_W-1:0] stamp, input logic [STAMP_W-1:0] next);
+    return stamp[ROW_W-1:0] < next[ROW_W-1:0];
+  endfunction
+
+  function automatic bound_t source_bound(input logic excluded, input logic beyond, input logic wrap,
+                                          input logic [ROW_W-1:0] row);
+    bound_t result;
+    result.all = excluded;
+    result.none = ~excluded & beyond;
+    result.wrap = wrap;
+    result.row = row;
     return result;
   endfunction
 
-  // rows from the stamp to the end of the window, or every row once the
-  // stamp has passed
-  function automatic logic [ROWS-1:0] bound_mask(input logic passed, input logic beyond, input logic wrap,
-                                                 input logic [ROW_W-1:0] stamp_row, input logic [ROWS-1:0] above_origin);
-    logic [ROWS-1:0] above_stamp;
+  // rows from the bound to the end of the window: the rows at or above the
+  // bound row together with those below the origin, or when the bound wraps
+  // only the rows in both, which is the majority of the two and ~wrap
+  function automatic logic [ROWS-1:0] bound_rows(input bound_t bound, input logic [ROWS-1:0] below_origin);
+    logic [7:0] high_above;
+    logic [7:0] high_same;
+    logic [7:0] low_at;
+    logic open_end;
     logic [ROWS-1:0] result;
-    for (int r = 0; r < ROWS; r++) begin
-      above_stamp[r] = ROW_W'(r) >= stamp_row;
+    for (int h = 0; h < 8; h++) begin
+      high_above[h] = ((3'(h) > bound.row[5:3]) & ~bound.none) | bound.all;
+      high_same[h] = (3'(h) == bound.row[5:3]) & ~bound.none & ~bound.all;
+      low_at[h] = 3'(h) >= bound.row[2:0];
     end
-    if (passed) begin
-      result = '1;
-    end else if (beyond) begin
-      result = '0;
-    end else if (wrap) begin
-      result = above_stamp & ~above_origin;
-    end else begin
-      result = above_stamp | ~above_origin;
+    open_end = ~(bound.wrap & ~bound.all) & ~bound.none;
+    for (int r = 0; r < ROWS; r++) begin
+      logic above_row;
+      above_row = high_above[r/8] | (high_same[r/8] & low_at[r%8]);
+      result[r] = (above_row & below_origin[r]) | (above_row & open_end) | (below_origin[r] & open_end);
     end
     return result;
   endfunction
@@ -217,73 +249,110 @@ module isq_dispatch
   // registered results of last cycle's booking lanes
   record_t [SLICES-1:0][2:0] record;
   logic [SLICES-1:0][2:0][STAMP_W-1:0] record_stamp;
+  logic [SLICES-1:0][2:0][STAMP_W-1:0] record_reach;
 
   always_comb begin
     // the booked row lies 1 to 63 cycles after now + 2, so the issue cycle
-    // is the row with the top bit of now + 2, carried when the row wrapped
+    // is the row with the top bit of now + 2, carried when the row wrapped.
+    // the stamp then lies reach + 2 cycles after now, so the check it gets
+    // in the next cycle needs no stamp arithmetic
     for (int s = 0; s < SLICES; s++) begin
       for (int l = 0; l < 3; l++) begin
         logic [STAMP_W-1:0] issue;
         issue = {now_plus_2[STAMP_W-1] ^ (lane_row[s][l] < now_plus_2[ROW_W-1:0]), lane_row[s][l]};
         record_stamp[s][l] = issue + {3'b000, record[s][l].lat};
+        record_reach[s][l] = {1'b0, lane_row[s][l] - now_plus_2[ROW_W-1:0]} + {3'b000, record[s][l].lat};
+      end
+    end
+  end
+
+  // dispatch records seen by the buffer, with the place of each stamp and
+  // the check it gets in the next cycle
+  logic [RECORDS-1:0] rec_valid;
+  logic [RECORDS-1:0] rec_dest_valid;
+  logic [RECORDS-1:0][PREG_W-1:0] rec_dest;
+  logic [RECORDS-1:0] rec_replay;
+  logic [RECORDS-1:0] rec_spec;
+  logic [RECORDS-1:0][STAMP_W-1:0] rec_stamp;
+  logic [RECORDS-1:0] rec_dead;
+  logic [RECORDS-1:0] rec_beyond;
+  logic [RECORDS-1:0] rec_wrap;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int l = 1; l < 3; l++) begin
+        rec_valid[2*s+l-1] = record[s][l].valid;
+        rec_dest_valid[2*s+l-1] = record[s][l].dest_valid;
+        rec_dest[2*s+l-1] = record[s][l].dest;
+        rec_replay[2*s+l-1] = record[s][l].to_replay;
+        rec_spec[2*s+l-1] = record[s][l].spec;
+        rec_stamp[2*s+l-1] = record_stamp[s][l];
+        rec_dead[2*s+l-1] = (record_reach[s][l] < STAMP_W'(5)) || (record_reach[s][l] > STAMP_W'(73));
+        rec_beyond[2*s+l-1] = stamp_beyond(record_stamp[s][l], origin_next);
+        rec_wrap[2*s+l-1] = stamp_wrap(record_stamp[s][l], origin_next);
       end
     end
   end
 
   // a pending source learns its producer's booking or replay in the cycle
   // after the producer left its lane
-  function automatic source_t snoop(input source_t s, input logic [PREG_W-1:0] preg, input record_t [SLICES-1:0][2:0] rec,
-                                    input logic [SLICES-1:0][2:0][STAMP_W-1:0] rec_stamp);
-    source_t result;
-    logic hit;
-    logic hit_replay;
-    logic hit_spec;
-    logic [STAMP_W-1:0] hit_stamp;
-    hit = 1'b0;
-    hit_replay = 1'b0;
-    hit_spec = 1'b0;
-    hit_stamp = '0;
-    for (int s_index = 0; s_index < SLICES; s_index++) begin
-      for (int l = 1; l < 3; l++) begin
-        logic match;
-        match = rec[s_index][l].valid & rec[s_index][l].dest_valid & (rec[s_index][l].dest == preg);
-        hit = hit | match;
-        hit_replay = hit_replay | (match & rec[s_index][l].to_replay);
-        hit_spec = hit_spec | (match & rec[s_index][l].spec);
-        hit_stamp = hit_stamp | ({STAMP_W{match}} & rec_stamp[s_index][l]);
+  function automatic view_t view_of(input entry_t e, input logic [1:0][RECORDS-1:0] hits, input logic flush,
+                                    input logic [ROB_W-1:0] flushed);
+    view_t result;
+    result.entry = e;
+    for (int j = 0; j < 2; j++) begin
+      source_t s;
+      logic [STAMP_W-1:0] hit_stamp;
+      s = e.src[j];
+      result.kept[j] = s.stamp;
+      s.passed = s.passed | (s.stamp == now_plus_5);
+      result.kept_passed[j] = s.passed;
+      hit_stamp = '0;
+      for (int k = 0; k < RECORDS; k++) begin
+        hit_stamp = hit_stamp | ({STAMP_W{hits[j][k]}} & rec_stamp[k]);
+      end
+      result.fresh[j] = {RECORDS{s.pending}} & hits[j];
+      if (result.fresh[j] != '0) begin
+        s.pending = 1'b0;
+        s.waiting = (hits[j] & rec_replay) != '0;
+        s.spec = (hits[j] & rec_spec) != '0;
+        s.stamp = hit_stamp;
+        s.passed = (hits[j] & rec_dead) != '0;
+      end
+      result.entry.src[j] = s;
+    end
+    result.entry.valid = e.valid & ~killed(flush, e.uop.rob, flushed);
+    return result;
+  endfunction
+
+  function automatic logic [1:0][RECORDS-1:0] hits_of(input entry_t e);
+    logic [1:0][RECORDS-1:0] hits;
+    for (int j = 0; j < 2; j++) begin
+      for (int k = 0; k < RECORDS; k++) begin
+        hits[j][k] = rec_valid[k] & rec_dest_valid[k] & (rec_dest[k] == source_reg(e.uop.src1, e.uop.src2, j));
       end
     end
-    result = s;
-    if (s.pending && hit) begin
-      result.pending = 1'b0;
-      result.waiting = hit_replay;
-      result.spec = hit_spec;
-      result.stamp = hit_stamp;
-      result.passed = 1'b0;
-    end
-    return result;
+    return hits;
   endfunction
 
-  function automatic entry_t placed(input entry_t e, input logic [STAMP_W-1:0] next);
-    entry_t result;
-    result = e;
+  // bounds of a view from the next cycle on. a source still pending takes
+  // its rows from the producer's bypass instead. a fresh source takes the
+  // place of its record, since a register has one producer in flight and so
+  // at most one record names it
+  function automatic bounds_t view_bounds(input view_t v);
+    bounds_t place;
     for (int j = 0; j < 2; j++) begin
-      result.src[j] = with_place(e.src[j], next);
+      source_t s;
+      s = v.entry.src[j];
+      if (v.fresh[j] != '0) begin
+        place[j] = source_bound(1'b0, (v.fresh[j] & rec_beyond) != '0, (v.fresh[j] & rec_wrap) != '0,
+                                s.stamp[ROW_W-1:0]);
+      end else begin
+        place[j] = source_bound(s.pending | v.kept_passed[j], stamp_beyond(v.kept[j], origin_next),
+                                stamp_wrap(v.kept[j], origin_next), v.kept[j][ROW_W-1:0]);
+      end
     end
-    return result;
-  endfunction
-
-  function automatic entry_t entry_after_cycle(input entry_t e, input record_t [SLICES-1:0][2:0] rec,
-                                               input logic [SLICES-1:0][2:0][STAMP_W-1:0] rec_stamp,
-                                               input logic [STAMP_W-1:0] base, input logic flush,
-                                               input logic [ROB_W-1:0] flushed);
-    entry_t result;
-    result = e;
-    for (int j = 0; j < 2; j++) begin
-      result.src[j] = snoop(source_after_cycle(e.src[j], base), source_reg(e.uop.src1, e.uop.src2, j), rec, rec_stamp);
-    end
-    result.valid = e.valid & ~killed(flush, e.uop.rob, flushed);
-    return result;
+    return place;
   endfunction
 
   // D0
@@ -322,10 +391,18 @@ module isq_dispatch
     end
   end
 
-  // booking buffer: per slice two lane registers and a queue behind them
+  // booking buffer: per slice two lane registers and a queue behind them.
+  // the lanes also keep their bound, their latency and, per source, which of
+  // this cycle's records names its register
   entry_t [LANES-1:0] d1;
   entry_t [SLICES-1:0] lane_a;
   entry_t [SLICES-1:0] lane_b;
+  logic [SLICES-1:0][LAT_W-1:0] a_lat;
+  logic [SLICES-1:0][LAT_W-1:0] b_lat;
+  bounds_t [SLICES-1:0] a_bound;
+  bounds_t [SLICES-1:0] b_bound;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] a_match;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] b_match;
   entry_t [SLICES-1:0][QUEUE_DEPTH-1:0] queue;
   logic [SLICES-1:0][QUEUE_W-1:0] queue_head;
   logic [SLICES-1:0][QUEUE_W:0] queue_count;
@@ -392,6 +469,7 @@ module isq_dispatch
         logic recorded_replay;
         logic [STAMP_W-1:0] recorded_stamp;
         logic recorded_spec;
+        logic taken_dead;
         source_t src;
         preg = source_reg(d0_uop[i].src1, d0_uop[i].src2, j);
         in_group = 1'b0;
@@ -413,6 +491,7 @@ module isq_dispatch
             recorded_spec = recorded_spec | (hit & record[s][l].spec);
           end
         end
+        taken_dead = ~stamp_live(recorded ? recorded_stamp : source_stamp[2*i+j], now);
         if (!((j == 0) ? d0_uop[i].src1_valid : d0_uop[i].src2_valid)) begin
           src = SOURCE_READY;
         end else if (in_group || in_buffer) begin
@@ -423,7 +502,7 @@ module isq_dispatch
           src.waiting = recorded_replay;
           src.spec = recorded_spec;
           src.stamp = recorded_stamp;
-          src.passed = ~stamp_live(recorded_stamp, now);
+          src.passed = taken_dead;
         end else if (source_ready[2*i+j]) begin
           src = SOURCE_READY;
         end else begin
@@ -431,7 +510,7 @@ module isq_dispatch
           src.waiting = source_waiting[2*i+j];
           src.spec = source_spec[2*i+j];
           src.stamp = source_stamp[2*i+j];
-          src.passed = ~stamp_live(source_stamp[2*i+j], now);
+          src.passed = taken_dead;
         end
         d1_source[i][j] = src;
         d1_late[i] = d1_late[i] | (((j == 0) ? d0_uop[i].src1_valid : d0_uop[i].src2_valid) & in_group);
@@ -531,7 +610,7 @@ module isq_dispatch
     logic [5:0] good;
     logic [5:0] fair;
     logic [5:0] pick;
-    logic found;
+    logic [11:0] wanted;
 
     for (int c = 0; c < 6; c++) begin
       logic [LANES-1:0][1:0] partner;
@@ -573,17 +652,20 @@ module isq_dispatch
     end
 
     // first good option, then first fair one, the orientation of toggle first
-    pick = '0;
-    found = 1'b0;
     for (int k = 0; k < 12; k++) begin
       logic [2:0] c;
       c = 3'(2 * (k % 3)) + ((k % 6 < 3) ? {2'b00, toggle} : {2'b00, ~toggle});
-      if (!found && ((k < 6) ? good[c] : fair[c])) begin
-        pick[c] = 1'b1;
-        found = 1'b1;
-      end
+      wanted[k] = (k < 6) ? good[c] : fair[c];
     end
-    if (!found) begin
+    pick = '0;
+    for (int k = 0; k < 12; k++) begin
+      logic [2:0] c;
+      logic [11:0] ahead;
+      c = 3'(2 * (k % 3)) + ((k % 6 < 3) ? {2'b00, toggle} : {2'b00, ~toggle});
+      ahead = wanted & ((12'd1 << k) - 12'd1);
+      pick[c] = pick[c] | (wanted[k] & (ahead == '0));
+    end
+    if (wanted == '0) begin
       pick[{2'b00, toggle}] = 1'b1;
     end
 
@@ -614,67 +696,123 @@ module isq_dispatch
       d1_next[i].late = d1_late[i];
       d1_next[i].slice = d1_slice[i];
       d1_next[i].pipe = d1_pipe[i];
-      d1_next[i].lat = latency_of(d0_uop[i].op_class, lat_alu, lat_branch, lat_mul, lat_load);
       d1_next[i].src = d1_source[i];
       d1_next[i].uop = d0_uop[i];
     end
   end
 
   // D2: D1 results wait here when the buffer is full and keep snooping
-  entry_t [LANES-1:0] d2_view;
-  entry_t [SLICES-1:0][LANES-1:0] arriving;
+  view_t [LANES-1:0] d2_view;
+  logic [SLICES-1:0][LANES-1:0] arriving;
+  logic [LANES-1:0][1:0] arriving_rank;
   logic [SLICES-1:0][2:0] arriving_count;
 
+  // ranks are counted before the flush compare, so a cancelled operation
+  // arrives as a hole
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      d2_view[i] = entry_after_cycle(d1[i], record, record_stamp, now, flush_valid, flush_tag);
+      d2_view[i] = view_of(d1[i], hits_of(d1[i]), flush_valid, flush_tag);
     end
+    arriving_rank = '0;
     for (int s = 0; s < SLICES; s++) begin
-      arriving[s] = '0;
       arriving_count[s] = '0;
-      // counted before the flush compare; a cancelled one arrives as a hole
       for (int i = 0; i < LANES; i++) begin
-        if (d1[i].valid && d1[i].slice == 1'(s)) begin
-          arriving[s][arriving_count[s][1:0]] = d2_view[i];
-          arriving_count[s] = arriving_count[s] + 3'd1;
+        arriving[s][i] = d1[i].valid & (d1[i].slice == 1'(s));
+        if (arriving[s][i]) begin
+          arriving_rank[i] = arriving_count[s][1:0];
         end
+        arriving_count[s] = arriving_count[s] + {2'b00, arriving[s][i]};
       end
     end
   end
 
   // D3: lanes, replay hold and booking decisions
-  entry_t [SLICES-1:0] a_view;
-  entry_t [SLICES-1:0] b_view;
-  entry_t [SLICES-1:0][QUEUE_DEPTH-1:0] queue_view;
-  entry_t [SLICES-1:0] refill_0;
-  entry_t [SLICES-1:0] refill_1;
+  view_t [SLICES-1:0] a_view;
+  view_t [SLICES-1:0] b_view;
+  view_t [SLICES-1:0][QUEUE_DEPTH-1:0] queue_view;
+  view_t [SLICES-1:0] refill_0;
+  view_t [SLICES-1:0] refill_1;
   logic [SLICES-1:0][QUEUE_W:0] available;
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0][LANES-1:0] queue_write;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      a_view[s] = entry_after_cycle(lane_a[s], record, record_stamp, now, flush_valid, flush_tag);
-      b_view[s] = entry_after_cycle(lane_b[s], record, record_stamp, now, flush_valid, flush_tag);
+      a_view[s] = view_of(lane_a[s], a_match[s] & {2{rec_valid}}, flush_valid, flush_tag);
+      b_view[s] = view_of(lane_b[s], b_match[s] & {2{rec_valid}}, flush_valid, flush_tag);
       for (int q = 0; q < QUEUE_DEPTH; q++) begin
-        queue_view[s][q] = entry_after_cycle(queue[s][q], record, record_stamp, now, flush_valid, flush_tag);
+        queue_view[s][q] = view_of(queue[s][q], hits_of(queue[s][q]), flush_valid, flush_tag);
       end
       available[s] = queue_count[s] + (room ? arriving_count[s] : '0);
-      refill_0[s] = '0;
-      refill_1[s] = '0;
-      for (int j = 0; j < 2; j++) begin
-        entry_t candidate;
-        if ((QUEUE_W + 1)'(j) < queue_count[s]) begin
-          candidate = queue_view[s][queue_head[s] + QUEUE_W'(j)];
-        end else if (room) begin
-          candidate = arriving[s][2'((QUEUE_W + 1)'(j) - queue_count[s])];
-        end else begin
-          candidate = '0;
-        end
-        if (j == 0) begin
-          refill_0[s] = candidate;
-        end else begin
-          refill_1[s] = candidate;
+
+      // arrivals behind the live entries
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        for (int i = 0; i < LANES; i++) begin
+          queue_write[s][q][i] = room & arriving[s][i]
+                               & (queue_head[s] + queue_count[s][QUEUE_W-1:0] + arriving_rank[i] == QUEUE_W'(q));
         end
       end
+
+      // refills from the queue head, then from the arrivals
+      refill_0[s] = '0;
+      refill_1[s] = '0;
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        if (queue_count[s] != '0 && queue_head[s] == QUEUE_W'(q)) begin
+          refill_0[s] = refill_0[s] | queue_view[s][q];
+        end
+        if (queue_count[s] > (QUEUE_W + 1)'(1) && queue_head[s] + QUEUE_W'(1) == QUEUE_W'(q)) begin
+          refill_1[s] = refill_1[s] | queue_view[s][q];
+        end
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (room && arriving[s][i]) begin
+          if (queue_count[s] == '0 && arriving_rank[i] == 2'd0) begin
+            refill_0[s] = refill_0[s] | d2_view[i];
+          end
+          if ((queue_count[s] == '0 && arriving_rank[i] == 2'd1)
+              || (queue_count[s] == (QUEUE_W + 1)'(1) && arriving_rank[i] == 2'd0)) begin
+            refill_1[s] = refill_1[s] | d2_view[i];
+          end
+        end
+      end
+    end
+  end
+
+  // next lane candidates
+  bounds_t [SLICES-1:0] a_stay_bound;
+  bounds_t [SLICES-1:0] b_stay_bound;
+  bounds_t [SLICES-1:0] refill_0_bound;
+  bounds_t [SLICES-1:0] refill_1_bound;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] a_stay_match;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] b_stay_match;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] refill_0_match;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] refill_1_match;
+  logic [SLICES-1:0][LAT_W-1:0] refill_0_lat;
+  logic [SLICES-1:0][LAT_W-1:0] refill_1_lat;
+
+  // next cycle's records are this cycle's lanes
+  function automatic logic [1:0][RECORDS-1:0] next_match(input uop_t uop);
+    logic [1:0][RECORDS-1:0] match;
+    for (int j = 0; j < 2; j++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        match[j][2*s] = lane_a[s].uop.dst_valid & (lane_a[s].uop.dst == source_reg(uop.src1, uop.src2, j));
+        match[j][2*s+1] = lane_b[s].uop.dst_valid & (lane_b[s].uop.dst == source_reg(uop.src1, uop.src2, j));
+      end
+    end
+    return match;
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      a_stay_bound[s] = view_bounds(a_view[s]);
+      b_stay_bound[s] = view_bounds(b_view[s]);
+      refill_0_bound[s] = view_bounds(refill_0[s]);
+      refill_1_bound[s] = view_bounds(refill_1[s]);
+      a_stay_match[s] = next_match(lane_a[s].uop);
+      b_stay_match[s] = next_match(lane_b[s].uop);
+      refill_0_match[s] = next_match(refill_0[s].entry.uop);
+      refill_1_match[s] = next_match(refill_1[s].entry.uop);
+      refill_0_lat[s] = latency_of(refill_0[s].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
+      refill_1_lat[s] = latency_of(refill_1[s].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
     end
   end
 
@@ -687,13 +825,26 @@ module isq_dispatch
     logic [1:0] pipe;
     logic spec;
     logic [LAT_W-1:0] lat;
-    source_t [1:0] src;
+    logic [1:0] passed;
+    logic [1:0][STAMP_W-1:0] stamp;
+    bounds_t bound;
     uop_t uop;
   } replay_t;
 
   replay_t [SLICES-1:0] replay;
   replay_t [SLICES-1:0] replay_next;
   logic [SLICES-1:0] replay_take;
+  logic [SLICES-1:0][1:0] replay_passed;
+  bounds_t [SLICES-1:0] replay_bound;
+
+  function automatic bounds_t pair_bounds(input logic [1:0] passed, input logic [1:0][STAMP_W-1:0] stamp);
+    bounds_t place;
+    for (int j = 0; j < 2; j++) begin
+      place[j] = source_bound(passed[j], stamp_beyond(stamp[j], origin_next), stamp_wrap(stamp[j], origin_next),
+                              stamp[j][ROW_W-1:0]);
+    end
+    return place;
+  endfunction
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -705,24 +856,25 @@ module isq_dispatch
     for (int s = 0; s < SLICES; s++) begin
       logic other_used;
       logic take;
-      source_t woken;
-      source_t other;
+      logic woken_passed;
+      logic other_passed;
+      logic [STAMP_W-1:0] other_value;
+      logic other_is_spec;
       other_used = rp_wait_src2[s] ? rp_uop[s].src1_valid : rp_uop[s].src2_valid;
       take = rp_valid[s] & ~replay[s].valid & ~killed(flush_valid, rp_uop[s].rob, flush_tag);
       rp_rewait[s] = take & other_used & ~other_ready[s] & other_waiting[s];
       rp_booked[s] = take & ~rp_rewait[s];
       replay_take[s] = rp_booked[s];
 
-      woken = '0;
-      woken.stamp = rp_stamp[s];
-      woken.passed = rp_passed[s] | ~stamp_live(rp_stamp[s], now);
+      woken_passed = rp_passed[s] | ~stamp_live(rp_stamp[s], now);
       if (!other_used || other_ready[s]) begin
-        other = SOURCE_READY;
+        other_is_spec = 1'b0;
+        other_value = '0;
+        other_passed = 1'b1;
       end else begin
-        other = '0;
-        other.spec = other_spec[s];
-        other.stamp = other_stamp[s];
-        other.passed = ~stamp_live(other_stamp[s], now);
+        other_is_spec = other_spec[s];
+        other_value = other_stamp[s];
+        other_passed = ~stamp_live(other_stamp[s], now);
       end
       replay_next[s] = '0;
       replay_next[s].valid = 1'b1;
@@ -733,11 +885,18 @@ module isq_dispatch
         2'd3: replay_next[s].pipe = 2'd2;
         default: replay_next[s].pipe = {1'b0, toggle};
       endcase
-      replay_next[s].spec = rp_spec[s] | other.spec;
+      replay_next[s].spec = rp_spec[s] | other_is_spec;
       replay_next[s].lat = latency_of(rp_uop[s].op_class, lat_alu, lat_branch, lat_mul, lat_load);
-      replay_next[s].src[0] = with_place(rp_wait_src2[s] ? other : woken, origin_next);
-      replay_next[s].src[1] = with_place(rp_wait_src2[s] ? woken : other, origin_next);
+      replay_next[s].passed = rp_wait_src2[s] ? {woken_passed, other_passed} : {other_passed, woken_passed};
+      replay_next[s].stamp = rp_wait_src2[s] ? {rp_stamp[s], other_value} : {other_value, rp_stamp[s]};
+      replay_next[s].bound = pair_bounds(replay_next[s].passed, replay_next[s].stamp);
       replay_next[s].uop = rp_uop[s];
+
+      // held entry
+      for (int j = 0; j < 2; j++) begin
+        replay_passed[s][j] = replay[s].passed[j] | (replay[s].stamp[j] == now_plus_5);
+      end
+      replay_bound[s] = pair_bounds(replay_passed[s], replay[s].stamp);
     end
   end
 
@@ -755,8 +914,9 @@ module isq_dispatch
       recent = {1'b0, book_valid[s*PIPES_PER_SLICE] & book_spec[s*PIPES_PER_SLICE]}
              + {1'b0, book_valid[s*PIPES_PER_SLICE+1] & book_spec[s*PIPES_PER_SLICE+1]}
              + {1'b0, book_valid[s*PIPES_PER_SLICE+2] & book_spec[s*PIPES_PER_SLICE+2]};
-      slack_next[s] = 8'd64 - ({1'b0, rq_used[s]} + {1'b0, spec_held[s]} + {7'd0, dr_valid[s]} + {6'd0, granted[s]}
-                               + {7'd0, replay[s].valid & replay[s].spec} + {6'd0, recent});
+      slack_next[s] = 8'd64 - ({1'b0, rq_used[s]} + {1'b0, spec_held[s]} + {7'd0, dr_valid[s]}
+                               + {7'd0, replay[s].valid & replay[s].spec} + {6'd0, recent})
+                    - {6'd0, granted[s]};
     end
   end
 
@@ -774,33 +934,30 @@ module isq_dispatch
   logic [SLICES-1:0] r_blocked;
   logic [SLICES-1:0] r_kill;
 
-  // bound of a dispatch lane: a source that was pending and whose producer
-  // booked last cycle takes the producer's rows from its write cycle on
-  function automatic logic [ROWS-1:0] lane_bound(input source_t [1:0] src, input logic [PREG_W-1:0] first,
-                                                 input logic [PREG_W-1:0] second, input record_t [SLICES-1:0][2:0] rec,
-                                                 input logic [SLICES-1:0][1:0][ROWS-1:0] bypass,
-                                                 input logic [ROWS-1:0] above_origin);
+  // rows of a dispatch lane: a source that was pending and whose producer
+  // booked last cycle takes the producer's rows from its write cycle on.
+  // the bypass rows are applied per record and not per source. this is
+  // exact because a lane that searches has each pending source named by
+  // exactly one record, and a lane that does not search has no rows that
+  // matter
+  function automatic logic [ROWS-1:0] lane_rows(input entry_t lane, input bounds_t bound,
+                                                input logic [1:0][RECORDS-1:0] match,
+                                                input logic [SLICES-1:0][1:0][ROWS-1:0] bypass,
+                                                input logic [ROWS-1:0] below_origin);
+    logic [RECORDS-1:0] needed;
     logic [ROWS-1:0] result;
-    result = '1;
-    for (int j = 0; j < 2; j++) begin
-      logic [ROWS-1:0] from_producer;
-      from_producer = '0;
-      for (int s = 0; s < SLICES; s++) begin
-        for (int l = 1; l < 3; l++) begin
-          from_producer = from_producer
-                        | ({ROWS{rec[s][l].valid & rec[s][l].dest_valid & (rec[s][l].dest == source_reg(first, second, j))}}
-                           & bypass[s][l-1]);
-        end
-      end
-      result = result & (src[j].pending ? from_producer
-                                        : bound_mask(src[j].passed, src[j].beyond, src[j].wrap,
-                                                     src[j].stamp[ROW_W-1:0], above_origin));
+    needed = (({RECORDS{lane.src[0].pending}} & match[0]) | ({RECORDS{lane.src[1].pending}} & match[1])) & rec_valid;
+    result = bound_rows(bound[0], below_origin) & bound_rows(bound[1], below_origin);
+    for (int k = 0; k < RECORDS; k++) begin
+      result = result & ~({ROWS{needed[k]}} & ~bypass[k/2][k%2]);
     end
     return result;
   endfunction
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
+      entry_t a;
+      entry_t b;
       logic a_alive;
       logic b_alive;
       logic a_ready;
@@ -817,18 +974,20 @@ module isq_dispatch
       logic b_grant;
       logic dr_free;
 
-      a_alive = a_view[s].valid;
-      b_alive = b_view[s].valid;
-      a_ready = ~a_view[s].src[0].pending & ~a_view[s].src[1].pending;
-      b_ready = ~b_view[s].src[0].pending & ~b_view[s].src[1].pending;
-      a_waits = a_view[s].src[0].waiting | a_view[s].src[1].waiting;
-      b_waits = b_view[s].src[0].waiting | b_view[s].src[1].waiting;
-      a_spec[s] = a_view[s].src[0].spec | a_view[s].src[1].spec;
-      b_spec[s] = b_view[s].src[0].spec | b_view[s].src[1].spec;
+      a = a_view[s].entry;
+      b = b_view[s].entry;
+      a_alive = a.valid;
+      b_alive = b.valid;
+      a_ready = ~a.src[0].pending & ~a.src[1].pending;
+      b_ready = ~b.src[0].pending & ~b.src[1].pending;
+      a_waits = a.src[0].waiting | a.src[1].waiting;
+      b_waits = b.src[0].waiting | b.src[1].waiting;
+      a_spec[s] = a.src[0].spec | a.src[1].spec;
+      b_spec[s] = b.src[0].spec | b.src[1].spec;
 
       // pipe claims, the replay lane first only when urgent
-      a_pipe_hot[s] = 3'b001 << a_view[s].pipe;
-      b_pipe_hot[s] = 3'b001 << b_view[s].pipe;
+      a_pipe_hot[s] = 3'b001 << a.pipe;
+      b_pipe_hot[s] = 3'b001 << b.pipe;
       // the replay lane keeps off the pipes the dispatch lanes hold, whether
       // or not they book this cycle, so that its pipe is known early
       claimed = ({3{lane_a[s].valid}} & a_pipe_hot[s]) | ({3{lane_b[s].valid}} & b_pipe_hot[s]);
@@ -851,7 +1010,7 @@ module isq_dispatch
       a_search[s] = a_alive & a_ready & ~a_waits & (~a_spec[s] | a_grant)
                   & ~(r_search[s] & ((r_pipe_hot[s] & a_pipe_hot[s]) != '0));
       b_search[s] = b_alive & b_ready & ~b_waits & (~b_spec[s] | b_grant)
-                  & ~(a_alive & a_ready & ~a_waits & (a_view[s].pipe == b_view[s].pipe))
+                  & ~(a_alive & a_ready & ~a_waits & (a.pipe == b.pipe))
                   & ~(r_search[s] & ((r_pipe_hot[s] & b_pipe_hot[s]) != '0));
       dr_free = ~dr_valid[s] | dr_taken[s];
       a_replay[s] = a_alive & a_ready & a_waits & dr_free & a_grant;
@@ -862,34 +1021,51 @@ module isq_dispatch
       lane_pipe[s][1] = a_pipe_hot[s];
       lane_pipe[s][2] = b_pipe_hot[s];
       lane_reads[s][0] = {1'b0, replay[s].uop.src1_valid} + {1'b0, replay[s].uop.src2_valid};
-      lane_reads[s][1] = {1'b0, a_view[s].uop.src1_valid} + {1'b0, a_view[s].uop.src2_valid};
-      lane_reads[s][2] = {1'b0, b_view[s].uop.src1_valid} + {1'b0, b_view[s].uop.src2_valid};
+      lane_reads[s][1] = {1'b0, a.uop.src1_valid} + {1'b0, a.uop.src2_valid};
+      lane_reads[s][2] = {1'b0, b.uop.src1_valid} + {1'b0, b.uop.src2_valid};
       lane_spec[s] = {b_spec[s], a_spec[s], replay[s].spec};
-      lane_dest[s] = {b_view[s].uop.dst_valid, a_view[s].uop.dst_valid, replay[s].uop.dst_valid};
-      lane_lat[s] = {b_view[s].lat, a_view[s].lat, replay[s].lat};
-      lane_rob[s] = {b_view[s].uop.rob, a_view[s].uop.rob, replay[s].uop.rob};
-      lane_mask[s][0] = bound_mask(replay[s].src[0].passed, replay[s].src[0].beyond, replay[s].src[0].wrap,
-                                   replay[s].src[0].stamp[ROW_W-1:0], upper)
-                      & bound_mask(replay[s].src[1].passed, replay[s].src[1].beyond, replay[s].src[1].wrap,
-                                   replay[s].src[1].stamp[ROW_W-1:0], upper);
-      lane_mask[s][1] = lane_bound(lane_a[s].src, lane_a[s].uop.src1, lane_a[s].uop.src2, record, bypass_mask, upper);
-      lane_mask[s][2] = lane_bound(lane_b[s].src, lane_b[s].uop.src1, lane_b[s].uop.src2, record, bypass_mask, upper);
+      lane_dest[s] = {b.uop.dst_valid, a.uop.dst_valid, replay[s].uop.dst_valid};
+      lane_lat[s] = {b_lat[s], a_lat[s], replay[s].lat};
+      lane_rob[s] = {b.uop.rob, a.uop.rob, replay[s].uop.rob};
+      lane_mask[s][0] = bound_rows(replay[s].bound[0], ~upper) & bound_rows(replay[s].bound[1], ~upper);
+      lane_mask[s][1] = lane_rows(lane_a[s], a_bound[s], a_match[s], bypass_mask, ~upper);
+      lane_mask[s][2] = lane_rows(lane_b[s], b_bound[s], b_match[s], bypass_mask, ~upper);
     end
   end
 
-  // lanes after booking
+  // lanes after booking. the queue pointers are prepared for none, one or
+  // two lanes leaving, so that the bookings only select among them
   logic [SLICES-1:0] a_leaves;
   logic [SLICES-1:0] b_leaves;
-  logic [SLICES-1:0][1:0] consumed;
+  logic [SLICES-1:0][2:0][QUEUE_W-1:0] head_after;
+  logic [SLICES-1:0][2:0][QUEUE_W:0] count_after;
+  logic [SLICES-1:0][QUEUE_W-1:0] head_next;
+  logic [SLICES-1:0][QUEUE_W:0] count_next;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      a_leaves[s] = ~a_view[s].valid | lane_booked[s][1] | a_replay[s];
-      b_leaves[s] = ~b_view[s].valid | lane_booked[s][2] | b_replay[s];
-      consumed[s] = {1'b0, a_leaves[s]} + {1'b0, b_leaves[s]};
-      if ({1'b0, consumed[s]} > available[s]) begin
-        consumed[s] = available[s][1:0];
+      for (int c = 0; c < 3; c++) begin
+        logic [QUEUE_W:0] taken;
+        taken = ((QUEUE_W + 1)'(c) > available[s]) ? available[s] : (QUEUE_W + 1)'(c);
+        head_after[s][c] = queue_head[s] + taken[QUEUE_W-1:0];
+        count_after[s][c] = available[s] - taken;
       end
+      a_leaves[s] = ~a_view[s].entry.valid | lane_booked[s][1] | a_replay[s];
+      b_leaves[s] = ~b_view[s].entry.valid | lane_booked[s][2] | b_replay[s];
+      case ({a_leaves[s], b_leaves[s]})
+        2'b00: begin
+          head_next[s] = head_after[s][0];
+          count_next[s] = count_after[s][0];
+        end
+        2'b11: begin
+          head_next[s] = head_after[s][2];
+          count_next[s] = count_after[s][2];
+        end
+        default: begin
+          head_next[s] = head_after[s][1];
+          count_next[s] = count_after[s][1];
+        end
+      endcase
     end
   end
 
@@ -924,7 +1100,7 @@ module isq_dispatch
         after = ({2'b00, available[s]} > (QUEUE_W + 3)'(c)) ? {2'b00, available[s]} - (QUEUE_W + 3)'(c) : '0;
         fits[c] = after + incoming <= (QUEUE_W + 3)'(QUEUE_DEPTH);
       end
-      case ({a_leaves[s], ~b_view[s].valid | b_replay[s]})
+      case ({a_leaves[s], ~b_view[s].entry.valid | b_replay[s]})
         2'b00: room_next = room_next & fits[0];
         2'b11: room_next = room_next & fits[2];
         default: room_next = room_next & fits[1];
@@ -938,6 +1114,12 @@ module isq_dispatch
       d1 <= '0;
       lane_a <= '0;
       lane_b <= '0;
+      a_lat <= '0;
+      b_lat <= '0;
+      a_bound <= '0;
+      b_bound <= '0;
+      a_match <= '0;
+      b_match <= '0;
       queue_head <= '0;
       queue_count <= '0;
       replay <= '0;
@@ -952,52 +1134,67 @@ module isq_dispatch
       if (room && d0_valid) begin
         toggle <= ~toggle;
       end
-      d1 <= room ? d1_next : d2_view;
+      for (int i = 0; i < LANES; i++) begin
+        d1[i] <= room ? d1_next[i] : d2_view[i].entry;
+      end
 
       for (int s = 0; s < SLICES; s++) begin
         case ({a_leaves[s], b_leaves[s]})
           2'b00: begin
-            lane_a[s] <= placed(a_view[s], origin_next);
-            lane_b[s] <= placed(b_view[s], origin_next);
+            lane_a[s] <= a_view[s].entry;
+            lane_b[s] <= b_view[s].entry;
+            a_bound[s] <= a_stay_bound[s];
+            b_bound[s] <= b_stay_bound[s];
+            a_match[s] <= a_stay_match[s];
+            b_match[s] <= b_stay_match[s];
           end
           2'b10: begin
-            lane_a[s] <= placed(b_view[s], origin_next);
-            lane_b[s] <= placed(refill_0[s], origin_next);
+            lane_a[s] <= b_view[s].entry;
+            lane_b[s] <= refill_0[s].entry;
+            a_lat[s] <= b_lat[s];
+            b_lat[s] <= refill_0_lat[s];
+            a_bound[s] <= b_stay_bound[s];
+            b_bound[s] <= refill_0_bound[s];
+            a_match[s] <= b_stay_match[s];
+            b_match[s] <= refill_0_match[s];
           end
           2'b01: begin
-            lane_a[s] <= placed(a_view[s], origin_next);
-            lane_b[s] <= placed(refill_0[s], origin_next);
+            lane_a[s] <= a_view[s].entry;
+            lane_b[s] <= refill_0[s].entry;
+            b_lat[s] <= refill_0_lat[s];
+            a_bound[s] <= a_stay_bound[s];
+            b_bound[s] <= refill_0_bound[s];
+            a_match[s] <= a_stay_match[s];
+            b_match[s] <= refill_0_match[s];
           end
           default: begin
-            lane_a[s] <= placed(refill_0[s], origin_next);
-            lane_b[s] <= placed(refill_1[s], origin_next);
+            lane_a[s] <= refill_0[s].entry;
+            lane_b[s] <= refill_1[s].entry;
+            a_lat[s] <= refill_0_lat[s];
+            b_lat[s] <= refill_1_lat[s];
+            a_bound[s] <= refill_0_bound[s];
+            b_bound[s] <= refill_1_bound[s];
+            a_match[s] <= refill_0_match[s];
+            b_match[s] <= refill_1_match[s];
           end
         endcase
-        queue_head[s] <= queue_head[s] + QUEUE_W'(consumed[s]);
-        queue_count[s] <= available[s] - {{(QUEUE_W-1){1'b0}}, consumed[s]};
+        queue_head[s] <= head_next[s];
+        queue_count[s] <= count_next[s];
         for (int q = 0; q < QUEUE_DEPTH; q++) begin
-          logic [QUEUE_W-1:0] slot;
-          logic written;
-          written = 1'b0;
-          for (int k = 0; k < LANES; k++) begin
-            slot = queue_head[s] + queue_count[s][QUEUE_W-1:0] + QUEUE_W'(k);
-            if (room && 3'(k) < arriving_count[s] && slot == QUEUE_W'(q)) begin
-              queue[s][q] <= arriving[s][k];
-              written = 1'b1;
-            end
+          entry_t written;
+          written = '0;
+          for (int i = 0; i < LANES; i++) begin
+            written = written | ({$bits(entry_t){queue_write[s][q][i]}} & d2_view[i].entry);
           end
-          if (!written) begin
-            queue[s][q] <= queue_view[s][q];
-          end
+          queue[s][q] <= (queue_write[s][q] != '0) ? written : queue_view[s][q].entry;
         end
 
         // replay hold
         if (replay_take[s]) begin
           replay[s] <= replay_next[s];
         end else if (replay[s].valid && !lane_booked[s][0] && !r_kill[s]) begin
-          for (int j = 0; j < 2; j++) begin
-            replay[s].src[j] <= with_place(source_after_cycle(replay[s].src[j], now), origin_next);
-          end
+          replay[s].passed <= replay_passed[s];
+          replay[s].bound <= replay_bound[s];
           // an ALU operation whose pipe a dispatch lane holds tries the other
           if (r_blocked[s] && kind_of(replay[s].uop.op_class) == 2'd0) begin
             replay[s].pipe[0] <= ~replay[s].pipe[0];
@@ -1025,37 +1222,36 @@ module isq_dispatch
         record[s][0].lat <= replay[s].lat;
         record[s][1].valid <= lane_booked[s][1] | a_replay[s];
         record[s][1].to_replay <= a_replay[s];
-        record[s][1].dest_valid <= a_view[s].uop.dst_valid;
-        record[s][1].dest <= a_view[s].uop.dst;
-        record[s][1].spec <= a_spec[s] | (a_view[s].uop.op_class == CLASS_LOAD);
-        record[s][1].lat <= a_view[s].lat;
+        record[s][1].dest_valid <= lane_a[s].uop.dst_valid;
+        record[s][1].dest <= lane_a[s].uop.dst;
+        record[s][1].spec <= a_spec[s] | (lane_a[s].uop.op_class == CLASS_LOAD);
+        record[s][1].lat <= a_lat[s];
         record[s][2].valid <= lane_booked[s][2] | b_replay[s];
         record[s][2].to_replay <= b_replay[s];
-        record[s][2].dest_valid <= b_view[s].uop.dst_valid;
-        record[s][2].dest <= b_view[s].uop.dst;
-        record[s][2].spec <= b_spec[s] | (b_view[s].uop.op_class == CLASS_LOAD);
-        record[s][2].lat <= b_view[s].lat;
+        record[s][2].dest_valid <= lane_b[s].uop.dst_valid;
+        record[s][2].dest <= lane_b[s].uop.dst;
+        record[s][2].spec <= b_spec[s] | (lane_b[s].uop.op_class == CLASS_LOAD);
+        record[s][2].lat <= b_lat[s];
       end
     end
   end
-
   // data of the dispatch-to-replay request and of the booked rows
   always_ff @(posedge clk_main) begin
     for (int s = 0; s < SLICES; s++) begin
       if (a_replay[s] || b_replay[s]) begin
-        dr_uop[s] <= a_replay[s] ? a_view[s].uop : b_view[s].uop;
-        dr_wait_src2[s] <= a_replay[s] ? ~a_view[s].src[0].waiting : ~b_view[s].src[0].waiting;
-        dr_spec[s] <= a_replay[s] ? (a_view[s].src[0].spec & ~a_view[s].src[0].waiting)
-                                    | (a_view[s].src[1].spec & ~a_view[s].src[1].waiting)
-                                  : (b_view[s].src[0].spec & ~b_view[s].src[0].waiting)
-                                    | (b_view[s].src[1].spec & ~b_view[s].src[1].waiting);
+        dr_uop[s] <= a_replay[s] ? a_view[s].entry.uop : b_view[s].entry.uop;
+        dr_wait_src2[s] <= a_replay[s] ? ~a_view[s].entry.src[0].waiting : ~b_view[s].entry.src[0].waiting;
+        dr_spec[s] <= a_replay[s] ? (a_view[s].entry.src[0].spec & ~a_view[s].entry.src[0].waiting)
+                                    | (a_view[s].entry.src[1].spec & ~a_view[s].entry.src[1].waiting)
+                                  : (b_view[s].entry.src[0].spec & ~b_view[s].entry.src[0].waiting)
+                                    | (b_view[s].entry.src[1].spec & ~b_view[s].entry.src[1].waiting);
       end
       for (int p = 0; p < PIPES_PER_SLICE; p++) begin
         if (a_pipe_hot[s][p] && a_search[s]) begin
-          book_uop[s*PIPES_PER_SLICE+p] <= a_view[s].uop;
+          book_uop[s*PIPES_PER_SLICE+p] <= a_view[s].entry.uop;
           book_spec[s*PIPES_PER_SLICE+p] <= a_spec[s];
         end else if (b_pipe_hot[s][p] && b_search[s]) begin
-          book_uop[s*PIPES_PER_SLICE+p] <= b_view[s].uop;
+          book_uop[s*PIPES_PER_SLICE+p] <= b_view[s].entry.uop;
           book_spec[s*PIPES_PER_SLICE+p] <= b_spec[s];
         end else begin
           book_uop[s*PIPES_PER_SLICE+p] <= replay[s].uop;

@@ -33,6 +33,8 @@ module isq_slice
 );
 
   localparam int P = PIPES_PER_SLICE;
+  localparam int GROUP = 8;
+  localparam int GROUPS = ROWS / GROUP;
 
   // the load and store pipe needs no write bus: every load has the same
   // latency and the pipe takes one booking per row, and stores write nothing
@@ -42,81 +44,70 @@ module isq_slice
     return (x << amount) | (x >> (ROWS - amount));
   endfunction
 
-  function automatic logic [ROWS-1:0] rotate_down(input logic [ROWS-1:0] x, input int amount);
-    return (x >> amount) | (x << (ROWS - amount));
+  // a move by a latency of 1 to 8 is one fixed step and three binary steps
+  function automatic logic [2:0] extra_steps(input logic [LAT_W-1:0] lat);
+    logic [LAT_W-1:0] less;
+    less = lat - 1'b1;
+    return less[2:0];
   endfunction
 
-  // x moved up by a latency of 1..8 rows
-  function automatic logic [ROWS-1:0] shift_by_latency(input logic [ROWS-1:0] x, input logic [LAT_W-1:0] lat);
+  function automatic logic [ROWS-1:0] move_up(input logic [ROWS-1:0] x, input logic [2:0] steps);
     logic [ROWS-1:0] result;
-    result = '0;
-    for (int j = 1; j <= LAT_MAX; j++) begin
-      result = result | ({ROWS{lat == LAT_W'(j)}} & rotate_up(x, j));
+    result = rotate_up(x, 1);
+    for (int k = 0; k < 3; k++) begin
+      result = steps[k] ? rotate_up(result, 1 << k) : result;
     end
     return result;
   endfunction
 
-  // x moved up by a - b rows, a and b being latencies of 1..8
-  function automatic logic [ROWS-1:0] shift_by_difference(input logic [ROWS-1:0] x, input logic [LAT_W-1:0] a,
-                                                           input logic [LAT_W-1:0] b);
-    logic [2*LAT_MAX-2:0] amount;
-    logic [ROWS-1:0] result;
-    amount = '0;
-    for (int j = 1; j <= LAT_MAX; j++) begin
-      for (int k = 1; k <= LAT_MAX; k++) begin
-        amount[j-k+LAT_MAX-1] = amount[j-k+LAT_MAX-1] | ((a == LAT_W'(j)) & (b == LAT_W'(k)));
-      end
-    end
-    result = '0;
-    for (int d = 0; d < 2 * LAT_MAX - 1; d++) begin
-      result = result | ({ROWS{amount[d]}} & rotate_up(x, (d - LAT_MAX + 1 + ROWS) % ROWS));
-    end
-    return result;
-  endfunction
+  // calendar and booked-row arrays; they are stored inverted because the
+  // kit's flip-flops have an inverted output only, which saves the inverter
+  // in the hold path of every bit
+  logic [P-1:0][ROWS-1:0] booked_n;
+  logic [P-1:0][ROWS-1:0] spec_flag_n;
+  logic [P-1:0][ROWS-1:0][1:0] reads_n;
+  logic [P-1:0][ROWS-1:0][ROB_W-1:0] tag_n;
+  logic [BUS_PIPES-1:0][ROWS-1:0] write_bus_n;
 
-  typedef struct packed {
-    logic any;
-    logic [ROWS-1:0] one;
-  } reach_t;
-
-  function automatic reach_t reach_from_origin(input logic [ROWS-1:0] x, input logic [ROWS-1:0] above);
-    logic [ROWS-1:0] high_one;
-    logic [ROWS-1:0] low_one;
-    reach_t result;
-    high_one = x & above;
-    low_one = x & ~above;
-    for (int step = 1; step < ROWS; step = step * 2) begin
-      high_one = high_one | (high_one << step);
-      low_one = low_one | (low_one << step);
-    end
-    result.one = (high_one & above) | ((low_one | {ROWS{high_one[ROWS-1]}}) & ~above);
-    result.any = high_one[ROWS-1] | low_one[ROWS-1];
-    return result;
-  endfunction
-
-  // the origin row is never set, so its wrapped neighbour does no harm
-  function automatic logic [ROWS-1:0] first_row(input logic [ROWS-1:0] x, input logic [ROWS-1:0] one);
-    return x & ~rotate_up(one, 1);
-  endfunction
-
-  // calendar and booked-row arrays
   logic [P-1:0][ROWS-1:0] booked;
   logic [P-1:0][ROWS-1:0] spec_flag;
   logic [P-1:0][ROWS-1:0][1:0] reads;
   logic [P-1:0][ROWS-1:0][ROB_W-1:0] tag;
   logic [BUS_PIPES-1:0][ROWS-1:0] write_bus;
 
+  assign booked = ~booked_n;
+  assign spec_flag = ~spec_flag_n;
+  assign reads = ~reads_n;
+  assign tag = ~tag_n;
+  assign write_bus = ~write_bus_n;
+
   // bookings of the previous cycle per lane, as a prefix from the chosen row
   logic [2:0][ROWS-1:0] last_prefix;
   logic [2:0] last_booked;
   logic [2:0][P-1:0] last_pipe;
-  logic [2:0][LAT_W-1:0] last_lat;
-  logic last_dest;
+  logic [2:0][2:0] last_steps;
+  logic [2:0] last_dest;
 
   // the origin row, now + 3, is the one cycle that no booking may take
   logic [ROWS-1:0] origin_hot;
 
   assign origin_hot = rotate_up(read_hot, 1);
+
+  // rows whose next one, two or four rows reach the origin
+  logic [2:0][ROWS-1:0] near_origin;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      near_origin[0][r] = origin_hot[(r + 1) % ROWS];
+      near_origin[1][r] = origin_hot[(r + 1) % ROWS] | origin_hot[(r + 2) % ROWS];
+      near_origin[2][r] = near_origin[1][r] | near_origin[1][(r + 2) % ROWS];
+    end
+  end
+
+  // origin outside rows a..b
+  function automatic logic origin_outside(input logic [ROWS-1:0] above, input int a, input int b);
+    return a == 0 ? ~above[b] : ~above[b] | above[a-1];
+  endfunction
 
   // flush compare: a tag is younger when tag - flush_tag - 1 lies below 256,
   // which is the carry out of tag + ~flush_tag; a distance of exactly 256
@@ -140,16 +131,27 @@ module isq_slice
     end
   end
 
-  // lane 2's booking of last cycle and its write row
+  // write rows of last cycle's bookings; a dispatch lane's row is the first
+  // of its bypass rows
   logic [2:0][ROWS-1:0] last_hot;
+  logic [2:0][ROWS-1:0] last_write;
   logic [BUS_PIPES-1:0][ROWS-1:0] last_bus;
+  logic [BUS_PIPES-1:0][ROWS-1:0] bus_seen;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
       last_hot[l] = last_prefix[l] & ~rotate_up(last_prefix[l], 1);
     end
+    last_write[0] = move_up(last_hot[0], last_steps[0]);
+    for (int k = 0; k < 2; k++) begin
+      last_write[k+1] = bypass_mask[k] & ~rotate_up(bypass_mask[k], 1);
+    end
     for (int p = 0; p < BUS_PIPES; p++) begin
-      last_bus[p] = {ROWS{last_pipe[2][p] & last_dest}} & shift_by_latency(last_hot[2], last_lat[2]);
+      last_bus[p] = '0;
+      for (int l = 0; l < 3; l++) begin
+        last_bus[p] = last_bus[p] | ({ROWS{last_pipe[l][p] & last_dest[l]}} & last_write[l]);
+      end
+      bus_seen[p] = write_bus[p] | last_bus[p];
     end
   end
 
@@ -157,14 +159,15 @@ module isq_slice
   // the far end of the window
   logic [P-1:0][ROWS-1:0] taken;
   logic [ROWS-1:0] spec_used;
-  logic [READ_PORTS:0][ROWS-1:0] used_within;
+  logic [4:1][ROWS-1:0] ports_left;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
       taken[p] = booked[p] & ~read_hot;
     end
     // reads per booking are 0, 1 or 2, so a row's count follows from how
-    // many of its bookings read two and how many read one
+    // many of its bookings read two and how many read one; a free slot holds
+    // no reads and no speculative flag
     for (int r = 0; r < ROWS; r++) begin
       logic [P-1:0] two;
       logic [P-1:0] one;
@@ -173,82 +176,70 @@ module isq_slice
       logic many_two;
       logic many_one;
       for (int p = 0; p < P; p++) begin
-        two[p] = taken[p][r] & reads[p][r][1];
-        one[p] = taken[p][r] & reads[p][r][0];
+        two[p] = reads[p][r][1];
+        one[p] = reads[p][r][0];
       end
       any_two = |two;
       any_one = |one;
       many_two = (two[0] & two[1]) | (two[0] & two[2]) | (two[1] & two[2]);
       many_one = (one[0] & one[1]) | (one[0] & one[2]) | (one[1] & one[2]);
-      used_within[0][r] = ~any_two & ~any_one;
-      used_within[1][r] = ~any_two & ~many_one;
-      used_within[2][r] = ~many_two & ~(any_two & any_one) & ~(&one);
-      used_within[3][r] = ~many_two & ~(any_two & many_one);
-      used_within[4][r] = 1'b1;
-      spec_used[r] = (taken[0][r] & spec_flag[0][r])
-                   | (taken[1][r] & spec_flag[1][r])
-                   | (taken[2][r] & spec_flag[2][r]);
+      ports_left[1][r] = read_hot[r] | (~many_two & ~(any_two & many_one));
+      ports_left[2][r] = read_hot[r] | (~many_two & ~(any_two & any_one) & ~(&one));
+      ports_left[3][r] = read_hot[r] | (~any_two & ~many_one);
+      ports_left[4][r] = read_hot[r] | (~any_two & ~any_one);
+      spec_used[r] = ~read_hot[r] & (spec_flag[0][r] | spec_flag[1][r] | spec_flag[2][r]);
     end
   end
 
-  // rows where reads of the given count still fit
-  function automatic logic [ROWS-1:0] ports_free(input logic [READ_PORTS:0][ROWS-1:0] used_limit,
-                                                 input logic [2:0] need);
+  // rows with room for the given reads
+  function automatic logic [ROWS-1:0] ports_free(input logic [4:1][ROWS-1:0] left, input logic [2:0] need);
     logic [ROWS-1:0] result;
-    result = '0;
-    for (int k = 0; k <= READ_PORTS; k++) begin
-      result = result | ({ROWS{need == 3'(READ_PORTS - k)}} & used_limit[k]);
+    result = {ROWS{need == 3'd0}};
+    for (int k = 1; k <= READ_PORTS; k++) begin
+      result = result | ({ROWS{need == 3'(k)}} & left[k]);
     end
     return result;
   endfunction
 
-  // candidate rows of each lane; lane_valid is applied after the row tests
-  // because it settles later than the calendar state
+  // row tests known before the lane's bound; a write cycle beyond the window
+  // end counts as a taken write bus
   logic [2:0][P-1:0] pipe;
-  logic [2:0][LAT_MAX:1] lat_hot;
-  logic [2:0][ROWS-1:0] fit;
+  logic [2:0][ROWS-1:0] room;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      pipe[l] = lane_valid[l] ? lane_pipe[l] : '0;
-      for (int j = 1; j <= LAT_MAX; j++) begin
-        lat_hot[l][j] = lane_lat[l] == LAT_W'(j);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int l = 0; l < 3; l++) begin
+      logic [2:0] steps;
+      logic [2:0] steps_dest;
+      logic [BUS_PIPES-1:0] bus_pipe;
+      logic [ROWS-1:0] bus_block;
       logic [ROWS-1:0] slot_taken;
-      logic [ROWS-1:0] bus_on_pipe;
-      logic [ROWS-1:0] bus_ahead;
-      logic [ROWS-1:0] near_end;
+      pipe[l] = lane_valid[l] ? lane_pipe[l] : '0;
+      steps = extra_steps(lane_lat[l]);
+      steps_dest = steps & {3{lane_dest[l]}};
+      bus_pipe = lane_pipe[l][BUS_PIPES-1:0] & {BUS_PIPES{lane_dest[l]}};
+      for (int r = 0; r < ROWS; r++) begin
+        bus_block[r] = (bus_pipe[0] & bus_seen[0][(r + 1) % ROWS])
+                     | (bus_pipe[1] & bus_seen[1][(r + 1) % ROWS])
+                     | (lane_dest[l] & near_origin[0][r]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        logic [ROWS-1:0] moved;
+        for (int r = 0; r < ROWS; r++) begin
+          moved[r] = (steps[k] & bus_block[(r + (1 << k)) % ROWS])
+                   | (steps_dest[k] & near_origin[k][r])
+                   | (~steps[k] & bus_block[r]);
+        end
+        bus_block = moved;
+      end
       slot_taken = '0;
-      bus_on_pipe = '0;
-      bus_ahead = '0;
-      near_end = '0;
       for (int p = 0; p < P; p++) begin
         slot_taken = slot_taken | ({ROWS{lane_pipe[l][p]}} & taken[p]);
       end
-      for (int p = 0; p < BUS_PIPES; p++) begin
-        bus_on_pipe = bus_on_pipe | ({ROWS{lane_pipe[l][p]}} & write_bus[p]);
-      end
-      for (int j = 1; j <= LAT_MAX; j++) begin
-        bus_ahead = bus_ahead | ({ROWS{lat_hot[l][j]}} & rotate_down(bus_on_pipe, j));
-      end
-      bus_ahead = bus_ahead
-                | ({ROWS{(lane_pipe[l][BUS_PIPES-1:0] & last_pipe[2][BUS_PIPES-1:0]) != '0 && last_dest}}
-                   & shift_by_difference(last_hot[2], last_lat[2], lane_lat[l]));
-      // the write bus must lie inside the window
-      for (int j = 1; j <= LAT_MAX; j++) begin
-        near_end = near_end | ({ROWS{lane_lat[l] >= LAT_W'(j)}} & rotate_down(origin_hot, j));
-      end
-      fit[l] = lane_mask[l]
-             & ~origin_hot
-             & ~slot_taken
-             & ports_free(used_within, {1'b0, lane_reads[l]})
-             & ~({ROWS{lane_spec[l]}} & spec_used)
-             & ~({ROWS{lane_dest[l]}} & (bus_ahead | near_end));
+      room[l] = ~origin_hot
+               & ~slot_taken
+               & ports_free(ports_left, {1'b0, lane_reads[l]})
+               & ~({ROWS{lane_spec[l]}} & spec_used)
+               & ~bus_block;
     end
   end
 
@@ -264,73 +255,182 @@ module isq_slice
   assign spec_01 = lane_spec[0] & lane_spec[1];
   assign spec_02 = lane_spec[0] & lane_spec[2];
   assign spec_12 = lane_spec[1] & lane_spec[2];
-  assign share_01 = ports_free(used_within, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]}) & ~{ROWS{spec_01}};
-  assign share_02 = ports_free(used_within, {1'b0, lane_reads[0]} + {1'b0, lane_reads[2]}) & ~{ROWS{spec_02}};
-  assign share_12 = ports_free(used_within, {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]}) & ~{ROWS{spec_12}};
-  assign share_012 = ports_free(used_within, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]})
+  assign share_01 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]}) & ~{ROWS{spec_01}};
+  assign share_02 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[2]}) & ~{ROWS{spec_02}};
+  assign share_12 = ports_free(ports_left, {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]}) & ~{ROWS{spec_12}};
+  assign share_012 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]})
                    & ~{ROWS{spec_01 | spec_02 | spec_12}};
 
-  // lane 0 takes its first row
-  reach_t count_0;
-  logic [ROWS-1:0] choice_0;
-
+  // candidate rows; the dispatch lanes skip every row where lane 0 fits and
+  // would not fit together with them, whether or not lane 0 takes that row,
+  // which keeps lane 0's search out of their path
   logic [ROWS-1:0] fit_0;
-
-  assign fit_0 = fit[0] & {ROWS{lane_valid[0]}};
-  assign count_0 = reach_from_origin(fit_0, upper);
-  assign choice_0 = first_row(fit_0, count_0.one);
-
-  // the dispatch lanes skip every row where lane 0 fits and would not fit
-  // together with them, whether or not lane 0 takes that row; this keeps
-  // lane 0's search out of their path
   logic [ROWS-1:0] open_1;
   logic [ROWS-1:0] open_2;
+  logic [ROWS-1:0] pair_full;
 
-  assign open_1 = fit[1] & ~(fit_0 & ~share_01);
-  assign open_2 = fit[2] & ~(fit_0 & ~share_02);
+  assign fit_0 = lane_mask[0] & room[0] & {ROWS{lane_valid[0]}};
+  assign open_1 = lane_mask[1] & room[1] & ~(fit_0 & ~share_01);
+  assign open_2 = lane_mask[2] & room[2] & ~(fit_0 & ~share_02);
+  assign pair_full = (fit_0 & ~share_012) | (~fit_0 & ~share_12);
 
-  // lane 1 takes its first open row
-  reach_t count_1;
-  logic [ROWS-1:0] choice_1;
+  // search from the origin in groups of eight rows: a prefix inside each
+  // group, a prefix over the groups, then one merge per row. Each prefix
+  // restarts at the origin, and the rows below the origin add the rows above
+  // it. The field one marks the rows from the first candidate to the window
+  // end, and two the rows from the second
+  typedef struct packed {
+    logic [ROWS-1:0] two;
+    logic [ROWS-1:0] one;
+  } reach_t;
 
-  assign count_1 = reach_from_origin(open_1, upper);
-  assign choice_1 = first_row(open_1, count_1.one) & {ROWS{lane_valid[1]}};
+  function automatic reach_t reach_from_origin(input logic [ROWS-1:0] x, input logic [ROWS-1:0] above,
+                                               input logic count_two);
+    logic [ROWS-1:0] one;
+    logic [ROWS-1:0] two;
+    logic [GROUPS-1:0] group_one;
+    logic [GROUPS-1:0] group_two;
+    logic top_one;
+    logic top_two;
+    reach_t result;
 
-  // lane 2 takes its first open row that lane 1 does not take, or shares
-  // with lane 1 within the sum of reads and the speculative slot
-  logic [ROWS-1:0] pair_fits;
-  logic [ROWS-1:0] open_2_free;
-  reach_t count_2;
+    // inside each group
+    one = x;
+    two = '0;
+    for (int k = 0; k < 3; k++) begin
+      logic [ROWS-1:0] next_one;
+      logic [ROWS-1:0] next_two;
+      next_one = one;
+      next_two = two;
+      for (int i = 0; i < ROWS; i++) begin
+        if ((i >> k) % 2 == 1) begin
+          int low;
+          logic pass;
+          low = ((i >> k) << k) - 1;
+          pass = origin_outside(above, low + 1, i);
+          next_one[i] = one[i] | (pass & one[low]);
+          if (count_two) begin
+            next_two[i] = two[i] | (pass & (two[low] | (one[i] & one[low])));
+          end
+        end
+      end
+      one = next_one;
+      two = next_two;
+    end
+
+    // over the groups
+    for (int g = 0; g < GROUPS; g++) begin
+      group_one[g] = one[GROUP * g + GROUP - 1];
+      group_two[g] = two[GROUP * g + GROUP - 1];
+    end
+    for (int k = 0; k < 3; k++) begin
+      logic [GROUPS-1:0] next_one;
+      logic [GROUPS-1:0] next_two;
+      next_one = group_one;
+      next_two = group_two;
+      for (int g = 0; g < GROUPS; g++) begin
+        if ((g >> k) % 2 == 1) begin
+          int low;
+          logic pass;
+          low = ((g >> k) << k) - 1;
+          pass = origin_outside(above, GROUP * (low + 1), GROUP * g + GROUP - 1);
+          next_one[g] = group_one[g] | (pass & group_one[low]);
+          if (count_two) begin
+            next_two[g] = group_two[g] | (pass & (group_two[low] | (group_one[g] & group_one[low])));
+          end
+        end
+      end
+      group_one = next_one;
+      group_two = next_two;
+    end
+
+    // merge: a group below the origin also takes the rows from the origin up
+    top_one = group_one[GROUPS-1];
+    top_two = group_two[GROUPS-1];
+    result.one = one;
+    result.two = two;
+    for (int g = 0; g < GROUPS; g++) begin
+      logic in_one;
+      logic in_two;
+      logic wraps;
+      if (g == 0) begin
+        in_one = 1'b0;
+        in_two = 1'b0;
+      end else begin
+        in_one = group_one[g-1];
+        in_two = group_two[g-1];
+      end
+      wraps = ~above[GROUP * g];
+      if (count_two) begin
+        in_two = in_two | (wraps & (top_two | (top_one & in_one)));
+      end
+      in_one = in_one | (wraps & top_one);
+      for (int i = GROUP * g; i < GROUP * g + GROUP; i++) begin
+        logic pass;
+        pass = origin_outside(above, GROUP * g, i);
+        result.one[i] = one[i] | (pass & in_one);
+        if (count_two) begin
+          result.two[i] = two[i] | (pass & (in_two | (one[i] & in_one)));
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // lane 2 takes its second candidate when lane 1 takes the row of its
+  // first and the two do not fit together there
+  reach_t reach_0;
+  reach_t reach_1;
+  reach_t reach_2;
+  logic [ROWS-1:0] first_0;
+  logic [ROWS-1:0] first_1;
+  logic [ROWS-1:0] first_2;
+  logic [ROWS-1:0] second_2;
+  logic [2:0] found;
+  logic found_second_2;
+  logic clash;
   logic [ROWS-1:0] choice_2;
 
-  assign pair_fits = (fit_0 & share_012) | (~fit_0 & share_12);
-  assign open_2_free = open_2 & ~(choice_1 & ~pair_fits);
-  assign count_2 = reach_from_origin(open_2_free, upper);
-  assign choice_2 = first_row(open_2_free, count_2.one) & {ROWS{lane_valid[2]}};
+  assign reach_0 = reach_from_origin(fit_0, upper, 1'b0);
+  assign reach_1 = reach_from_origin(open_1, upper, 1'b0);
+  assign reach_2 = reach_from_origin(open_2, upper, 1'b1);
 
-  assign lane_booked[0] = count_0.any;
-  assign lane_booked[1] = count_1.any & lane_valid[1];
-  assign lane_booked[2] = count_2.any & lane_valid[2];
+  // the origin row is never a candidate, so its wrapped neighbour does no harm
+  assign first_0 = fit_0 & ~rotate_up(reach_0.one, 1);
+  assign first_1 = open_1 & ~rotate_up(reach_1.one, 1);
+  assign first_2 = open_2 & ~rotate_up(reach_2.one, 1);
+  assign second_2 = open_2 & rotate_up(reach_2.one & ~reach_2.two, 1);
 
-  // write rows of lanes 0 and 1; lane 2 settles last, so its write bus is
-  // entered from the registered booking one cycle later and the row tests
-  // of that cycle look at it through last_bus
-  logic [1:0][ROWS-1:0] bus_row;
+  assign found[0] = |fit_0;
+  assign found[1] = |open_1;
+  assign found[2] = |open_2;
+  assign found_second_2 = |second_2;
 
-  assign bus_row[0] = shift_by_latency(choice_0, lane_lat[0]);
-  assign bus_row[1] = shift_by_latency(choice_1, lane_lat[1]);
+  always_comb begin
+    logic [GROUPS-1:0] group_clash;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_clash[g] = |(first_1[GROUP*g+:GROUP] & first_2[GROUP*g+:GROUP] & pair_full[GROUP*g+:GROUP]);
+    end
+    clash = lane_valid[1] & (|group_clash);
+  end
+  assign choice_2 = clash ? second_2 : first_2;
+
+  // lane_valid settles last, so lanes 1 and 2 apply it after the search
+
+  assign lane_booked[0] = found[0];
+  assign lane_booked[1] = found[1] & lane_valid[1];
+  assign lane_booked[2] = (clash ? found_second_2 : found[2]) & lane_valid[2];
 
   // per-pipe update
   logic [P-1:0][ROWS-1:0] set;
-  logic [BUS_PIPES-1:0][ROWS-1:0] set_bus;
   logic [P-1:0] set_spec;
   logic [P-1:0][1:0] set_reads;
   logic [P-1:0][ROB_W-1:0] set_rob;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      set[p] = ({ROWS{pipe[0][p]}} & choice_0)
-             | ({ROWS{pipe[1][p]}} & choice_1)
+      set[p] = ({ROWS{lane_pipe[0][p]}} & first_0)
+             | ({ROWS{pipe[1][p]}} & first_1)
              | ({ROWS{pipe[2][p]}} & choice_2);
       set_spec[p] = 1'b0;
       set_reads[p] = '0;
@@ -343,48 +443,54 @@ module isq_slice
     end
   end
 
+  // a slot's fields are written, held or cleared with the slot; a set slot
+  // is never kept. The fields have no reset and are clear from the second
+  // edge of the reset on
+  logic [P-1:0][ROWS-1:0] keep;
+
   always_comb begin
-    for (int p = 0; p < BUS_PIPES; p++) begin
-      set_bus[p] = ({ROWS{pipe[0][p] & lane_dest[0]}} & bus_row[0])
-                 | ({ROWS{pipe[1][p] & lane_dest[1]}} & bus_row[1]);
+    for (int p = 0; p < P; p++) begin
+      keep[p] = taken[p] & ~kill[p];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < P; p++) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (set[p][r]) begin
-          spec_flag[p][r] <= set_spec[p];
-          reads[p][r] <= set_reads[p];
-          tag[p][r] <= set_rob[p];
-        end
+        spec_flag_n[p][r] <= ~((spec_flag[p][r] & keep[p][r]) | (set_spec[p] & set[p][r]));
+        reads_n[p][r] <= ~((reads[p][r] & {2{keep[p][r]}}) | (set_reads[p] & {2{set[p][r]}}));
+        tag_n[p][r] <= ~((tag[p][r] & {ROB_W{keep[p][r]}}) | (set_rob[p] & {ROB_W{set[p][r]}}));
       end
     end
   end
 
+  // write buses are entered from the registered bookings one cycle later,
+  // and the row tests of that cycle look at them through last_bus
   always_ff @(posedge clk) begin
     if (rst) begin
-      booked <= '0;
-      write_bus <= '0;
+      booked_n <= '1;
+      write_bus_n <= '1;
       last_prefix <= '0;
       last_booked <= '0;
       last_pipe <= '0;
-      last_lat <= '0;
-      last_dest <= 1'b0;
+      last_steps <= '0;
+      last_dest <= '0;
     end else begin
       for (int p = 0; p < P; p++) begin
-        booked[p] <= set[p] | (booked[p] & ~read_hot & ~kill[p]);
+        booked_n[p] <= ~(set[p] | keep[p]);
       end
       for (int p = 0; p < BUS_PIPES; p++) begin
-        write_bus[p] <= set_bus[p] | ((write_bus[p] | last_bus[p]) & ~origin_hot);
+        write_bus_n[p] <= ~(bus_seen[p] & ~origin_hot);
       end
-      last_dest <= lane_dest[2];
-      last_prefix[0] <= count_0.one;
-      last_prefix[1] <= count_1.one & {ROWS{lane_valid[1]}};
-      last_prefix[2] <= count_2.one & {ROWS{lane_valid[2]}};
+      last_dest <= lane_dest;
+      last_prefix[0] <= reach_0.one;
+      last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
+      last_prefix[2] <= (clash ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
       last_booked <= lane_booked;
       last_pipe <= pipe;
-      last_lat <= lane_lat;
+      for (int l = 0; l < 3; l++) begin
+        last_steps[l] <= extra_steps(lane_lat[l]);
+      end
     end
   end
 
@@ -407,16 +513,21 @@ module isq_slice
   end
 
   // a dependent of last cycle's dispatch booking may use rows from the write
-  // cycle on; rows just past the origin are dropped because the rotation
-  // wraps the far end of the window onto them
+  // cycle on; rows that the move carries past the far end are dropped
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      logic [ROWS-1:0] wrapped;
-      wrapped = '0;
-      for (int j = 0; j < LAT_MAX; j++) begin
-        wrapped = wrapped | ({ROWS{last_lat[k+1] > LAT_W'(j)}} & rotate_up(origin_hot, j));
+      logic [2:0] steps;
+      logic [ROWS-1:0] rows;
+      steps = last_steps[k+1];
+      rows = rotate_up(last_prefix[k+1], 1) & ~origin_hot;
+      for (int s = 0; s < 3; s++) begin
+        logic [ROWS-1:0] moved;
+        for (int r = 0; r < ROWS; r++) begin
+          moved[r] = steps[s] ? rows[(r + ROWS - (1 << s)) % ROWS] & ~near_origin[s][(r + ROWS - (1 << s)) % ROWS] : rows[r];
+        end
+        rows = moved;
       end
-      bypass_mask[k] = shift_by_latency(last_prefix[k+1], last_lat[k+1]) & ~wrapped;
+      bypass_mask[k] = rows;
     end
   end
 
@@ -429,13 +540,33 @@ module isq_slice
   end
 
   // speculative bookings cancelled by the flush, at most one per row
+  logic [ROWS-1:0] spec_cancel;
+
   always_comb begin
-    spec_killed = '0;
+    logic [ROWS/2-1:0][1:0] sum_2;
+    logic [ROWS/4-1:0][2:0] sum_4;
+    logic [ROWS/8-1:0][3:0] sum_8;
+    logic [ROWS/16-1:0][4:0] sum_16;
+    logic [ROWS/32-1:0][5:0] sum_32;
     for (int r = 0; r < ROWS; r++) begin
-      spec_killed = spec_killed + {{ROW_W{1'b0}}, (booked[0][r] & spec_flag[0][r] & kill[0][r])
-                                                | (booked[1][r] & spec_flag[1][r] & kill[1][r])
-                                                | (booked[2][r] & spec_flag[2][r] & kill[2][r])};
+      spec_cancel[r] = (spec_flag[0][r] & kill[0][r]) | (spec_flag[1][r] & kill[1][r]) | (spec_flag[2][r] & kill[2][r]);
     end
+    for (int i = 0; i < ROWS / 2; i++) begin
+      sum_2[i] = {1'b0, spec_cancel[2*i]} + {1'b0, spec_cancel[2*i+1]};
+    end
+    for (int i = 0; i < ROWS / 4; i++) begin
+      sum_4[i] = {1'b0, sum_2[2*i]} + {1'b0, sum_2[2*i+1]};
+    end
+    for (int i = 0; i < ROWS / 8; i++) begin
+      sum_8[i] = {1'b0, sum_4[2*i]} + {1'b0, sum_4[2*i+1]};
+    end
+    for (int i = 0; i < ROWS / 16; i++) begin
+      sum_16[i] = {1'b0, sum_8[2*i]} + {1'b0, sum_8[2*i+1]};
+    end
+    for (int i = 0; i < ROWS / 32; i++) begin
+      sum_32[i] = {1'b0, sum_16[2*i]} + {1'b0, sum_16[2*i+1]};
+    end
+    spec_killed = {1'b0, sum_32[0]} + {1'b0, sum_32[1]};
   end
 
   assign active = (|booked) | (|write_bus) | (|last_booked);
@@ -474,15 +605,45 @@ module isq_slice
       else $error("booking outside the window");
   end
 
+  logic [P-1:0][ROWS-1:0] stale;
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        stale[p][r] = ~booked[p][r] & (spec_flag[p][r] | (reads[p][r] != '0) | (tag[p][r] != '0));
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) stale == '0)
+    else $error("fields set in a free calendar slot");
+
+  // last_bus holds every lane's write row of the previous cycle
+  logic [BUS_PIPES-1:0][ROWS-1:0] bus_overlap;
+
+  always_comb begin
+    for (int p = 0; p < BUS_PIPES; p++) begin
+      logic [2:0][ROWS-1:0] lane_bus;
+      for (int l = 0; l < 3; l++) begin
+        lane_bus[l] = {ROWS{last_pipe[l][p] & last_dest[l]}} & last_write[l];
+      end
+      bus_overlap[p] = (lane_bus[0] & lane_bus[1]) | (lane_bus[0] & lane_bus[2]) | (lane_bus[1] & lane_bus[2]);
+    end
+  end
+
   for (genvar p = 0; p < BUS_PIPES; p++) begin : g_bus_check
-    assert property (@(posedge clk) disable iff (rst) (set_bus[p] & (write_bus[p] | last_bus[p])) == '0)
-      else $error("write bus booked twice");
-    assert property (@(posedge clk) disable iff (rst) (last_bus[p] & write_bus[p]) == '0)
+    assert property (@(posedge clk) disable iff (rst) ((last_bus[p] & write_bus[p]) | bus_overlap[p]) == '0)
       else $error("write bus booked twice");
   end
 
   assert property (@(posedge clk) disable iff (rst)
                    (pipe[0] & pipe[1]) == '0 && (pipe[0] & pipe[2]) == '0 && (pipe[1] & pipe[2]) == '0)
     else $error("two booking lanes of a slice on one pipe");
+
+  for (genvar l = 0; l < 3; l++) begin : g_lat_check
+    assert property (@(posedge clk) disable iff (rst)
+                     !lane_valid[l] || (lane_lat[l] >= LAT_W'(1) && lane_lat[l] <= LAT_W'(LAT_MAX)))
+      else $error("booking lane latency outside 1 to 8");
+  end
 
 endmodule
