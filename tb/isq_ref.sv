@@ -21,6 +21,10 @@ package isq_ref_pkg;
   localparam int ROB_LIMIT = 192;
   localparam int HANG_CYCLES = 4000;
 
+  // cycles that a rebooking from replay is expected to take under full
+  // dispatch traffic, where an entry yields its pipe until it is urgent
+  localparam int REPLAY_GUESS = 12;
+
   // a March C- pass writes or reads every row in each of its six elements,
   // so no implementation finishes in fewer than 6 x 64 cycles
   localparam int MARCH_CYCLES = 6 * ROWS;
@@ -30,6 +34,9 @@ package isq_ref_pkg;
   // so rename keeps that register past the longest latency; a load whose
   // notices are still to come is covered by the discard bits instead
   localparam int SQUASH_HOLD = LAT_MAX + 2;
+
+  // a planned fill gap that waits for the test to release the fill
+  localparam int FILL_HELD = 1000000;
 
   class isq_op;
 
@@ -51,6 +58,8 @@ package isq_ref_pkg;
     logic [UOP_W-1:0] uop;
     bit reads_released;
     bit early_free;
+    longint ready_guess;
+    longint guess_cycle;
 
     // life in the block
     bit accepted;
@@ -77,6 +86,7 @@ package isq_ref_pkg;
     longint fill_write;
 
     // load behaviour chosen by a directed test
+    int want_dst;
     bit plan;
     bit plan_miss;
     int plan_outcome;
@@ -90,8 +100,10 @@ package isq_ref_pkg;
       arch_src[1] = src2;
       accept_cycle = -1;
       issue_cycle = -1;
+      guess_cycle = -1;
       cancel_cycle = -1;
       pipe = -1;
+      want_dst = -1;
       plan_outcome = -1;
     endfunction
 
@@ -186,6 +198,7 @@ package isq_ref_pkg;
     int flush_stall_pct;
     bit garbage;
     bit free_at_rename;
+    bit dataflow_guess;
 
     // drive values for the current cycle
     bit disp_valid;
@@ -214,6 +227,16 @@ package isq_ref_pkg;
     longint discards;
     longint last_progress;
     longint rename_stalls;
+    longint register_stalls;
+    longint rob_stalls;
+    longint offer_stalls;
+    longint pipe_issues[PIPES];
+    longint late_issues;
+    longint bound_issues;
+    longint renamed_sources;
+    longint inflight_sources;
+    longint group_sources;
+    longint load_sources;
     int max_outstanding;
 
     function new(longint unsigned seed);
@@ -278,6 +301,7 @@ package isq_ref_pkg;
       flush_per_mille = 0;
       flush_stall_pct = 0;
       free_at_rename = 0;
+      dataflow_guess = 0;
     endfunction
 
     function void set_peak_profile();
@@ -291,6 +315,7 @@ package isq_ref_pkg;
       fill_delay_min = 8;
       fill_delay_max = 16;
       free_at_rename = 1;
+      dataflow_guess = 1;
       next_forced_miss = cycle + miss_period;
     endfunction
 
@@ -415,12 +440,57 @@ package isq_ref_pkg;
 
     // rename
 
+    function longint issued_ready(isq_op producer);
+      if (producer.op_class == CLASS_LOAD && producer.outcome_sent && producer.miss)
+        return producer.fill_sent ? producer.fill_write : producer.issue_cycle + 64;
+      return producer.issue_cycle + producer.latency;
+    endfunction
+
+    // expected value cycles along the dataflow, oldest first, so that an
+    // operation still waiting for its own sources or in replay does not look
+    // ready 7 cycles after its acceptance
+    function void refresh_guesses();
+      isq_op op;
+      isq_op producer;
+      longint issue;
+      longint source;
+      for (int i = 0; i < rob.size(); i++) begin
+        op = rob[i];
+        if (op.issued) begin
+          op.ready_guess = issued_ready(op);
+        end else begin
+          issue = op.accept_cycle + 7;
+          if (issue <= cycle)
+            issue = cycle + REPLAY_GUESS;
+          for (int s = 0; s < 2; s++) begin
+            producer = op.producer[s];
+            if (producer == null || producer.cancelled)
+              continue;
+            if (!producer.issued)
+              source = (producer.guess_cycle == cycle) ? producer.ready_guess : cycle + 64;
+            else if (producer.op_class == CLASS_LOAD && producer.outcome_sent && producer.miss)
+              source = issued_ready(producer) + REPLAY_GUESS;
+            else
+              source = issued_ready(producer);
+            if (source > issue)
+              issue = source;
+          end
+          op.ready_guess = issue + op.latency;
+        end
+        op.guess_cycle = cycle;
+      end
+    endfunction
+
     function longint estimate_ready(int arch);
       isq_op producer;
       longint base;
       producer = preg_producer[map[arch]];
       if (producer == null || producer.cancelled)
         return 0;
+      if (dataflow_guess && producer.issued)
+        return issued_ready(producer);
+      if (dataflow_guess && producer.guess_cycle == cycle)
+        return producer.ready_guess;
       if (producer.issued)
         base = producer.issue_cycle;
       else if (producer.accepted)
@@ -456,6 +526,12 @@ package isq_ref_pkg;
           op.src[s] = map[op.arch_src[s]];
           op.producer[s] = preg_producer[op.src[s]];
           readers[op.src[s]]++;
+          renamed_sources++;
+          if (op.producer[s] != null && !written(op.producer[s])) begin
+            inflight_sources++;
+            group_sources += !op.producer[s].accepted;
+            load_sources += op.producer[s].op_class == CLASS_LOAD;
+          end
         end else begin
           op.src_valid[s] = 0;
           op.src[s] = garbage ? range(0, 255) : 0;
@@ -464,7 +540,10 @@ package isq_ref_pkg;
       end
       if (op.arch_dst != 0 && op.op_class != CLASS_STORE) begin
         op.dst_valid = 1;
-        op.dst = free_list.pop_front();
+        if (op.want_dst >= 0)
+          op.dst = op.want_dst;
+        else
+          op.dst = free_list.pop_front();
         op.old_dst = map[op.arch_dst];
         op.old_producer = preg_producer[op.old_dst];
         map[op.arch_dst] = op.dst;
@@ -493,16 +572,31 @@ package isq_ref_pkg;
       op.uop = u;
     endfunction
 
+    // a directed case takes a register off the free list for an operation's
+    // want_dst, which rename then gives it
+    function bit take_register(int preg);
+      for (int i = 0; i < free_list.size(); i++)
+        if (free_list[i] == preg) begin
+          free_list.delete(i);
+          return 1;
+        end
+      return 0;
+    endfunction
+
     function bit rename_group(isq_op ops[$]);
       int need;
       need = 0;
       for (int i = 0; i < ops.size(); i++)
-        if (ops[i].arch_dst != 0 && ops[i].op_class != CLASS_STORE)
+        if (ops[i].arch_dst != 0 && ops[i].op_class != CLASS_STORE && ops[i].want_dst < 0)
           need++;
-      if (free_list.size() < need)
+      if (free_list.size() < need) begin
+        register_stalls++;
         return 0;
-      if (rob.size() + ops.size() > ROB_LIMIT)
+      end
+      if (rob.size() + ops.size() > ROB_LIMIT) begin
+        rob_stalls++;
         return 0;
+      end
       for (int i = 0; i < ops.size(); i++)
         rename_op(ops[i]);
       return 1;
@@ -613,6 +707,8 @@ package isq_ref_pkg;
       isq_op first;
       int dst[3];
       int pick;
+      if (dataflow_guess)
+        refresh_guesses();
       dst[0] = range(1, ARCH_REGS - 1);
       dst[1] = 1 + (dst[0] + range(0, 9)) % (ARCH_REGS - 1);
       dst[2] = 1 + (dst[1] + range(0, 9)) % (ARCH_REGS - 1);
@@ -792,6 +888,27 @@ package isq_ref_pkg;
       end
     endfunction
 
+    // issues per pipe, and issues later than 4 cycles after the bound that
+    // acceptance and the sources' write cycles give
+    function void count_issue(isq_op op);
+      longint bound;
+      longint when;
+      if (mode != TRAFFIC_PEAK)
+        return;
+      bound = op.accept_cycle + 7;
+      for (int s = 0; s < 2; s++) begin
+        if (!op.src_valid[s] || op.producer[s] == null || op.producer[s].cancelled)
+          continue;
+        when = write_cycle(op.producer[s]);
+        if (when > bound)
+          bound = when;
+      end
+      pipe_issues[op.pipe]++;
+      bound_issues++;
+      if (cycle > bound + 4)
+        late_issues++;
+    endfunction
+
     function void observe_issue(logic [PIPES-1:0] valid, logic [PIPES*UOP_W-1:0] uops, int reset_edges);
       isq_op op;
       int reads[SLICES];
@@ -818,8 +935,10 @@ package isq_ref_pkg;
           fail($sformatf("pipe %0d cannot take class %0d but issued %s", p, op.op_class, op.describe()));
         if (!op.slices[p / PIPES_PER_SLICE])
           fail($sformatf("pipe %0d issued %s, accepted while slice %0d was disabled", p, op.describe(), p / PIPES_PER_SLICE));
-        if (!op.cancelled)
+        if (!op.cancelled) begin
           check_sources(op);
+          count_issue(op);
+        end
         reads[p / PIPES_PER_SLICE] += int'(op.src_valid[0]) + int'(op.src_valid[1]);
         if (op.dst_valid) begin
           when = cycle + op.latency;
@@ -925,6 +1044,14 @@ package isq_ref_pkg;
           op.fill_delay = 63;
         fill_q.push_back(op);
       end
+    endfunction
+
+    // a held fill is sent from this cycle on, with its write cycle delay cycles after the notice
+    function void release_fill(isq_op op, int delay);
+      if (!op.miss || op.fill_sent)
+        fail($sformatf("bench: %s has no held fill to release", op.describe()));
+      op.fill_earliest = cycle;
+      op.fill_delay = delay;
     endfunction
 
     function void plan_lsu();
@@ -1063,6 +1190,8 @@ package isq_ref_pkg;
       if (ready && !hold_active && enables == 2'b00)
         fail("disp_ready is high while no slice is enabled");
 
+      if (disp_valid && !ready && mode == TRAFFIC_PEAK)
+        offer_stalls++;
       if (disp_valid && ready) begin
         if (enables == 2'b00)
           fail("a group was accepted while no slice is enabled");

@@ -174,6 +174,7 @@ module isq_tb;
     end
   end
 
+
   // core clock tasks
 
   task automatic wait_cycles(int count);
@@ -227,6 +228,17 @@ module isq_tb;
     end
   endtask
 
+  task automatic wait_outcome(isq_op op, int limit = 500);
+    int waited;
+    waited = 0;
+    while (!op.outcome_sent) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s got no outcome within %0d cycles", op.describe(), limit));
+    end
+  endtask
+
   task automatic wait_until(longint when);
     while (cycle < when)
       @(posedge clk);
@@ -249,6 +261,10 @@ module isq_tb;
       ops.push_back(fourth);
     model.queue_group(ops);
   endtask
+
+  function automatic longint max_cycle(longint a, longint b);
+    return (a > b) ? a : b;
+  endfunction
 
   function automatic int delay_of(isq_op op);
     return int'(op.issue_cycle - op.accept_cycle);
@@ -680,6 +696,17 @@ module isq_tb;
     longint window;
     longint count;
     longint start_stalls;
+    longint start_register_stalls;
+    longint start_rob_stalls;
+    longint start_offer_stalls;
+    longint start_pipes[PIPES];
+    longint start_late;
+    longint start_bound;
+    longint start_sources;
+    longint start_inflight;
+    longint start_group;
+    longint start_loads;
+    longint issues;
     model.garbage = 0;
     model.set_peak_profile();
     model.mode = TRAFFIC_PEAK;
@@ -688,13 +715,37 @@ module isq_tb;
     start_ops = model.accepted_ops;
     start_ns = $realtime;
     start_stalls = model.rename_stalls;
+    start_register_stalls = model.register_stalls;
+    start_rob_stalls = model.rob_stalls;
+    start_offer_stalls = model.offer_stalls;
+    start_pipes = model.pipe_issues;
+    start_late = model.late_issues;
+    start_bound = model.bound_issues;
+    start_sources = model.renamed_sources;
+    start_inflight = model.inflight_sources;
+    start_group = model.group_sources;
+    start_loads = model.load_sources;
     wait_cycles(2500);
     window = cycle - start_cycle;
     count = model.accepted_ops - start_ops;
     end_ns = $realtime;
     model.mode = TRAFFIC_OFF;
     $display("peak window: %0d operations accepted in %0d cycles, %0d load misses in the run", count, window, model.misses);
-    $display("peak window: rename had no group to offer in %0d cycles", model.rename_stalls - start_stalls);
+    $display("peak window: rename had no group to offer in %0d cycles (%0d short of registers, %0d of ROB entries)",
+             model.rename_stalls - start_stalls, model.register_stalls - start_register_stalls,
+             model.rob_stalls - start_rob_stalls);
+    $display("peak window: a group waited on disp_ready low in %0d cycles", model.offer_stalls - start_offer_stalls);
+    $display("peak window: %0d sources renamed, %0d on values not yet written, %0d of them inside the group, %0d on loads",
+             model.renamed_sources - start_sources, model.inflight_sources - start_inflight,
+             model.group_sources - start_group, model.load_sources - start_loads);
+    $display("peak window: %0d of %0d operations issued more than 4 cycles after their bound",
+             model.late_issues - start_late, model.bound_issues - start_bound);
+    for (int p = 0; p < PIPES; p++) begin
+      issues = model.pipe_issues[p] - start_pipes[p];
+      $display("peak window: pipe %0d issued %0d operations", p, issues);
+      if (issues == 0)
+        fail($sformatf("the peak workload left pipe %0d unused", p));
+    end
     $display("FIGURE dispatch_per_100_cycles %0d", (count * 100) / window);
     $display("FIGURE peak_start_ns %0d", $rtoi(start_ns));
     $display("FIGURE peak_end_ns %0d", $rtoi(end_ns));
@@ -967,6 +1018,125 @@ module isq_tb;
     wait_quiet(1000);
   endtask
 
+  // counterexample C4, a full queue whose entries all need a speculative
+  // rebooking, in one slice. Both fills are held until the queue is full.
+  // The reload rebooks first and stays speculative until its late outcome,
+  // so the user rebooks as speculative with no free entry, and every store
+  // wakes speculative from the user's broadcast
+  task automatic replay_full_speculative(int store_count);
+    isq_op load;
+    isq_op far;
+    isq_op reload;
+    isq_op user;
+    isq_op stores[$];
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h1);
+    load = make(CLASS_LOAD, 5, 1);
+    load.set_plan(1, 1, FILL_HELD, 3);
+    far = make(CLASS_LOAD, 11, 2);
+    far.set_plan(1, 1, FILL_HELD, 3);
+    send(load, far);
+    wait_outcome(load);
+    wait_outcome(far);
+    wait_cycles(3);
+    reload = make(CLASS_LOAD, 12, 11);
+    reload.set_plan(0, LAT_MAX);
+    user = make(CLASS_ALU, 6, 5, 12);
+    send(reload);
+    send(user);
+    for (int k = 0; k < store_count; k++) begin
+      stores.push_back(make(CLASS_STORE, 0, 6, 2));
+      send(stores[k]);
+    end
+    wait_cycles(store_count + 40);
+    if (user.issued || reload.issued)
+      fail("bench: an operation waiting on a held fill issued");
+    model.release_fill(far, 3);
+    wait_cycles(2);
+    model.release_fill(load, 3);
+    foreach (stores[k])
+      wait_issued(stores[k], 1000);
+    wait_quiet(1000);
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // counterexample C5, an eligible entry against a dispatch operation that
+  // cannot book, in one slice. 63 stores and the early branch fill the
+  // queue, and the early branch reads a load whose outcome comes late, so it
+  // rebooks as speculative and keeps its entry in the hold. The blocker
+  // needs an entry too and holds pipe 0 in the oldest dispatch lane
+  task automatic replay_urgent_entry(bit speculative);
+    isq_op load;
+    isq_op other;
+    isq_op late;
+    isq_op early;
+    isq_op guess;
+    isq_op blocker;
+    longint notice;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h1);
+    load = make(CLASS_LOAD, 5, 1);
+    load.set_plan(1, 1, FILL_HELD, 3);
+    other = make(CLASS_LOAD, 11, 2);
+    other.set_plan(1, 1, FILL_HELD, 3);
+    send(load, other);
+    wait_outcome(load);
+    wait_outcome(other);
+    wait_cycles(3);
+    for (int k = 0; k < ROWS - 1; k++)
+      send(make(CLASS_STORE, 0, 5, 2));
+    wait_cycles(ROWS + 20);
+    late = make(CLASS_LOAD, 12, 4);
+    late.set_plan(0, LAT_MAX);
+    early = make(CLASS_BRANCH, 0, 11, 12);
+    send(late, early);
+    if (speculative) begin
+      guess = make(CLASS_LOAD, 13, 4);
+      guess.set_plan(0, LAT_MAX);
+      blocker = make(CLASS_BRANCH, 0, 13, 3);
+      send(guess, blocker);
+    end else begin
+      blocker = make(CLASS_BRANCH, 0, 5, 3);
+      send(blocker);
+    end
+    wait_accepted(early);
+    model.release_fill(other, 3);
+    while (!other.fill_sent)
+      wait_cycles(1);
+    notice = other.fill_write - other.fill_delay;
+    wait_issued(early, 300);
+    // in the queue six cycles after acceptance, eligible two cycles after
+    // the notice, urgent eight cycles later, presented two cycles after
+    // selection, issued four cycles after booking, and four of margin
+    if (early.issue_cycle > max_cycle(notice + 2, early.accept_cycle + 6) + 8 + 2 + 4 + 4)
+      fail($sformatf("C5: the woken entry %s issued %0d cycles after its fill notice, later than ageing allows",
+                     early.describe(), early.issue_cycle - notice));
+    model.release_fill(load, 3);
+    wait_quiet(1500);
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // counterexample C6 at load latency 8. The second load fails its check
+  // when the first misses, and its hit after the rebooking comes five cycles
+  // before its new write cycle. Its users stay booked on its old stamp,
+  // spread over the rows by the speculative slot, and those checked after
+  // the hit must still fail
+  task automatic replay_hit_before_write(int delay);
+    isq_op first;
+    isq_op second;
+    isq_op users[$];
+    first = make(CLASS_LOAD, 5, 1);
+    first.set_plan(1, 1, 0, delay);
+    second = make(CLASS_LOAD, 11, 5);
+    second.set_plan(0, 1);
+    send(first, second);
+    for (int k = 0; k < 12; k++)
+      users.push_back(make(CLASS_ALU, 12 + k % 4, 11, 2));
+    for (int k = 0; k < 12; k += 4)
+      send(users[k], users[k+1], users[k+2], users[k+3]);
+    wait_quiet(1000);
+    if (second.issue_cycle < 0)
+      fail("C6: the dependent load never issued");
+  endtask
+
   task automatic test_replay_stress();
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
@@ -974,6 +1144,11 @@ module isq_tb;
     replay_fill_before_failure(5);
     cfg_write_reg(CFG_LATENCY, 32'h8311);
     replay_fill_before_failure(8);
+    for (int delay = 5; delay <= 12; delay++)
+      replay_hit_before_write(delay);
+    replay_full_speculative(ROWS + 6);
+    replay_urgent_entry(0);
+    replay_urgent_entry(1);
     for (int offset = 0; offset <= 8; offset += 2)
       replay_unresolved_source(offset);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
@@ -1247,6 +1422,38 @@ module isq_tb;
 
   // memory test through the TAP
 
+  // a stored bit of the SRAM model flips just before one read of the last
+  // row of a March element: the second read of row 63 in macro 1, the fourth
+  // read of row 0 in macro 4 and the fifth read of row 63 in macro 7. The
+  // element rewrites the row after the read, so no other read sees the flip
+  localparam logic [7:0] FLIP_MAP = 8'b1001_0010;
+  bit flips_armed = 0;
+  int flip_reads[3];
+
+  always @(negedge clk) begin
+    if (flips_armed && dut.u_issue.g_pipe[1].u_queue.u_sram.bist_sel
+        && dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.ren_in
+        && dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.raddr_in == 6'd63) begin
+      flip_reads[0]++;
+      if (flip_reads[0] == 2)
+        dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.mem[63][17] = ~dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.mem[63][17];
+    end
+    if (flips_armed && dut.u_issue.g_pipe[4].u_queue.u_sram.bist_sel
+        && dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.ren_in
+        && dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.raddr_in == 6'd0) begin
+      flip_reads[1]++;
+      if (flip_reads[1] == 4)
+        dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.mem[0][40] = ~dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.mem[0][40];
+    end
+    if (flips_armed && dut.u_issue.g_slice[1].u_replay.u_sram.bist_sel
+        && dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.ren_in
+        && dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.raddr_in == 6'd63) begin
+      flip_reads[2]++;
+      if (flip_reads[2] == 5)
+        dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.mem[63][63] = ~dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.mem[63][63];
+    end
+  end
+
   task automatic test_mbist();
     logic [63:0] data;
     logic [10:0] status;
@@ -1289,6 +1496,24 @@ module isq_tb;
     model.mode = TRAFFIC_OFF;
     wait_quiet(2000);
     cfg_expect(CFG_STATUS, 32'h5, 32'hFFFF_FFFF);
+
+    // faults at the last rows of March elements
+    flip_reads = '{0, 0, 0};
+    flips_armed = 1;
+    mbist_start();
+    mbist_wait(status);
+    flips_armed = 0;
+    if (flip_reads[0] < 2 || flip_reads[1] < 4 || flip_reads[2] < 5)
+      fail($sformatf("bench: the memory test read the faulty rows %0d, %0d and %0d times", flip_reads[0], flip_reads[1],
+                     flip_reads[2]));
+    if (status !== {FLIP_MAP, 3'b110})
+      fail($sformatf("MBIST with faults at the last rows of March elements ended with status 0x%03h, expected 0x%03h",
+                     status, {FLIP_MAP, 3'b110}));
+    cfg_expect(CFG_STATUS, {16'h0, FLIP_MAP, 8'h0D}, 32'hFFFF_FFFF);
+    mbist_start();
+    mbist_wait(status);
+    if (status !== 11'b000_0000_0010)
+      fail($sformatf("MBIST after the faults ended with status 0x%03h", status));
 
     // a core reset clears the result
     core_reset_pulse(3);
@@ -1413,6 +1638,250 @@ module isq_tb;
       expect_prompt(probe[k], "single operation after a cancelled far booking");
   endtask
 
+  // groups that take one cycle each and leave the rows of a case alone
+  task automatic pad_groups(int count);
+    for (int k = 0; k < count; k++)
+      send(make(CLASS_BRANCH, 0, 30, 31));
+  endtask
+
+  // a flush tag and a far booking's tag that differ only in bit 0
+  task automatic review_flush_bit0(bit odd);
+    isq_op marker;
+    isq_op far;
+    isq_op gone;
+    logic [ROB_W-1:0] next;
+    wait_quiet(500);
+    send(make(CLASS_MUL, 20, 30, 31));
+    for (int k = 0; k < 4; k++)
+      send(make(CLASS_MUL, 20, 20, 31));
+    next = model.next_tag + ROB_W'(5);
+    if (next[0])
+      pad_groups(1);
+    if (odd) begin
+      far = make(CLASS_ALU, 24, 20, 31);
+      marker = make(CLASS_ALU, 25, 30);
+      gone = make(CLASS_ALU, 26, 20, 31);
+      send(far, marker, gone);
+    end else begin
+      marker = make(CLASS_ALU, 25, 30);
+      far = make(CLASS_ALU, 24, 20, 31);
+      send(marker, far);
+    end
+    wait_accepted(far);
+    wait_cycles(5);
+    if (far.issued)
+      fail("bench: the far booking issued before the flush");
+    if ((far.tag ^ marker.tag) != ROB_W'(1))
+      fail($sformatf("bench: tags 0x%03h and 0x%03h differ in more than bit 0", far.tag, marker.tag));
+    model.request_flush_tag(marker.tag);
+    wait_quiet(500);
+    if (odd && (far.cancelled || !far.issued))
+      fail($sformatf("%s, one older than the flush tag 0x%03h, did not issue", far.describe(), marker.tag));
+    if (!odd && !far.cancelled)
+      fail($sformatf("bench: %s, one younger than the flush tag, was not cancelled", far.describe()));
+  endtask
+
+  // a speculative multiply and a plain operation in D6 in one cycle. Once
+  // the multiply has passed, and before its register is ready, its user
+  // books as plain into a row whose speculative slots the blockers took in
+  // both slices
+  task automatic review_mixed_issue(bit miss);
+    isq_op load;
+    isq_op product;
+    isq_op guess;
+    isq_op plain;
+    isq_op slow;
+    isq_op user;
+    isq_op blockers[4];
+    wait_quiet(500);
+    load = make(CLASS_LOAD, 5, 30);
+    load.set_plan(miss, 2, 0, 6);
+    product = make(CLASS_MUL, 6, 30, 31);
+    send(load, product);
+    guess = make(CLASS_MUL, 7, 5, 31);
+    plain = make(CLASS_ALU, 8, 6, 31);
+    send(guess, plain);
+    pad_groups(4);
+    slow = make(CLASS_LOAD, 27, 30);
+    slow.set_plan(0, 2);
+    send(slow);
+    foreach (blockers[k])
+      blockers[k] = make(CLASS_ALU, 0, 27, 31);
+    send(blockers[0], blockers[1], blockers[2], blockers[3]);
+    pad_groups(3);
+    user = make(CLASS_STORE, 0, 7, 31);
+    send(user);
+    wait_quiet(800);
+    expect_back_to_back(product, plain, "plain beside speculative");
+    if (!miss) begin
+      if (guess.issue_cycle != plain.issue_cycle)
+        fail($sformatf("bench: %s and %s did not meet in one issue cycle", guess.describe(), plain.describe()));
+      if (delay_of(user) != LATENCY_LIMIT)
+        fail($sformatf("consumer %s of a speculative operation that passed its check issued %0d cycles after acceptance, not %0d",
+                       user.describe(), delay_of(user), LATENCY_LIMIT));
+    end
+  endtask
+
+  // a register one middle bit away from the load's settles while the load's
+  // outcome is still due, so the user of the load must still book as
+  // speculative and keep off the rows whose speculative slots the blockers
+  // took
+  task automatic review_settle_neighbour(int bit_index);
+    isq_op early;
+    isq_op guess;
+    isq_op load;
+    isq_op user;
+    isq_op blockers[4];
+    int first;
+    int second;
+    wait_quiet(800);
+    first = -1;
+    for (int r = ARCH_REGS; r < NUM_PREGS && first < 0; r++)
+      if ((r ^ (1 << bit_index)) < NUM_PREGS && model.free_list.size() > 0) begin
+        bit found_first;
+        bit found_second;
+        found_first = 0;
+        found_second = 0;
+        foreach (model.free_list[i]) begin
+          found_first |= model.free_list[i] == r;
+          found_second |= model.free_list[i] == (r ^ (1 << bit_index));
+        end
+        if (found_first && found_second)
+          first = r;
+      end
+    if (first < 0) begin
+      fail($sformatf("bench: no two free registers differ only in bit %0d", bit_index));
+      return;
+    end
+    second = first ^ (1 << bit_index);
+    void'(model.take_register(first));
+    void'(model.take_register(second));
+    early = make(CLASS_LOAD, 26, 30);
+    early.set_plan(0, 1);
+    send(early);
+    guess = make(CLASS_ALU, 24, 26, 31);
+    guess.want_dst = second;
+    send(guess);
+    pad_groups(2);
+    load = make(CLASS_LOAD, 25, 30);
+    load.want_dst = first;
+    load.set_plan(0, LAT_MAX - 3);
+    send(load);
+    pad_groups(8);
+    foreach (blockers[k])
+      blockers[k] = make(CLASS_ALU, 0, 25, 31);
+    send(blockers[0], blockers[1], blockers[2], blockers[3]);
+    user = make(CLASS_STORE, 0, 25, 30);
+    send(user);
+    wait_quiet(800);
+    if (guess.issue_cycle >= load.issue_cycle + 5)
+      fail($sformatf("bench: %s passed its check after the outcome of %s", guess.describe(), load.describe()));
+    if (delay_of(user) <= LATENCY_LIMIT)
+      fail($sformatf("consumer %s of p%0d booked as plain after p%0d settled, issued %0d cycles after acceptance",
+                     user.describe(), first, second, delay_of(user)));
+  endtask
+
+  // a plain booking on lane B beside a speculative one on lane A. Its user
+  // through the scoreboard books as plain into a row whose speculative slot
+  // is taken
+  task automatic review_third_lane(int slice);
+    isq_op slow;
+    isq_op guess;
+    isq_op plain;
+    isq_op other;
+    isq_op near;
+    isq_op user;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    slow = make(CLASS_LOAD, 27, 30);
+    slow.set_plan(0, 2);
+    send(slow);
+    guess = make(CLASS_ALU, 0, 27, 31);
+    plain = make(CLASS_ALU, 23, 30);
+    send(guess, plain);
+    other = make(CLASS_ALU, 0, 27, 31);
+    near = make(CLASS_STORE, 0, 23, 31);
+    send(other, near);
+    pad_groups(2);
+    user = make(CLASS_STORE, 0, 23, 31);
+    send(user);
+    wait_quiet(800);
+    if (guess.issue_cycle < 0 || plain.issue_cycle != plain.accept_cycle + LATENCY_LIMIT)
+      fail($sformatf("bench: %s did not book on its slice's second dispatch lane at once", plain.describe()));
+    expect_back_to_back(plain, near, "consumer through the booking record");
+    if (delay_of(user) != LATENCY_LIMIT)
+      fail($sformatf("consumer %s of the plain %s issued %0d cycles after acceptance, not %0d",
+                     user.describe(), plain.describe(), delay_of(user), LATENCY_LIMIT));
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // entries woken under steady branches on their pipe in both slices. An
+  // entry behind another of its slice waits in the queue and is urgent
+  // when it reaches the hold
+  task automatic review_urgent_steady(int count);
+    isq_op load;
+    isq_op entries[$];
+    longint notice;
+    wait_quiet(500);
+    load = make(CLASS_LOAD, 5, 30);
+    load.set_plan(1, 1, FILL_HELD, 3);
+    send(load);
+    wait_outcome(load);
+    wait_cycles(3);
+    for (int k = 0; k < count; k++) begin
+      entries.push_back(make(CLASS_BRANCH, 0, 5, 31));
+      send(entries[k]);
+    end
+    wait_cycles(12);
+    for (int k = 0; k < 40; k++)
+      send(make(CLASS_BRANCH, 0, 30, 31), make(CLASS_BRANCH, 0, 31, 30), make(CLASS_BRANCH, 0, 30, 31),
+           make(CLASS_BRANCH, 0, 31, 30));
+    wait_cycles(6);
+    model.release_fill(load, 3);
+    while (!load.fill_sent)
+      wait_cycles(1);
+    notice = load.fill_write - load.fill_delay;
+    // eligible two cycles after the notice, urgent eight cycles later,
+    // presented two cycles after selection, issued four cycles after
+    // booking, three cycles more for each entry ahead in the slice, and two
+    // of margin
+    foreach (entries[k]) begin
+      int ahead;
+      wait_issued(entries[k], 300);
+      ahead = 0;
+      for (int j = 0; j < k; j++)
+        ahead += entries[j].pipe / PIPES_PER_SLICE == entries[k].pipe / PIPES_PER_SLICE;
+      if (entries[k].issue_cycle > notice + 2 + 8 + 2 + 4 + 3 * ahead + 2)
+        fail($sformatf("the woken entry %s issued %0d cycles after its fill notice under steady dispatch on its pipe",
+                       entries[k].describe(), entries[k].issue_cycle - notice));
+    end
+    wait_quiet(800);
+  endtask
+
+  // a row with three reads taken must still admit a one-read multiply that
+  // books a cycle later, and not a two-read one
+  task automatic review_read_count(bit fits);
+    isq_op producer;
+    isq_op branch;
+    isq_op load;
+    isq_op user;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h1);
+    producer = make(CLASS_MUL, 20, 30);
+    send(producer);
+    branch = make(CLASS_BRANCH, 0, 20, 31);
+    load = make(CLASS_LOAD, 21, 20);
+    load.set_plan(0);
+    user = fits ? make(CLASS_MUL, 22, 20) : make(CLASS_MUL, 22, 20, 31);
+    send(branch, load, user);
+    wait_quiet(500);
+    expect_back_to_back(producer, branch, "three reads in a row");
+    expect_back_to_back(producer, load, "three reads in a row");
+    if (fits)
+      expect_back_to_back(producer, user, "one-read operation into a row with three reads");
+    else if (user.issue_cycle == load.issue_cycle)
+      fail($sformatf("%s took a fifth read in a row", user.describe()));
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
   task automatic test_review();
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
@@ -1425,6 +1894,22 @@ module isq_tb;
     review_gate_before_fill(140);
     review_cancelled_bus();
     review_prompt_sweep();
+    for (int round = 0; round < 4; round++)
+      review_flush_bit0(round % 2);
+    review_urgent_steady(1);
+    review_urgent_steady(2);
+    review_urgent_steady(4);
+    review_read_count(1);
+    review_read_count(0);
+    review_third_lane(0);
+    review_third_lane(1);
+    cfg_write_reg(CFG_LATENCY, 32'h5511);
+    review_mixed_issue(0);
+    review_mixed_issue(1);
+    cfg_write_reg(CFG_LATENCY, 32'h8311);
+    for (int bit_index = 1; bit_index <= 4; bit_index++)
+      review_settle_neighbour(bit_index);
+    cfg_write_reg(CFG_LATENCY, 32'h5311);
 
     model.mode = TRAFFIC_RANDOM;
     model.class_weight = '{30, 0, 20, 10, 40};
