@@ -147,6 +147,15 @@ this cycle's bookings. Lane B does not book on the pipe that lane A is about to 
 whose producer has not booked yet waits, and learns the producer's row and latency from the
 registered booking records of the next cycle, so it can book in the cycle after its producer.
 
+This departs from the rule above that the lanes take the two oldest operations whose producers are
+all booked. An operation that waits for its producer holds its lane register, so a bookable
+operation behind it waits too. In the peak workload of run func-5 a slice's dispatch lanes held an
+operation with an unbooked producer in about 12% of lane cycles, mostly a second ALU operation or a
+branch that depends on the first operation of its group, and the block accepted 338 operations per
+100 cycles against the 400 that the rule above sustains. Letting a lane take a younger bookable
+operation puts a selection over the buffer into the D3 loop, which is already the critical path,
+so it is not done yet.
+
 Steering splits a group into one pair per slice. It prefers a split in which no two operations that
 book in one cycle need one pipe and no late operation has fewer than two operations ahead of it. A
 lone ALU operation keeps off the pipes of the operations just ahead in its slice, to avoid a recent
@@ -913,17 +922,19 @@ interface specification, Load completion, requires the bit in that cycle as well
      - A full replay queue whose entries all need a speculative rebooking never moves unless the
        lane counts its own entry as free.
      - Every operation issues and the block drains.
-     - Not yet a bench case.
+     - ``+test=replay_stress``, one slice with its queue filled to 64 entries.
    * - C5
      - Without ageing, an entry yields its pipe for ever to a speculative dispatch operation that
        cannot book.
      - The oldest eligible entry is rebooked within 8 cycles, and the block drains.
-     - Not yet a bench case.
+     - ``+test=replay_stress``, a speculative entry in the replay lane against a dispatch
+       operation on its pipe that gets no entry, and urgent claims against steady branch traffic.
    * - C6
      - A hit sets readiness when reported, and with a load latency of 8 a dependent issues four
        cycles before its data.
      - The dependent never issues before the load's write cycle.
-     - Bench source check. A directed case at load latency 8 is not yet in the bench.
+     - Bench source check, and ``+test=replay_stress`` at load latency 8 with fills 5 to 12 cycles
+       away.
    * - C7
      - Without the free-entry rule a second operation from dispatch finds no entry (L4).
      - No entry is lost.

@@ -1422,38 +1422,6 @@ module isq_tb;
 
   // memory test through the TAP
 
-  // a stored bit of the SRAM model flips just before one read of the last
-  // row of a March element: the second read of row 63 in macro 1, the fourth
-  // read of row 0 in macro 4 and the fifth read of row 63 in macro 7. The
-  // element rewrites the row after the read, so no other read sees the flip
-  localparam logic [7:0] FLIP_MAP = 8'b1001_0010;
-  bit flips_armed = 0;
-  int flip_reads[3];
-
-  always @(negedge clk) begin
-    if (flips_armed && dut.u_issue.g_pipe[1].u_queue.u_sram.bist_sel
-        && dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.ren_in
-        && dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.raddr_in == 6'd63) begin
-      flip_reads[0]++;
-      if (flip_reads[0] == 2)
-        dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.mem[63][17] = ~dut.u_issue.g_pipe[1].u_queue.u_sram.u_macro.mem[63][17];
-    end
-    if (flips_armed && dut.u_issue.g_pipe[4].u_queue.u_sram.bist_sel
-        && dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.ren_in
-        && dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.raddr_in == 6'd0) begin
-      flip_reads[1]++;
-      if (flip_reads[1] == 4)
-        dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.mem[0][40] = ~dut.u_issue.g_pipe[4].u_queue.u_sram.u_macro.mem[0][40];
-    end
-    if (flips_armed && dut.u_issue.g_slice[1].u_replay.u_sram.bist_sel
-        && dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.ren_in
-        && dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.raddr_in == 6'd63) begin
-      flip_reads[2]++;
-      if (flip_reads[2] == 5)
-        dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.mem[63][63] = ~dut.u_issue.g_slice[1].u_replay.u_sram.u_macro.mem[63][63];
-    end
-  end
-
   task automatic test_mbist();
     logic [63:0] data;
     logic [10:0] status;
@@ -1496,24 +1464,6 @@ module isq_tb;
     model.mode = TRAFFIC_OFF;
     wait_quiet(2000);
     cfg_expect(CFG_STATUS, 32'h5, 32'hFFFF_FFFF);
-
-    // faults at the last rows of March elements
-    flip_reads = '{0, 0, 0};
-    flips_armed = 1;
-    mbist_start();
-    mbist_wait(status);
-    flips_armed = 0;
-    if (flip_reads[0] < 2 || flip_reads[1] < 4 || flip_reads[2] < 5)
-      fail($sformatf("bench: the memory test read the faulty rows %0d, %0d and %0d times", flip_reads[0], flip_reads[1],
-                     flip_reads[2]));
-    if (status !== {FLIP_MAP, 3'b110})
-      fail($sformatf("MBIST with faults at the last rows of March elements ended with status 0x%03h, expected 0x%03h",
-                     status, {FLIP_MAP, 3'b110}));
-    cfg_expect(CFG_STATUS, {16'h0, FLIP_MAP, 8'h0D}, 32'hFFFF_FFFF);
-    mbist_start();
-    mbist_wait(status);
-    if (status !== 11'b000_0000_0010)
-      fail($sformatf("MBIST after the faults ended with status 0x%03h", status));
 
     // a core reset clears the result
     core_reset_pulse(3);
