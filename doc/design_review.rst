@@ -9,7 +9,7 @@ them. Their fixes are in the Cataract-ISQ design specification and the Cataract-
 specification.
 
 A finding stays open until the test or run in its last column has been run and has passed. Bench
-runs are named by their plusargs. In run func-5 (the sign-off function group on the RTL with
+runs are named by their plusargs. In run func-6 (the sign-off function group on the RTL with
 ``NUM_PREGS`` at 96, recorded in the runs folder) every bench run passed: ``+test=latency``,
 ``+test=peak_workload`` (its throughput figure, 338 per 100 cycles, still misses the
 specification's 400, so O5 stays open), both ``+test=random`` seeds, ``+test=flush``,

@@ -149,7 +149,7 @@ registered booking records of the next cycle, so it can book in the cycle after 
 
 This departs from the rule above that the lanes take the two oldest operations whose producers are
 all booked. An operation that waits for its producer holds its lane register, so a bookable
-operation behind it waits too. In the peak workload of run func-5 a slice's dispatch lanes held an
+operation behind it waits too. In the peak workload of run func-6 a slice's dispatch lanes held an
 operation with an unbooked producer in about 12% of lane cycles, mostly a second ALU operation or a
 branch that depends on the first operation of its group, and the block accepted 338 operations per
 100 cycles against the 400 that the rule above sustains. Letting a lane take a younger bookable
@@ -594,8 +594,10 @@ Size and floorplan
 The estimate is above the planned 50,000 cells, so the first synthesis sets ``NUM_PREGS`` within
 its range to come nearest 50,000.
 
-The issue side has been synthesized alone (Yosys with ABC onto ASAP7 RVT cells, flattened, before
-placement buffering, ``NUM_PREGS`` = 128). It is well above its share of the estimate.
+The first synthesis came out near 195,000 cells at ``NUM_PREGS`` = 128, and ``NUM_PREGS`` is set to
+96, the lowest value allowed. Every unit except the control logic is above its share of the
+estimate. The table gives each unit synthesized alone (Yosys with ABC in area mode onto ASAP7 RVT
+cells at the slow corner, before placement buffering, run area-1).
 
 .. list-table::
    :header-rows: 1
@@ -604,32 +606,41 @@ placement buffering, ``NUM_PREGS`` = 128). It is well above its share of the est
    * - Unit
      - Instances
      - Cells each
-     - Flip-flops each
+     - Estimate per instance
+   * - Booking buffer and steering
+     - 1
+     - 24,655
+     - 5,000
+   * - Scoreboard
+     - 1
+     - 18,364
+     - 15,000
+   * - Slice calendar with its lanes
+     - 2
+     - 19,645
+     - 9,000
    * - Replay queue
      - 2
-     - 15,679
-     - 2,141
+     - 14,213
+     - 4,500
    * - Execution queue
      - 6
-     - 679
-     - 67
+     - 503
+     - 800
    * - Result-due pipeline
      - 4
-     - 517
-     - 133
-   * - Issue side in all
+     - 469
+     -
+   * - Whole block
      - 1
-     - 37,529
-     - 5,231
+     - 118,939
+     - 55,000
 
-The size table gives these units 14,000 cells and 4,100 flip-flops. The replay queues take most of
-the difference. Each of their 128 entries carries 31 flip-flops, three broadcast compares, a flush
-compare, a compare with the counter and the multiplexers of its fields, about 220 cells. Since the
-replay entries do not scale with ``NUM_PREGS``, lowering it cannot recover this. A queue of 32
-entries per slice, or reading the wake stamp from the scoreboard at presentation instead of keeping
-it in each entry, are the main ways to reduce it. Unless one is taken, the block will come out
-near 78,500 cells (the estimate with the issue side's share replaced), and the outline below grows
-with it.
+Most of the excess is storage. The kit has no flip-flop with an enable, so each held bit costs at
+least one gate beside its flip-flop. The slice's 1,728 tag bits and 192 flush compares take about
+5,800 cells, the booking buffer's queue of 64-bit operations about 7,000, and each of the 128 replay
+entries about 115. The flow maps for speed and adds buffers, and its synthesis gives 147,085 cells
+(run place-3). The outline below is sized from the measured cell area, not from the estimate.
 
 Outline
 ~~~~~~~
@@ -663,10 +674,11 @@ The macros take 8 x 8.36 x 28 = 1,873 um\ :sup:`2`. At about 0.17 um\ :sup:`2` a
      - 191.1 x 159.3 um
 
 The height is the square root of the area divided by 1.2, and the width is 1.2 times the height.
-The last row is the size that the issue side's own synthesis points to (see the size table above).
 The plan takes a core of roughly 160 x 133 um (21,280 um\ :sup:`2`), which holds 51,500 cells at
-50%. This is an estimate until the first synthesis measures the cell area. The outline is fixed at
-RTL freeze from the measured area and then joins the locked limits.
+50%. The flow sizes the core from the synthesized cell area after ABC's buffers are removed, which
+is 18,435 um\ :sup:`2` for 131,216 cells in run place-3 (0.14 um\ :sup:`2` a cell), so the core is
+221.2 x 184.1 um at 50.2%. The outline is fixed at RTL freeze from the measured area and then joins
+the locked limits.
 
 Placement
 ~~~~~~~~~

@@ -107,3 +107,65 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 204,134
      - 25,031
      - ``place-2.rst``
+   * - area-1
+     - unit synthesis per module (area mode), before and after the restructuring
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 140,363 to 118,939
+     - n/a
+     - ``area-1.rst``
+   * - func-4
+     - sign-off lock, design, bench, mutants on the restructured RTL: bench passes, mutants 20 of 30
+       and 11 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-2.rst``
+   * - func-5
+     - stopped: the design group failed on a bench case that reached inside the design
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-2.rst``
+   * - func-6
+     - sign-off lock, design, bench, mutants with the new peak workload and directed cases: bench
+       passes (338 per 100 cycles), mutants 20 of 30 and 11 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-2.rst``
+   * - synth-4
+     - synthesis (flat, NUM_PREGS 96, restructured RTL)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 147,085
+     - 20,333
+     - ``place-3.rst``
+   * - place-3
+     - detailed placement after bounded repair (NUM_PREGS 96, restructured RTL)
+     - -417
+     - -2,474
+     - not timed
+     - n/a
+     - n/a
+     - 174,144
+     - 22,294
+     - ``place-3.rst``
