@@ -169,3 +169,24 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 174,144
      - 22,294
      - ``place-3.rst``
+   * - place-3b
+     - detailed placement of synth-4 without timing-driven global placement (experiment)
+     - -917
+     - -9,568
+     - not timed
+     - n/a
+     - n/a
+     - 146,548
+     - 21,023
+     - ``place-3.rst``
+   * - func-7
+     - sign-off lock, design, bench, mutants with cases aimed at the func-6 survivors: bench passes,
+       mutants 21 of 30 and 13 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-2.rst``

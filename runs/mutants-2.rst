@@ -3,7 +3,7 @@ mutants-2: mutants on the restructured RTL
 
 The restructuring of the booking slice, booking buffer, replay queues and scoreboard changed the
 mutant draw, since the tool draws from the RTL as it stands. ``signoff run signoff/isq.toml --only
-lock,design,bench,mutants -j 6`` ran three times:
+lock,design,bench,mutants -j 6`` ran four times:
 
 .. list-table::
    :header-rows: 1
@@ -24,6 +24,10 @@ lock,design,bench,mutants -j 6`` ran three times:
      - 16 of 16
      - 20 caught, 1 proved equivalent
      - 11 caught
+   * - func-7 (cases aimed at the survivors of func-6)
+     - 16 of 16
+     - 21 caught, 1 proved equivalent
+     - 13 caught
 
 func-5 failed the design group at once::
 
@@ -79,5 +83,23 @@ move. Survivors of func-6:
    * - 103, 104, 105
      - scoreboard settle decode for registers 31, 71 and 82
      - settles of those registers and of registers one decode line away
+
+The cases of func-7 were each checked against a hand-written copy of a mutant, applied by a
+plusarg in a scratch copy of the RTL outside the repository. They catch 28, 93 and 104 in the
+tool's draw. Their emulations of 24, 29 and 102 also failed, but the tool's own mutants of those
+survived, so the hand-written copies were wider than the real ones. Survivors of func-7: 1, 4, 6,
+10, 23, 24, 26, 27 and 29 (all modules), 90, 94, 97, 102, 103, 105 and 108 (control logic).
+
+Notes on them from the emulation:
+
+- 4 and 103 look equivalent. A failing speculative operation puts its register into the waiting
+  state, which takes precedence over the settle (4), and mutant 103 needs a settle from a
+  load/store pipe, which loads never give and stores cannot give without a destination.
+- The steering case for 26 never meets its condition, since steering alternates lone operations
+  between the slices. It needs a group of two operations on one slice behind a lone one.
+- 90 and 97 need a bound on the urgent rotation with many entries that the specification does not
+  state. The specification promises eight cycles only for the oldest eligible entry.
+- 94 is probably hidden by the booking side's calendar term, which keeps the clock running until
+  the write cycle.
 
 Both draws miss their bars and stand in ``signoff/pending``.

@@ -124,7 +124,9 @@ Hierarchical synthesis (``SYNTH_HIERARCHICAL = 1``) took 17.8 minutes against 32
 across a module boundary. The flow keeps flat synthesis.
 
 Global placement is timing-driven, and its two resizer passes add almost every buffer of the
-placed netlist (42,756, none left from ABC). That is a third of the cells and is the next thing to
-look at for size.
+placed netlist (42,756, none left from ABC). A third run (place-3b) took the same synthesis through
+placement with ``GPL_TIMING_DRIVEN = 0`` on 4 threads in 49 minutes. It ended with 146,548 cells
+but a WNS of -917 ps and a TNS of -9,568 ns, so the buffers of the timing-driven placement pay for
+themselves, and the flow keeps it.
 
 Not checked: hold, the fast corner, routing congestion.

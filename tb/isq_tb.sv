@@ -933,20 +933,49 @@ module isq_tb;
     wait_quiet(1000);
   endtask
 
-  task automatic replay_other_source_booked(int gap);
+  task automatic replay_other_source_booked(int gap, int chain = 4);
     isq_op load;
     isq_op user;
     load = make(CLASS_LOAD, 5, 1);
     load.set_plan(1, 1, gap, 3);
     send(load);
     send(make(CLASS_MUL, 7, 8, 9));
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < chain; k++)
       send(make(CLASS_MUL, 7, 7, 9));
     wait_issued(load);
     wait_cycles(2);
     user = make(CLASS_ALU, 10, 5, 7);
     send(user, make(CLASS_STORE, 0, 1, 10));
     wait_quiet(1000);
+  endtask
+
+  // the replayed user's other source is written by a multiply chain into
+  // a chosen register, so every register is met as the other source
+  task automatic replay_other_source_register(int preg, int gap);
+    bit claimed;
+    isq_op load;
+    isq_op last;
+    isq_op user;
+    wait_quiet(500);
+    claim_register(preg, claimed);
+    if (!claimed)
+      return;
+    load = make(CLASS_LOAD, 5, 1);
+    load.set_plan(1, 1, gap, 3);
+    send(load);
+    send(make(CLASS_MUL, 7, 8, 9));
+    for (int k = 0; k < 2; k++)
+      send(make(CLASS_MUL, 7, 7, 9));
+    last = make(CLASS_MUL, 7, 7, 9);
+    last.want_dst = preg;
+    send(last);
+    wait_issued(load);
+    wait_cycles(2);
+    user = make(CLASS_ALU, 10, 5, 7);
+    send(user, make(CLASS_STORE, 0, 1, 10));
+    wait_quiet(1000);
+    if (user.issue_cycle < last.issue_cycle + last.latency)
+      fail($sformatf("%s issued before its source p%0d was written", user.describe(), preg));
   endtask
 
   task automatic replay_shortest_fill();
@@ -1137,6 +1166,77 @@ module isq_tb;
       fail("C6: the dependent load never issued");
   endtask
 
+  // an operation with both sources on held fills lands in the given row of
+  // one slice's queue behind stores on a third. The fill of its first
+  // source wakes it, and it must wait again on the second
+  task automatic replay_rewait_row(int slice, int row);
+    isq_op load;
+    isq_op first;
+    isq_op second;
+    isq_op user;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    load = make(CLASS_LOAD, 5, 1);
+    load.set_plan(1, 1, FILL_HELD, 3);
+    first = make(CLASS_LOAD, 11, 2);
+    first.set_plan(1, 1, FILL_HELD, 3);
+    second = make(CLASS_LOAD, 12, 2);
+    second.set_plan(1, 1, FILL_HELD, 3);
+    send(load, first, second);
+    wait_outcome(load);
+    wait_outcome(first);
+    wait_outcome(second);
+    wait_cycles(3);
+    for (int k = 0; k < row; k++)
+      send(make(CLASS_STORE, 0, 5, 2));
+    user = make(CLASS_ALU, 13, 11, 12);
+    send(user);
+    wait_accepted(user);
+    wait_cycles(12);
+    model.release_fill(first, 3);
+    wait_cycles(30);
+    if (user.issued)
+      fail($sformatf("%s issued before the fill of its second source", user.describe()));
+    model.release_fill(second, 3);
+    wait_issued(user, 300);
+    model.release_fill(load, 3);
+    wait_quiet(1500);
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // a flush among the users of a missed load, swept over the cycles in
+  // which they fail their check, go straight to the replay queues and wait
+  // there
+  task automatic replay_flush_sweep(int offset, bit after_outcome = 0);
+    isq_op load;
+    isq_op users[$];
+    int youngest;
+    load = make(CLASS_LOAD, 5, 1);
+    load.set_plan(1, 2, 30, 3);
+    send(load);
+    if (after_outcome) begin
+      wait_outcome(load);
+      wait_cycles(2);
+    end
+    for (int k = 0; k < 6; k++) begin
+      users.push_back(make(CLASS_ALU, 6, 5, 2));
+      users.push_back(make(CLASS_BRANCH, 0, 5, 3));
+      users.push_back(make(CLASS_STORE, 0, 1, 5));
+      users.push_back(make(CLASS_ALU, 7, 5, 3));
+      send(users[4*k], users[4*k+1], users[4*k+2], users[4*k+3]);
+    end
+    wait_accepted(after_outcome ? users[0] : load);
+    wait_cycles(offset);
+    youngest = -1;
+    foreach (users[k])
+      if (users[k].accepted)
+        youngest = k;
+    if (youngest < 2)
+      model.request_flush_tag(load.tag);
+    else
+      model.request_flush_tag(users[youngest - 2].tag);
+    wait_quiet(1500);
+  endtask
+
   task automatic test_replay_stress();
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
@@ -1149,6 +1249,8 @@ module isq_tb;
     replay_full_speculative(ROWS + 6);
     replay_urgent_entry(0);
     replay_urgent_entry(1);
+    replay_rewait_row(1, 34);
+    replay_rewait_row(0, 14);
     for (int offset = 0; offset <= 8; offset += 2)
       replay_unresolved_source(offset);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
@@ -1156,6 +1258,14 @@ module isq_tb;
     replay_after_rebooking(10);
     for (int gap = 0; gap <= 12; gap += 4)
       replay_other_source_booked(gap);
+    for (int gap = 0; gap < 24; gap++)
+      replay_other_source_booked(gap, 8);
+    for (int preg = 1; preg < NUM_PREGS; preg++)
+      replay_other_source_register(preg, preg % 8);
+    for (int offset = 0; offset < 24; offset++)
+      replay_flush_sweep(offset);
+    for (int offset = 0; offset < 12; offset++)
+      replay_flush_sweep(offset, 1);
     replay_shortest_fill();
     replay_discarded_load(1, 2, 1);
     replay_discarded_load(0, 2, 1);
@@ -1479,6 +1589,35 @@ module isq_tb;
 
   // idle window after a flush
 
+  // a latency write requested while a multiply chain is booked. The drain
+  // must wait for the last result, because results still due count their
+  // stages against the latency register
+  task automatic idle_result_due();
+    isq_op first;
+    isq_op last;
+    isq_op users[$];
+    cfg_write_reg(CFG_LATENCY, 32'h5811);
+    wait_quiet(500);
+    first = make(CLASS_MUL, 20, 30, 31);
+    send(first);
+    send(make(CLASS_MUL, 20, 20, 31));
+    last = make(CLASS_MUL, 21, 20, 31);
+    send(last);
+    wait_accepted(last);
+    cfg_write_reg(CFG_LATENCY, 32'h5111);
+    if (!last.issued)
+      fail("bench: the latency write was acknowledged before the last multiply issued");
+    for (int k = 0; k < 12; k++) begin
+      users.push_back(make(CLASS_ALU, 22, 21, 30));
+      send(users[k]);
+      wait_issued(users[k], 500);
+      expect_prompt(users[k], "user of a multiply whose result was due at the latency write");
+      wait_cycles(23);
+    end
+    wait_quiet(500);
+    cfg_write_reg(CFG_LATENCY, 32'h5311);
+  endtask
+
   task automatic test_idle();
     real start_ns;
     real end_ns;
@@ -1508,6 +1647,7 @@ module isq_tb;
     trial_dependent_group(0, worst, "first group after the idle window");
     trial_dependent_group(100, worst, "group after a short idle window");
     $display("idle: worst dispatch to issue after idle %0d cycles", worst);
+    idle_result_due();
   endtask
 
   // booking and clock-gate corner cases
@@ -1635,7 +1775,8 @@ module isq_tb;
   // the multiply has passed, and before its register is ready, its user
   // books as plain into a row whose speculative slots the blockers took in
   // both slices
-  task automatic review_mixed_issue(bit miss);
+  task automatic review_mixed_issue(bit miss, int preg = -1);
+    bit claimed;
     isq_op load;
     isq_op product;
     isq_op guess;
@@ -1644,11 +1785,17 @@ module isq_tb;
     isq_op user;
     isq_op blockers[4];
     wait_quiet(500);
+    if (preg >= 0) begin
+      claim_register(preg, claimed);
+      if (!claimed)
+        return;
+    end
     load = make(CLASS_LOAD, 5, 30);
     load.set_plan(miss, 2, 0, 6);
     product = make(CLASS_MUL, 6, 30, 31);
     send(load, product);
     guess = make(CLASS_MUL, 7, 5, 31);
+    guess.want_dst = preg;
     plain = make(CLASS_ALU, 8, 6, 31);
     send(guess, plain);
     pad_groups(4);
@@ -1662,6 +1809,8 @@ module isq_tb;
     user = make(CLASS_STORE, 0, 7, 31);
     send(user);
     wait_quiet(800);
+    if (preg >= 0 && guess.dst != preg)
+      fail($sformatf("bench: %s got p%0d, not p%0d", guess.describe(), guess.dst, preg));
     expect_back_to_back(product, plain, "plain beside speculative");
     if (!miss) begin
       if (guess.issue_cycle != plain.issue_cycle)
@@ -1766,11 +1915,15 @@ module isq_tb;
 
   // entries woken under steady branches on their pipe in both slices. An
   // entry behind another of its slice waits in the queue and is urgent
-  // when it reaches the hold
+  // when it reaches the hold. With many entries the exact order is left to
+  // the urgent rotation, and every entry must still book ahead of the last
+  // steady branch of its slice
   task automatic review_urgent_steady(int count);
     isq_op load;
     isq_op entries[$];
+    isq_op steady[$];
     longint notice;
+    longint last_steady[SLICES];
     wait_quiet(500);
     load = make(CLASS_LOAD, 5, 30);
     load.set_plan(1, 1, FILL_HELD, 3);
@@ -1781,10 +1934,13 @@ module isq_tb;
       entries.push_back(make(CLASS_BRANCH, 0, 5, 31));
       send(entries[k]);
     end
+    wait_accepted(entries[count - 1]);
     wait_cycles(12);
-    for (int k = 0; k < 40; k++)
-      send(make(CLASS_BRANCH, 0, 30, 31), make(CLASS_BRANCH, 0, 31, 30), make(CLASS_BRANCH, 0, 30, 31),
-           make(CLASS_BRANCH, 0, 31, 30));
+    for (int k = 0; k < 40 + 2 * count; k++) begin
+      for (int j = 0; j < 4; j++)
+        steady.push_back(j % 2 ? make(CLASS_BRANCH, 0, 31, 30) : make(CLASS_BRANCH, 0, 30, 31));
+      send(steady[4*k], steady[4*k+1], steady[4*k+2], steady[4*k+3]);
+    end
     wait_cycles(6);
     model.release_fill(load, 3);
     while (!load.fill_sent)
@@ -1796,25 +1952,34 @@ module isq_tb;
     // of margin
     foreach (entries[k]) begin
       int ahead;
-      wait_issued(entries[k], 300);
+      wait_issued(entries[k], 1000);
       ahead = 0;
       for (int j = 0; j < k; j++)
         ahead += entries[j].pipe / PIPES_PER_SLICE == entries[k].pipe / PIPES_PER_SLICE;
-      if (entries[k].issue_cycle > notice + 2 + 8 + 2 + 4 + 3 * ahead + 2)
+      if (count <= 4 && entries[k].issue_cycle > notice + 2 + 8 + 2 + 4 + 3 * ahead + 2)
         fail($sformatf("the woken entry %s issued %0d cycles after its fill notice under steady dispatch on its pipe",
                        entries[k].describe(), entries[k].issue_cycle - notice));
     end
-    wait_quiet(800);
+    wait_quiet(2000);
+    last_steady = '{default: -1};
+    foreach (steady[k])
+      if (steady[k].issue_cycle > last_steady[steady[k].pipe / PIPES_PER_SLICE])
+        last_steady[steady[k].pipe / PIPES_PER_SLICE] = steady[k].issue_cycle;
+    if (count > 4)
+      foreach (entries[k])
+        if (entries[k].issue_cycle > last_steady[entries[k].pipe / PIPES_PER_SLICE])
+          fail($sformatf("the woken entry %s issued after the steady branches on its pipe, the last in cycle %0d",
+                         entries[k].describe(), last_steady[entries[k].pipe / PIPES_PER_SLICE]));
   endtask
 
   // a row with three reads taken must still admit a one-read multiply that
   // books a cycle later, and not a two-read one
-  task automatic review_read_count(bit fits);
+  task automatic review_read_count(bit fits, int slice = 0);
     isq_op producer;
     isq_op branch;
     isq_op load;
     isq_op user;
-    cfg_write_reg(CFG_SLICE_ENABLE, 32'h1);
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
     producer = make(CLASS_MUL, 20, 30);
     send(producer);
     branch = make(CLASS_BRANCH, 0, 20, 31);
@@ -1829,6 +1994,163 @@ module isq_tb;
       expect_back_to_back(producer, user, "one-read operation into a row with three reads");
     else if (user.issue_cycle == load.issue_cycle)
       fail($sformatf("%s took a fifth read in a row", user.describe()));
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // four far bookings in one slice around a flush tag of either parity. The
+  // one at the flush tag and the one older must issue, the two younger are
+  // cancelled
+  task automatic review_flush_slice(int slice, bit odd);
+    isq_op older;
+    isq_op marker;
+    isq_op younger;
+    isq_op second;
+    logic [ROB_W-1:0] next;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    wait_quiet(500);
+    send(make(CLASS_MUL, 20, 30, 31));
+    for (int k = 0; k < 4; k++)
+      send(make(CLASS_MUL, 20, 20, 31));
+    next = model.next_tag + ROB_W'(6);
+    if (next[0] != odd)
+      pad_groups(1);
+    older = make(CLASS_ALU, 24, 20, 31);
+    marker = make(CLASS_ALU, 25, 20, 31);
+    younger = make(CLASS_ALU, 26, 20, 31);
+    second = make(CLASS_ALU, 27, 20, 31);
+    send(older, marker, younger, second);
+    wait_accepted(second);
+    wait_cycles(4);
+    if (marker.issued)
+      fail("bench: the far booking at the flush tag issued before the flush");
+    if (marker.tag[0] != odd)
+      fail($sformatf("bench: flush tag 0x%03h has the wrong parity", marker.tag));
+    model.request_flush_tag(marker.tag);
+    wait_quiet(500);
+    if (older.cancelled || !older.issued || marker.cancelled || !marker.issued)
+      fail($sformatf("%s or %s, not younger than the flush tag, did not issue", older.describe(), marker.describe()));
+    if (!younger.cancelled || !second.cancelled)
+      fail($sformatf("bench: %s or %s, younger than the flush tag, was not cancelled", younger.describe(), second.describe()));
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // a lone ALU operation right behind a lone operation of its slice takes
+  // the other ALU pipe. Steering applies with both slices enabled only, and
+  // the slice of each operation is left to it
+  task automatic review_lone_alu();
+    isq_op ahead;
+    isq_op alu;
+    int met;
+    met = 0;
+    for (int round = 0; round < 24; round++) begin
+      wait_quiet(500);
+      wait_cycles(round % 4);
+      ahead = (round % 2) ? make(CLASS_MUL, 20, 30, 31) : make(CLASS_BRANCH, 0, 30, 31);
+      alu = make(CLASS_ALU, 21, 31, 30);
+      send(ahead);
+      send(alu);
+      wait_quiet(500);
+      if (alu.pipe / PIPES_PER_SLICE != ahead.pipe / PIPES_PER_SLICE)
+        continue;
+      met++;
+      if (alu.pipe == ahead.pipe)
+        fail($sformatf("lone ALU operation %s took pipe %0d, the pipe of %s just ahead", alu.describe(), alu.pipe,
+                       ahead.describe()));
+    end
+    $display("review: %0d lone ALU operations followed an operation of their slice", met);
+  endtask
+
+  // two speculative operations of one slice, one on each pipe kind, are
+  // offered for one row until every row of the calendar has been met
+  task automatic review_speculative_rows(int slice);
+    isq_op slow;
+    isq_op branch;
+    isq_op store;
+    bit [ROWS-1:0] seen;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    seen = '0;
+    for (int round = 0; round < 2 * ROWS && !(&seen); round++) begin
+      wait_quiet(500);
+      wait_cycles(int'((round - cycle % ROWS + 2 * ROWS) % ROWS));
+      slow = make(CLASS_LOAD, 27, 30);
+      slow.set_plan(0, 2);
+      send(slow);
+      branch = make(CLASS_BRANCH, 0, 27, 31);
+      store = make(CLASS_STORE, 0, 27, 31);
+      send(branch);
+      wait_accepted(branch);
+      wait_cycles(1);
+      send(store);
+      wait_quiet(500);
+      seen[branch.issue_cycle % ROWS] = 1'b1;
+      if (branch.issue_cycle == store.issue_cycle)
+        fail($sformatf("speculative %s and %s issued in one cycle", branch.describe(), store.describe()));
+    end
+    if (!(&seen))
+      fail("bench: the speculative pair did not meet every row");
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // take a register for a directed case, first freeing it by a write of
+  // the architectural register that rename maps to it
+  task automatic claim_register(int preg, output bit claimed);
+    claimed = 1;
+    for (int round = 0; round < 3; round++) begin
+      if (model.take_register(preg))
+        return;
+      for (int arch = 1; arch < ARCH_REGS; arch++)
+        if (model.map[arch] == preg) begin
+          send(make(CLASS_ALU, arch, 29, 28));
+          wait_quiet(500);
+        end
+      wait_cycles(16);
+    end
+    claimed = 0;
+    $display("bench: p%0d could not be freed, its case is skipped", preg);
+  endtask
+
+  // a load of slice 0 writing a register with the same low five bits passes
+  // through its pipe while a load's register is still speculative
+  task automatic review_load_beside_speculative(int first, int second);
+    bit claimed;
+    isq_op early;
+    isq_op probe;
+    isq_op load;
+    isq_op user;
+    isq_op blockers[4];
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h1);
+    wait_quiet(800);
+    claim_register(first, claimed);
+    if (claimed)
+      claim_register(second, claimed);
+    if (!claimed) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+      return;
+    end
+    early = make(CLASS_LOAD, 26, 30);
+    early.set_plan(0, 1);
+    send(early);
+    probe = make(CLASS_LOAD, 24, 26);
+    probe.want_dst = second;
+    probe.set_plan(0, 1);
+    send(probe);
+    pad_groups(2);
+    load = make(CLASS_LOAD, 25, 30);
+    load.want_dst = first;
+    load.set_plan(0, LAT_MAX - 3);
+    send(load);
+    pad_groups(8);
+    foreach (blockers[k])
+      blockers[k] = make(CLASS_ALU, 0, 25, 31);
+    send(blockers[0], blockers[1], blockers[2], blockers[3]);
+    user = make(CLASS_STORE, 0, 25, 30);
+    send(user);
+    wait_quiet(800);
+    if (probe.issue_cycle >= load.issue_cycle + 5)
+      fail($sformatf("bench: %s issued after the outcome of %s", probe.describe(), load.describe()));
+    if (delay_of(user) <= LATENCY_LIMIT)
+      fail($sformatf("consumer %s of p%0d booked as plain after a load of p%0d, issued %0d cycles after acceptance",
+                     user.describe(), first, second, delay_of(user)));
     cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
   endtask
 
@@ -1849,16 +2171,31 @@ module isq_tb;
     review_urgent_steady(1);
     review_urgent_steady(2);
     review_urgent_steady(4);
+    review_urgent_steady(70);
     review_read_count(1);
     review_read_count(0);
+    review_read_count(1, 1);
+    review_read_count(0, 1);
     review_third_lane(0);
     review_third_lane(1);
+    for (int round = 0; round < 4; round++) begin
+      review_flush_slice(0, round % 2);
+      review_flush_slice(1, round % 2);
+    end
+    review_lone_alu();
+    review_speculative_rows(0);
+    review_speculative_rows(1);
     cfg_write_reg(CFG_LATENCY, 32'h5511);
     review_mixed_issue(0);
     review_mixed_issue(1);
+    review_mixed_issue(0, 31);
+    review_mixed_issue(0, 71);
+    review_mixed_issue(0, 82);
     cfg_write_reg(CFG_LATENCY, 32'h8311);
     for (int bit_index = 1; bit_index <= 4; bit_index++)
       review_settle_neighbour(bit_index);
+    review_load_beside_speculative(82, 50);
+    review_load_beside_speculative(82, 18);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
 
     model.mode = TRAFFIC_RANDOM;
