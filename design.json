@@ -11,6 +11,7 @@
     "rtl/isq_dispatch.sv",
     "rtl/isq_exec_queue.sv",
     "rtl/isq_flush_copy.sv",
+    "rtl/isq_row_copy.sv",
     "rtl/isq_input_regs.sv",
     "rtl/isq_issue.sv",
     "rtl/isq_mbist.sv",

@@ -87,17 +87,30 @@ module isq_book
 
   // time base
   logic [STAMP_W-1:0] origin;
-  logic [ROWS-1:0] read_hot;
-  logic [ROWS-1:0] upper;
 
   isq_cycle_counter u_counter (
     .clk(clk_free),
     .rst,
     .now,
-    .origin,
-    .read_hot,
-    .upper
+    .origin
   );
+
+  // the row vectors: one copy serves the booking buffer (0) and one each
+  // calendar (1 + slice), since each bit reaches about twenty gates per
+  // calendar
+  logic [SLICES:0][ROWS-1:0] copy_read_hot;
+  logic [SLICES:0][ROWS-1:0] copy_upper;
+  logic [SLICES:0][2:1][ROWS-1:0] copy_near;
+
+  for (genvar k = 0; k <= SLICES; k++) begin : g_rows
+    isq_row_copy u_copy (
+      .clk(clk_free),
+      .rst,
+      .read_hot(copy_read_hot[k]),
+      .upper(copy_upper[k]),
+      .near(copy_near[k])
+    );
+  end
 
   // scoreboard ports: 0..7 dispatch, 8..9 replay lanes, 10..11 queries
   localparam int READS = 2 * LANES + 2 * SLICES;
@@ -239,7 +252,7 @@ module isq_book
     .rst,
     .now,
     .origin,
-    .upper,
+    .upper(copy_upper[0]),
     .flush_valid(flush_valid[0]),
     .flush_tag(flush_tag[0]),
     .lat_alu,
@@ -310,8 +323,9 @@ module isq_book
     isq_slice u_slice (
       .clk(clk_main),
       .rst,
-      .read_hot,
-      .upper,
+      .read_hot(copy_read_hot[1+s]),
+      .upper(copy_upper[1+s]),
+      .near(copy_near[1+s]),
       .flush_valid(flush_valid[1+s]),
       .flush_tag(flush_tag[1+s]),
       .lane_valid(lane_valid[s]),

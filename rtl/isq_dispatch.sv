@@ -391,9 +391,32 @@ module isq_dispatch
     end
   end
 
-  // booking buffer: per slice two lane registers and a queue behind them.
-  // the lanes also keep their bound, their latency and, per source, which of
-  // this cycle's records names its register
+  // booking buffer: per slice two lanes and a queue behind them. the lanes
+  // also keep their bound, their latency and, per source, which of this
+  // cycle's records names its register
+  typedef struct packed {
+    entry_t entry;
+    logic [LAT_W-1:0] lat;
+    bounds_t bound;
+    logic [1:0][RECORDS-1:0] match;
+  } lane_t;
+
+  // the lanes are not registered as such. Each cycle registers the four
+  // candidates for the next lanes (lane A staying, lane B staying, the first
+  // and the second refill) and which lanes left, and the next cycle selects
+  // its lanes from them. The bookings, which settle last in the cycle, thus
+  // reach two select flip-flops per slice and not the whole lane width
+  localparam int CAND_A = 0;
+  localparam int CAND_B = 1;
+  localparam int CAND_R0 = 2;
+  localparam int CAND_R1 = 3;
+
+  lane_t [SLICES-1:0][3:0] cand;
+  lane_t [SLICES-1:0][3:0] cand_next;
+  logic [SLICES-1:0][1:0] left;
+  lane_t [SLICES-1:0] sel_a;
+  lane_t [SLICES-1:0] sel_b;
+
   entry_t [LANES-1:0] d1;
   entry_t [SLICES-1:0] lane_a;
   entry_t [SLICES-1:0] lane_b;
@@ -403,6 +426,40 @@ module isq_dispatch
   bounds_t [SLICES-1:0] b_bound;
   logic [SLICES-1:0][1:0][RECORDS-1:0] a_match;
   logic [SLICES-1:0][1:0][RECORDS-1:0] b_match;
+
+  // left is {lane A left, lane B left}: both stay; B left, so A stays and B
+  // takes the first refill; A left, so B moves up and the first refill
+  // follows; both left, so the two refills
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      case (left[s])
+        2'b00: begin
+          sel_a[s] = cand[s][CAND_A];
+          sel_b[s] = cand[s][CAND_B];
+        end
+        2'b01: begin
+          sel_a[s] = cand[s][CAND_A];
+          sel_b[s] = cand[s][CAND_R0];
+        end
+        2'b10: begin
+          sel_a[s] = cand[s][CAND_B];
+          sel_b[s] = cand[s][CAND_R0];
+        end
+        default: begin
+          sel_a[s] = cand[s][CAND_R0];
+          sel_b[s] = cand[s][CAND_R1];
+        end
+      endcase
+      lane_a[s] = sel_a[s].entry;
+      lane_b[s] = sel_b[s].entry;
+      a_lat[s] = sel_a[s].lat;
+      b_lat[s] = sel_b[s].lat;
+      a_bound[s] = sel_a[s].bound;
+      b_bound[s] = sel_b[s].bound;
+      a_match[s] = sel_a[s].match;
+      b_match[s] = sel_b[s].match;
+    end
+  end
   entry_t [SLICES-1:0][QUEUE_DEPTH-1:0] queue;
   logic [SLICES-1:0][QUEUE_W-1:0] queue_head;
   logic [SLICES-1:0][QUEUE_W:0] queue_count;
@@ -816,6 +873,17 @@ module isq_dispatch
     end
   end
 
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      cand_next[s][CAND_A] = '{entry: a_view[s].entry, lat: a_lat[s], bound: a_stay_bound[s], match: a_stay_match[s]};
+      cand_next[s][CAND_B] = '{entry: b_view[s].entry, lat: b_lat[s], bound: b_stay_bound[s], match: b_stay_match[s]};
+      cand_next[s][CAND_R0] = '{entry: refill_0[s].entry, lat: refill_0_lat[s], bound: refill_0_bound[s],
+                                match: refill_0_match[s]};
+      cand_next[s][CAND_R1] = '{entry: refill_1[s].entry, lat: refill_1_lat[s], bound: refill_1_bound[s],
+                                match: refill_1_match[s]};
+    end
+  end
+
   // replay hold: the replay lane takes an eligible entry, reads its other
   // source and books it from this register
   typedef struct packed {
@@ -1112,14 +1180,8 @@ module isq_dispatch
   always_ff @(posedge clk_main) begin
     if (rst) begin
       d1 <= '0;
-      lane_a <= '0;
-      lane_b <= '0;
-      a_lat <= '0;
-      b_lat <= '0;
-      a_bound <= '0;
-      b_bound <= '0;
-      a_match <= '0;
-      b_match <= '0;
+      cand <= '0;
+      left <= '0;
       queue_head <= '0;
       queue_count <= '0;
       replay <= '0;
@@ -1139,45 +1201,8 @@ module isq_dispatch
       end
 
       for (int s = 0; s < SLICES; s++) begin
-        case ({a_leaves[s], b_leaves[s]})
-          2'b00: begin
-            lane_a[s] <= a_view[s].entry;
-            lane_b[s] <= b_view[s].entry;
-            a_bound[s] <= a_stay_bound[s];
-            b_bound[s] <= b_stay_bound[s];
-            a_match[s] <= a_stay_match[s];
-            b_match[s] <= b_stay_match[s];
-          end
-          2'b10: begin
-            lane_a[s] <= b_view[s].entry;
-            lane_b[s] <= refill_0[s].entry;
-            a_lat[s] <= b_lat[s];
-            b_lat[s] <= refill_0_lat[s];
-            a_bound[s] <= b_stay_bound[s];
-            b_bound[s] <= refill_0_bound[s];
-            a_match[s] <= b_stay_match[s];
-            b_match[s] <= refill_0_match[s];
-          end
-          2'b01: begin
-            lane_a[s] <= a_view[s].entry;
-            lane_b[s] <= refill_0[s].entry;
-            b_lat[s] <= refill_0_lat[s];
-            a_bound[s] <= a_stay_bound[s];
-            b_bound[s] <= refill_0_bound[s];
-            a_match[s] <= a_stay_match[s];
-            b_match[s] <= refill_0_match[s];
-          end
-          default: begin
-            lane_a[s] <= refill_0[s].entry;
-            lane_b[s] <= refill_1[s].entry;
-            a_lat[s] <= refill_0_lat[s];
-            b_lat[s] <= refill_1_lat[s];
-            a_bound[s] <= refill_0_bound[s];
-            b_bound[s] <= refill_1_bound[s];
-            a_match[s] <= refill_0_match[s];
-            b_match[s] <= refill_1_match[s];
-          end
-        endcase
+        cand[s] <= cand_next[s];
+        left[s] <= {a_leaves[s], b_leaves[s]};
         queue_head[s] <= head_next[s];
         queue_count[s] <= count_next[s];
         for (int q = 0; q < QUEUE_DEPTH; q++) begin

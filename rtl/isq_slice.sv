@@ -5,6 +5,7 @@ module isq_slice
   input  logic rst,
   input  logic [ROWS-1:0] read_hot,
   input  logic [ROWS-1:0] upper,
+  input  logic [2:1][ROWS-1:0] near,
   input  logic flush_valid,
   input  logic [ROB_W-1:0] flush_tag,
 
@@ -93,16 +94,11 @@ module isq_slice
 
   assign origin_hot = rotate_up(read_hot, 1);
 
-  // rows whose next one, two or four rows reach the origin
+  // rows whose next one, two or four rows reach the origin; the row vector
+  // copy registers them, and the next row of the origin is the read row
   logic [2:0][ROWS-1:0] near_origin;
 
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      near_origin[0][r] = origin_hot[(r + 1) % ROWS];
-      near_origin[1][r] = origin_hot[(r + 1) % ROWS] | origin_hot[(r + 2) % ROWS];
-      near_origin[2][r] = near_origin[1][r] | near_origin[1][(r + 2) % ROWS];
-    end
-  end
+  assign near_origin = {near, read_hot};
 
   // origin outside rows a..b
   function automatic logic origin_outside(input logic [ROWS-1:0] above, input int a, input int b);
