@@ -82,8 +82,9 @@ module isq_slice
   assign tag = ~tag_n;
   assign write_bus = ~write_bus_n;
 
-  // bookings of the previous cycle per lane, as a prefix from the chosen row
-  logic [2:0][ROWS-1:0] last_prefix;
+  // bookings of the previous cycle per dispatch lane, as a prefix from the
+  // chosen row
+  logic [2:1][ROWS-1:0] last_prefix;
   logic [2:0] last_booked;
   logic [2:0][P-1:0] last_pipe;
   logic [2:0][2:0] last_steps;
@@ -127,8 +128,7 @@ module isq_slice
     end
   end
 
-  // write rows of last cycle's bookings; a dispatch lane's row is the first
-  // of its bypass rows
+  // write rows of last cycle's bookings, from the registered booked rows
   logic [2:0][ROWS-1:0] last_hot;
   logic [2:0][ROWS-1:0] last_write;
   logic [BUS_PIPES-1:0][ROWS-1:0] last_bus;
@@ -136,11 +136,7 @@ module isq_slice
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      last_hot[l] = last_prefix[l] & ~rotate_up(last_prefix[l], 1);
-    end
-    last_write[0] = move_up(last_hot[0], last_steps[0]);
-    for (int k = 0; k < 2; k++) begin
-      last_write[k+1] = bypass_mask[k] & ~rotate_up(bypass_mask[k], 1);
+      last_write[l] = move_up(last_hot[l], last_steps[l]);
     end
     for (int p = 0; p < BUS_PIPES; p++) begin
       last_bus[p] = '0;
@@ -467,6 +463,7 @@ module isq_slice
       booked_n <= '1;
       write_bus_n <= '1;
       last_prefix <= '0;
+      last_hot <= '0;
       last_booked <= '0;
       last_pipe <= '0;
       last_steps <= '0;
@@ -479,9 +476,11 @@ module isq_slice
         write_bus_n[p] <= ~(bus_seen[p] & ~origin_hot);
       end
       last_dest <= lane_dest;
-      last_prefix[0] <= reach_0.one;
       last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
       last_prefix[2] <= (clash ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
+      last_hot[0] <= first_0;
+      last_hot[1] <= first_1 & {ROWS{lane_valid[1]}};
+      last_hot[2] <= choice_2 & {ROWS{lane_valid[2]}};
       last_booked <= lane_booked;
       last_pipe <= pipe;
       for (int l = 0; l < 3; l++) begin
