@@ -272,6 +272,8 @@ module isq_slice
   // it. The field one marks the rows from the first candidate to the window
   // end, and two the rows from the second
   typedef struct packed {
+    logic [GROUPS-1:0] incoming;
+    logic [ROWS-1:0] local_one;
     logic [ROWS-1:0] two;
     logic [ROWS-1:0] one;
   } reach_t;
@@ -341,6 +343,7 @@ module isq_slice
     top_two = group_two[GROUPS-1];
     result.one = one;
     result.two = two;
+    result.local_one = one;
     for (int g = 0; g < GROUPS; g++) begin
       logic in_one;
       logic in_two;
@@ -357,6 +360,7 @@ module isq_slice
         in_two = in_two | (wraps & (top_two | (top_one & in_one)));
       end
       in_one = in_one | (wraps & top_one);
+      result.incoming[g] = in_one;
       for (int i = GROUP * g; i < GROUP * g + GROUP; i++) begin
         logic pass;
         pass = origin_outside(above, GROUP * g, i);
@@ -396,15 +400,51 @@ module isq_slice
   assign found[0] = |fit_0;
   assign found[1] = |open_1;
   assign found[2] = |open_2;
-  assign found_second_2 = |second_2;
 
+  // a second candidate exists when lane 2 has two rows or more, whatever
+  // their order, so a count tree finds it beside the search
   always_comb begin
+    logic [ROWS-1:0] any;
+    logic [ROWS-1:0] two;
+    any = open_2;
+    two = '0;
+    for (int width = ROWS / 2; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        two[k] = two[2*k] | two[2*k+1] | (any[2*k] & any[2*k+1]);
+        any[k] = any[2*k] | any[2*k+1];
+      end
+    end
+    found_second_2 = two[0];
+  end
+
+  // clash: both lanes' first rows are one row that cannot hold both. The
+  // first row is a candidate with no candidate before it, either in its own
+  // group or carried in from the groups below, so the test is made per row
+  // from the in-group prefixes, and only the carry into each group waits for
+  // the search over the groups
+  always_comb begin
+    logic [GROUPS-1:0] settled;
+    logic [GROUPS-1:0] carried;
     logic [GROUPS-1:0] group_clash;
+    settled = '0;
+    carried = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      int previous;
+      int group;
+      logic both_first;
+      previous = (i + ROWS - 1) % ROWS;
+      group = previous / GROUP;
+      both_first = open_1[i] & open_2[i] & pair_full[i]
+                 & ~reach_1.local_one[previous] & ~reach_2.local_one[previous];
+      settled[group] = settled[group] | (both_first & ~origin_outside(upper, GROUP * group, previous));
+      carried[group] = carried[group] | both_first;
+    end
     for (int g = 0; g < GROUPS; g++) begin
-      group_clash[g] = |(first_1[GROUP*g+:GROUP] & first_2[GROUP*g+:GROUP] & pair_full[GROUP*g+:GROUP]);
+      group_clash[g] = settled[g] | (carried[g] & ~(reach_1.incoming[g] | reach_2.incoming[g]));
     end
     clash = lane_valid[1] & (|group_clash);
   end
+
   assign choice_2 = clash ? second_2 : first_2;
 
   // lane_valid settles last, so lanes 1 and 2 apply it after the search
@@ -612,6 +652,14 @@ module isq_slice
 
   assert property (@(posedge clk) disable iff (rst) stale == '0)
     else $error("fields set in a free calendar slot");
+
+  // the fast clash and second-candidate tests against their definitions
+  assert property (@(posedge clk) disable iff (rst)
+                   clash == (lane_valid[1] & (|(first_1 & first_2 & pair_full))))
+    else $error("clash test differs from the first rows of lanes 1 and 2");
+
+  assert property (@(posedge clk) disable iff (rst) found_second_2 == (|second_2))
+    else $error("second-candidate test differs from the search");
 
   // last_bus holds every lane's write row of the previous cycle
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_overlap;
