@@ -10,7 +10,7 @@ help:
 
 # sign-off groups that need only the sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model

@@ -190,3 +190,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-2.rst``
+   * - cov-1
+     - sign-off coverage on RTL (a1f9425)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``cov-1.rst``
+   * - cross-1
+     - sign-off crossings on the place-3 netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``cross-1.rst``
