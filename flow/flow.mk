@@ -23,7 +23,7 @@ FLOW_SYNTH_KEY := $(call flow_key,$(FLOW_SYNTH_INPUTS))
 FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_FLOORPLAN_INPUTS))
 FLOW_PLACE_KEY := $(call flow_key,$(FLOW_PLACE_INPUTS))
 
-.PHONY: synth floorplan ci-place ci-checks-fault place check-floorplan check-floorplan-fault early
+.PHONY: bumps synth floorplan ci-place ci-checks-fault place check-floorplan check-floorplan-fault early
 
 synth: $(FLOW_STAMPS)/synth-$(FLOW_SYNTH_KEY)
 
@@ -76,3 +76,9 @@ check-floorplan-fault: $(FLOW_STAMPS)/global_place-$(FLOW_PLACE_KEY)
 
 early: $(FLOW_STAMPS)/global_place-$(FLOW_PLACE_KEY)
 	signoff run signoff/isq.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/isq.early
+
+# bump feed points for the sign-off's IR check, from the floorplan's M9
+# straps; rerun whenever the outline changes and commit the result
+bumps: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_KEY)
+	ISQ_BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb ISQ_BUMP_TOML=signoff/isq.bumps.toml \
+	  openroad -no_splash -exit scripts/bump_sources.tcl

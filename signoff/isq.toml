@@ -1,4 +1,4 @@
-include = "signoff/isq.limits.toml"
+include = ["signoff/isq.limits.toml", "signoff/isq.bumps.toml"]
 design = "design.json"
 patience = 4
 
