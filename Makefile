@@ -16,6 +16,7 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 -include flow/flow.mk
+-include scripts/gates.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks
@@ -28,6 +29,8 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) reset-check reset-check-fault
+	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 model-faults:
 	$(MAKE) -C model model-faults BUILD=$(abspath $(BUILD))/model
