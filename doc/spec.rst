@@ -141,8 +141,13 @@ when D5 reads it, and its write buses clear when it becomes the origin row, so a
 cancelled booking stays taken until its cycle passes. The load and store pipes keep no write bus,
 because every load has one latency and stores write nothing.
 
-Each slice buffers twelve operations: two lane registers in age order and a queue of four behind
-them. ``disp_ready`` stays high while each slice's queue can take its share of the next group after
+The buffer holds twelve operations, six per slice: two lanes in age order and a queue of four
+behind them. The fields that the search reads (source states, pipe, reads, destination, ROB tag,
+latency, bound and record matches) are lane registers, loaded at the end of each cycle from its
+bookings. The rest of a lane's operation is selected in the next cycle from four registered
+candidates (lane A staying, lane B staying, the first and the second refill) by which lanes left,
+so the bookings drive about 70 register bits per lane and the search starts from flip-flops.
+``disp_ready`` stays high while each slice's queue can take its share of the next group after
 this cycle's bookings. Lane B does not book on the pipe that lane A is about to book. An operation
 whose producer has not booked yet waits, and learns the producer's row and latency from the
 registered booking records of the next cycle, so it can book in the cycle after its producer.

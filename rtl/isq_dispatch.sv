@@ -401,11 +401,14 @@ module isq_dispatch
     logic [1:0][RECORDS-1:0] match;
   } lane_t;
 
-  // the lanes are not registered as such. Each cycle registers the four
-  // candidates for the next lanes (lane A staying, lane B staying, the first
-  // and the second refill) and which lanes left, and the next cycle selects
-  // its lanes from them. The bookings, which settle last in the cycle, thus
-  // reach two select flip-flops per slice and not the whole lane width
+  // the fields that the booking search reads (source states, pipe, reads,
+  // destination, ROB tag, latency, bound and record matches) are lane
+  // registers, loaded at the end of the cycle from the bookings. The rest of
+  // each lane is not: the cycle registers the four candidates for the next
+  // lanes (lane A staying, lane B staying, the first and the second refill)
+  // and which lanes left, and the next cycle selects the rest from them. The
+  // bookings thus reach about 70 lane-register bits per lane, and the search
+  // starts from flip-flops
   localparam int CAND_A = 0;
   localparam int CAND_B = 1;
   localparam int CAND_R0 = 2;
@@ -414,8 +417,25 @@ module isq_dispatch
   lane_t [SLICES-1:0][3:0] cand;
   lane_t [SLICES-1:0][3:0] cand_next;
   logic [SLICES-1:0][1:0] left;
+  lane_t [SLICES-1:0] early_a;
+  lane_t [SLICES-1:0] early_b;
+  lane_t [SLICES-1:0] early_a_next;
+  lane_t [SLICES-1:0] early_b_next;
   lane_t [SLICES-1:0] sel_a;
   lane_t [SLICES-1:0] sel_b;
+
+  // a lane as the search sees it: its early fields from the lane register,
+  // the rest of its operation from the selected candidate
+  function automatic entry_t lane_entry(input lane_t early, input lane_t selected);
+    entry_t result;
+    result = early.entry;
+    result.uop = selected.entry.uop;
+    result.uop.rob = early.entry.uop.rob;
+    result.uop.src1_valid = early.entry.uop.src1_valid;
+    result.uop.src2_valid = early.entry.uop.src2_valid;
+    result.uop.dst_valid = early.entry.uop.dst_valid;
+    return result;
+  endfunction
 
   entry_t [LANES-1:0] d1;
   entry_t [SLICES-1:0] lane_a;
@@ -450,14 +470,14 @@ module isq_dispatch
           sel_b[s] = cand[s][CAND_R1];
         end
       endcase
-      lane_a[s] = sel_a[s].entry;
-      lane_b[s] = sel_b[s].entry;
-      a_lat[s] = sel_a[s].lat;
-      b_lat[s] = sel_b[s].lat;
-      a_bound[s] = sel_a[s].bound;
-      b_bound[s] = sel_b[s].bound;
-      a_match[s] = sel_a[s].match;
-      b_match[s] = sel_b[s].match;
+      lane_a[s] = lane_entry(early_a[s], sel_a[s]);
+      lane_b[s] = lane_entry(early_b[s], sel_b[s]);
+      a_lat[s] = early_a[s].lat;
+      b_lat[s] = early_b[s].lat;
+      a_bound[s] = early_a[s].bound;
+      b_bound[s] = early_b[s].bound;
+      a_match[s] = early_a[s].match;
+      b_match[s] = early_b[s].match;
     end
   end
   entry_t [SLICES-1:0][QUEUE_DEPTH-1:0] queue;
@@ -1137,6 +1157,30 @@ module isq_dispatch
     end
   end
 
+  // early lane fields for the next cycle, selected as the candidates will be
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      case ({a_leaves[s], b_leaves[s]})
+        2'b00: begin
+          early_a_next[s] = cand_next[s][CAND_A];
+          early_b_next[s] = cand_next[s][CAND_B];
+        end
+        2'b01: begin
+          early_a_next[s] = cand_next[s][CAND_A];
+          early_b_next[s] = cand_next[s][CAND_R0];
+        end
+        2'b10: begin
+          early_a_next[s] = cand_next[s][CAND_B];
+          early_b_next[s] = cand_next[s][CAND_R0];
+        end
+        default: begin
+          early_a_next[s] = cand_next[s][CAND_R0];
+          early_b_next[s] = cand_next[s][CAND_R1];
+        end
+      endcase
+    end
+  end
+
   // room for the group in D1 once it reaches D2: a group puts at most two
   // operations in each slice when both are enabled; lane B's booking is
   // left out of the count because it settles at the end of the loop
@@ -1182,6 +1226,8 @@ module isq_dispatch
       d1 <= '0;
       cand <= '0;
       left <= '0;
+      early_a <= '0;
+      early_b <= '0;
       queue_head <= '0;
       queue_count <= '0;
       replay <= '0;
@@ -1203,6 +1249,8 @@ module isq_dispatch
       for (int s = 0; s < SLICES; s++) begin
         cand[s] <= cand_next[s];
         left[s] <= {a_leaves[s], b_leaves[s]};
+        early_a[s] <= early_a_next[s];
+        early_b[s] <= early_b_next[s];
         queue_head[s] <= head_next[s];
         queue_count[s] <= count_next[s];
         for (int q = 0; q < QUEUE_DEPTH; q++) begin
