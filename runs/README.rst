@@ -210,3 +210,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``cross-1.rst``
+   * - place-4
+     - detailed placement (c27b244)
+     - -380
+     - -2,353
+     - not timed
+     - not routed
+     - not routed
+     - 174,919
+     - 22,589
+     - ``place-4.rst``
