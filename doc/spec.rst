@@ -153,13 +153,19 @@ whose producer has not booked yet waits, and learns the producer's row and laten
 registered booking records of the next cycle, so it can book in the cycle after its producer.
 
 This departs from the rule above that the lanes take the two oldest operations whose producers are
-all booked. An operation that waits for its producer holds its lane register, so a bookable
-operation behind it waits too. In the peak workload of run func-6 a slice's dispatch lanes held an
-operation with an unbooked producer in about 12% of lane cycles, mostly a second ALU operation or a
-branch that depends on the first operation of its group, and the block accepted 338 operations per
-100 cycles against the 400 that the rule above sustains. Letting a lane take a younger bookable
-operation puts a selection over the buffer into the D3 loop, which is already the critical path,
-so it is not done yet.
+all booked. An operation that waits for its producer holds its lane, so a bookable operation
+behind it waits too. In the peak workload a slice's dispatch lanes held an operation with an
+unbooked producer in about 12% of lane cycles (run func-6), and the block accepts 338 operations
+per 100 cycles against the 400 of the goal. The departure costs little of that. Trial RTL that put
+the bookable operations first among the three behind the lanes and traded a waiting lane for a
+bookable one reached 346, for 30% more cells in the booking buffer, and is not in the design (run
+lanes-1). With it, the rule above would have filled only a further 0.2% of lane cycles from the
+same buffer contents. In 11% of lane cycles the slice held nothing bookable: a late operation
+waiting for the first operation of its group (7%), an operation waiting for a producer of an
+earlier group (2%) or an empty slice (2%). Another 2% went to bookable operations that did not
+book, mostly in lane B behind lane A's pipe. An idle lane cycle leaves one more operation in the
+queue, which soon makes ``disp_ready`` fall, and the queue that drains meanwhile leaves the next
+late operation without a bookable partner.
 
 Steering splits a group into one pair per slice. It prefers a split in which no two operations that
 book in one cycle need one pipe and no late operation has fewer than two operations ahead of it. A

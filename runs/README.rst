@@ -220,3 +220,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 174,919
      - 22,589
      - ``place-4.rst``
+   * - lanes-1
+     - trial RTL, bench only (not kept)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``lanes-1.rst``
