@@ -380,9 +380,10 @@ Operations younger than the flush that leave the issue port in F or F+1 are squa
 execution pipes and the LSU. Rename must withdraw a group that is younger than the flush and not
 yet accepted at the end of F, because the compare in F+1 only sees what was accepted.
 
-The flush register has seven copies, one beside each group of compares: the booking buffer, each
-slice's booked rows, each replay queue, and each slice's execution queues with their result-due
-pipelines. The port net carries the fan-out to the copies in cycle F, where the 526 ps left after
+The flush register has eleven copies, one beside each group of compares: the booking buffer, each
+pipe's booked rows in each calendar, each replay queue, and each slice's execution queues with
+their result-due pipelines. One copy per calendar still spent about 300 ps on a single net to its
+192 tag compares (place-5). The port net carries the fan-out to the copies in cycle F, where the 526 ps left after
 the outside budget is ample for one net, and each copy drives only its own compares in F+1. A
 single register at the west edge spent about 530 ps of F+1 on distribution alone (place-2).
 

@@ -110,9 +110,9 @@ module isq
   logic lsu_fill_discard_q;
   logic [PREG_W-1:0] lsu_fill_preg_q;
   logic [5:0] lsu_fill_delay_q;
-  // flush copies: booking side (dispatch, then one per slice), issue side
+  // flush copies: booking side (dispatch, then one per calendar pipe), issue side
   // (one per replay queue, then one per slice's pipes)
-  localparam int BOOK_FLUSH = SLICES + 1;
+  localparam int BOOK_FLUSH = SLICES * PIPES_PER_SLICE + 1;
   localparam int ISSUE_FLUSH = 2 * SLICES;
 
   logic [BOOK_FLUSH+ISSUE_FLUSH-1:0] flush_valid;

@@ -7,9 +7,9 @@ module isq_book
   output logic [STAMP_W-1:0] now,
 
   // control
-  // flush copies: dispatch, then one per slice
-  input  logic [SLICES:0] flush_valid,
-  input  logic [SLICES:0][ROB_W-1:0] flush_tag,
+  // flush copies: dispatch, then one per pipe of each calendar
+  input  logic [SLICES*PIPES_PER_SLICE:0] flush_valid,
+  input  logic [SLICES*PIPES_PER_SLICE:0][ROB_W-1:0] flush_tag,
   input  logic [LAT_W-1:0] lat_alu,
   input  logic [LAT_W-1:0] lat_branch,
   input  logic [LAT_W-1:0] lat_mul,
@@ -326,8 +326,8 @@ module isq_book
       .read_hot(copy_read_hot[1+s]),
       .upper(copy_upper[1+s]),
       .near(copy_near[1+s]),
-      .flush_valid(flush_valid[1+s]),
-      .flush_tag(flush_tag[1+s]),
+      .flush_valid(flush_valid[1+PIPES_PER_SLICE*s+:PIPES_PER_SLICE]),
+      .flush_tag(flush_tag[1+PIPES_PER_SLICE*s+:PIPES_PER_SLICE]),
       .lane_valid(lane_valid[s]),
       .lane_pipe(lane_pipe[s]),
       .lane_reads(lane_reads[s]),

@@ -6,8 +6,8 @@ module isq_slice
   input  logic [ROWS-1:0] read_hot,
   input  logic [ROWS-1:0] upper,
   input  logic [2:1][ROWS-1:0] near,
-  input  logic flush_valid,
-  input  logic [ROB_W-1:0] flush_tag,
+  input  logic [PIPES_PER_SLICE-1:0] flush_valid,
+  input  logic [PIPES_PER_SLICE-1:0][ROB_W-1:0] flush_tag,
 
   // booking lanes: 0 replay, 1 older dispatch, 2 younger dispatch
   input  logic [2:0] lane_valid,
@@ -123,7 +123,7 @@ module isq_slice
   always_comb begin
     for (int p = 0; p < P; p++) begin
       for (int r = 0; r < ROWS; r++) begin
-        kill[p][r] = flush_valid & younger_than_flush(tag[p][r], flush_tag);
+        kill[p][r] = flush_valid[p] & younger_than_flush(tag[p][r], flush_tag[p]);
       end
     end
   end
@@ -574,8 +574,22 @@ module isq_slice
     end
   end
 
-  // speculative bookings cancelled by the flush, at most one per row
+  // speculative bookings cancelled by the flush, at most one per row. They
+  // are counted from a register in the next cycle, which keeps the count off
+  // the flush compare; the held count then stays one cycle too high, which
+  // only holds back grants
   logic [ROWS-1:0] spec_cancel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spec_cancel <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        spec_cancel[r] <= (spec_flag[0][r] & kill[0][r]) | (spec_flag[1][r] & kill[1][r])
+                        | (spec_flag[2][r] & kill[2][r]);
+      end
+    end
+  end
 
   always_comb begin
     logic [ROWS/2-1:0][1:0] sum_2;
@@ -583,9 +597,6 @@ module isq_slice
     logic [ROWS/8-1:0][3:0] sum_8;
     logic [ROWS/16-1:0][4:0] sum_16;
     logic [ROWS/32-1:0][5:0] sum_32;
-    for (int r = 0; r < ROWS; r++) begin
-      spec_cancel[r] = (spec_flag[0][r] & kill[0][r]) | (spec_flag[1][r] & kill[1][r]) | (spec_flag[2][r] & kill[2][r]);
-    end
     for (int i = 0; i < ROWS / 2; i++) begin
       sum_2[i] = {1'b0, spec_cancel[2*i]} + {1'b0, spec_cancel[2*i+1]};
     end
