@@ -82,3 +82,5 @@ early: $(FLOW_STAMPS)/global_place-$(FLOW_PLACE_KEY)
 bumps: $(FLOW_STAMPS)/floorplan-$(FLOW_FLOORPLAN_KEY)
 	ISQ_BUMP_ODB=$(FLOW_RESULTS)/2_floorplan.odb ISQ_BUMP_TOML=signoff/isq.bumps.toml \
 	  openroad -no_splash -exit scripts/bump_sources.tcl
+
+-include flow/backend.mk

@@ -230,3 +230,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``lanes-1.rst``
+   * - cts-1
+     - global route (place-3 database)
+     - -528
+     - -3,347
+     - -7.8 (FF)
+     - 0
+     - not routed
+     - 179,000 (with hold buffers)
+     - not measured
+     - ``cts-1.rst``

@@ -1,0 +1,58 @@
+# the later stages read a design configuration of their own, which adds their
+# settings to those of placement, so that the earlier stage keys stay as they
+# are. they share the machine with other runs and take six threads.
+BACKEND_ORFS = $(call flow_orfs,flow/backend_config.mk) NUM_CORES=6
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/isq/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/isq/base
+
+# stage keys
+FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/backend_config.mk $(sort $(wildcard flow/cts.mk flow/cts_*.tcl))
+FLOW_ROUTE_INPUTS = $(FLOW_CTS_INPUTS) $(sort $(wildcard flow/route.mk flow/route_*.tcl))
+FLOW_FINISH_INPUTS = $(FLOW_ROUTE_INPUTS) $(sort $(wildcard flow/finish.mk flow/finish_*.tcl))
+FLOW_CTS_KEY := $(call flow_key,$(FLOW_CTS_INPUTS))
+FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_ROUTE_INPUTS))
+FLOW_FINISH_KEY := $(call flow_key,$(FLOW_FINISH_INPUTS))
+
+.PHONY: cts global-route route finish
+
+cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
+
+global-route: $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
+
+route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+
+finish: $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY)
+
+$(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY): $(FLOW_STAMPS)/place-$(FLOW_PLACE_KEY)
+	$(BACKEND_ORFS) do-4_1_cts do-4_cts
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts_clock_slew.tcl RUN_LOG_NAME_STEM=4_clock_slew CORNERS=typical
+	rm -f $(FLOW_STAMPS)/cts-*
+	touch $@
+
+$(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
+	$(BACKEND_ORFS) do-5_1_grt
+	rm -f $(FLOW_STAMPS)/global_route-*
+	touch $@
+
+# detailed routing starts only without global route overflow and with enough
+# free memory. at 179,000 cells the router held 30 GB a fifth of the way
+# through its first pass, and still growing.
+ROUTE_MEMORY_GB ?= 35
+
+$(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
+	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \
+	if [ "$$overflow" != "0" ]; then \
+	  echo "route: global route overflow '$$overflow', see $(FLOW_REPORTS)/5_global_route_congestion.rpt"; exit 1; \
+	fi
+	@available=$$(awk '$$1 == "MemAvailable:" {print int($$2 / 1048576)}' /proc/meminfo); \
+	if [ $$available -lt $(ROUTE_MEMORY_GB) ]; then \
+	  echo "route: $$available GB of memory available, detailed routing needs $(ROUTE_MEMORY_GB) GB"; exit 1; \
+	fi
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	rm -f $(FLOW_STAMPS)/route-*
+	touch $@
+
+$(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -f $(FLOW_STAMPS)/finish-*
+	touch $@
