@@ -17,6 +17,7 @@ model:
 
 -include flow/flow.mk
 -include scripts/gates.mk
+-include scripts/power.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks

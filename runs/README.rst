@@ -240,3 +240,43 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 179,000 (with hold buffers)
      - not measured
      - ``cts-1.rst``
+   * - func-8
+     - sign-off lock, design, bench, mutants on RTL c27b244
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-3.rst``
+   * - func-9
+     - the same with the cases of mutants-3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-3.rst``
+   * - place-5
+     - detailed placement (f8c49ab)
+     - -302
+     - -2,035
+     - not timed
+     - not routed
+     - not routed
+     - 174,670
+     - 22,649
+     - ``place-5.rst``
+   * - power-1
+     - idle and peak power on the place-3 netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 174,144
+     - n/a
+     - ``power-1.rst``

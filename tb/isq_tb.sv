@@ -283,6 +283,16 @@ module isq_tb;
                      consumer.issue_cycle, producer.issue_cycle + producer.latency, producer.describe()));
   endfunction
 
+  // a slice books at most one speculative operation per row
+  function automatic void expect_apart(isq_op ops[$], string what);
+    for (int i = 0; i < ops.size(); i++)
+      for (int j = i + 1; j < ops.size(); j++)
+        if (ops[i].issued && ops[j].issued && ops[i].issue_cycle == ops[j].issue_cycle
+            && ops[i].pipe / PIPES_PER_SLICE == ops[j].pipe / PIPES_PER_SLICE)
+          fail($sformatf("%s: speculative %s and %s issued in one cycle of slice %0d", what, ops[i].describe(),
+                         ops[j].describe(), ops[i].pipe / PIPES_PER_SLICE));
+  endfunction
+
   function automatic int fields_latency(logic [31:0] word, logic [2:0] op_class);
     case (op_class)
       CLASS_ALU: return int'(word[3:0]);
@@ -828,6 +838,159 @@ module isq_tb;
 
   // flushes at many points
 
+  // a flush whose tag is that of a booked operation, with nothing younger in
+  // the block, in the cycle before D5 reads its row. The tag is always odd,
+  // so that it differs from the tag just below it in bit 0 alone, and the
+  // rounds go on until every pipe and row of the slice has been met
+  task automatic flush_own_tag(int slice);
+    logic [2:0] kinds[PIPES_PER_SLICE] = '{CLASS_BRANCH, CLASS_MUL, CLASS_STORE};
+    bit [PIPES_PER_SLICE-1:0][ROWS-1:0] seen;
+    isq_op targets[$];
+    isq_op target;
+    int kind;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    wait_quiet(500);
+    seen = '0;
+    for (int round = 0; round < 2 * PIPES_PER_SLICE * ROWS; round++) begin
+      kind = round % PIPES_PER_SLICE;
+      target = make(kinds[kind], kind == 1 ? 9 : 0);
+      targets.push_back(target);
+      if (model.next_tag[0])
+        send(target);
+      else
+        send(make(kind == 2 ? CLASS_BRANCH : CLASS_STORE, 0), target);
+      wait_accepted(target);
+      wait_cycles(3);
+      model.request_flush_tag(target.tag);
+      wait_cycles(1);
+      if (targets.size() > 3 && !targets[targets.size() - 4].issued)
+        fail($sformatf("%s, at the tag of the flush that followed it, did not issue",
+                       targets[targets.size() - 4].describe()));
+    end
+    wait_quiet(500);
+    foreach (targets[k])
+      if (!targets[k].tag[0] || targets[k].cancelled || !targets[k].issued)
+        fail($sformatf("%s, at the tag of the flush that followed it, did not issue", targets[k].describe()));
+      else if (delay_of(targets[k]) <= LATENCY_LIMIT + 1)
+        seen[targets[k].pipe % PIPES_PER_SLICE][int'(targets[k].issue_cycle % ROWS)] = 1'b1;
+    if (!(&seen))
+      fail($sformatf("bench: the own-tag flushes did not meet every pipe and row of slice %0d", slice));
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // first tag from the next one plus ahead whose lowest set bit is at the
+  // given place. With wide set, place 0 takes a tag of 255 mod 256, so that
+  // the flush tag just below it has bits 1 to 7 set
+  function automatic logic [ROB_W-1:0] aligned_tag(int place, int ahead = 2, bit wide = 1);
+    logic [ROB_W-1:0] tag;
+    logic [ROB_W-1:0] mask;
+    tag = model.next_tag + ROB_W'(ahead);
+    mask = (ROB_W'(1) << (place + 1)) - ROB_W'(1);
+    while (place == 0 && wide ? tag[7:0] != 8'hFF : (tag & mask) != (ROB_W'(1) << place))
+      tag++;
+    return tag;
+  endfunction
+
+  // groups of independent operations that bring the next tag to the given
+  // one; called with nothing queued
+  task automatic pad_to_tag(logic [ROB_W-1:0] tag);
+    int count;
+    count = int'(ROB_W'(tag - model.next_tag));
+    while (count >= 4) begin
+      send(make(CLASS_BRANCH, 0), make(CLASS_STORE, 0), make(CLASS_BRANCH, 0), make(CLASS_STORE, 0));
+      count -= 4;
+    end
+    case (count)
+      1: send(make(CLASS_STORE, 0));
+      2: send(make(CLASS_BRANCH, 0), make(CLASS_STORE, 0));
+      3: send(make(CLASS_BRANCH, 0), make(CLASS_STORE, 0), make(CLASS_BRANCH, 0));
+      default: ;
+    endcase
+  endtask
+
+  // a flush whose tag is one below an operation on its way into the replay
+  // queue, from dispatch or from a failed check. The younger operation's tag
+  // has its lowest set bit at each place in turn, and the flush is swept
+  // over the cycles around the queue write
+  task automatic flush_replay_tags(int slice);
+    isq_op load;
+    isq_op user;
+    logic [ROB_W-1:0] tag;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    for (int place = 0; place < 8; place++)
+      for (int offset = 1; offset <= 3; offset++) begin
+        wait_quiet(500);
+        tag = aligned_tag(place);
+        pad_to_tag(tag - ROB_W'(1));
+        load = make(CLASS_LOAD, 5, 1);
+        load.set_plan(1, 1, FILL_HELD, 3);
+        send(load);
+        wait_outcome(load);
+        wait_cycles(3);
+        user = make(CLASS_STORE, 0, 5, 2);
+        send(user);
+        wait_accepted(user);
+        if (user.tag != tag)
+          fail($sformatf("bench: %s did not get tag 0x%03h", user.describe(), tag));
+        wait_cycles(offset);
+        model.request_flush_tag(load.tag);
+        wait_cycles(2);
+        model.release_fill(load, 3);
+        wait_quiet(500);
+        if (!user.cancelled)
+          fail($sformatf("bench: %s was not cancelled by the flush at tag 0x%03h", user.describe(), load.tag));
+      end
+
+    // a speculative user that fails its check in the flush cycle
+    for (int offset = -1; offset <= 1; offset++) begin
+      wait_quiet(500);
+      tag = aligned_tag(0);
+      pad_to_tag(tag - ROB_W'(1));
+      load = make(CLASS_LOAD, 5, 1);
+      load.set_plan(1, 1, 2, 3);
+      user = make(CLASS_ALU, 6, 5, 2);
+      send(load, user);
+      wait_issued(load);
+      wait_until(load.issue_cycle + load.latency - 2 + offset);
+      model.request_flush_tag(load.tag);
+      wait_quiet(500);
+      if (user.tag != tag || !user.cancelled)
+        fail($sformatf("bench: %s was not cancelled by the flush at tag 0x%03h", user.describe(), load.tag));
+    end
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // a flush whose tag is one below a replay entry in the given row of the
+  // slice, with stores waiting on the same held fill in the rows below. The
+  // entry's tag has its lowest set bit at place row / 8
+  task automatic flush_entry_row(int row);
+    isq_op hold;
+    isq_op entry;
+    logic [ROB_W-1:0] tag;
+    wait_quiet(500);
+    tag = aligned_tag(row / 8, row + 2, 0);
+    pad_to_tag(tag - ROB_W'(row + 1));
+    hold = make(CLASS_LOAD, 5, 1);
+    hold.set_plan(1, 1, FILL_HELD, 3);
+    send(hold);
+    wait_outcome(hold);
+    wait_cycles(3);
+    for (int k = 0; k < row; k++)
+      send(make(CLASS_STORE, 0, 5, 2));
+    entry = make(CLASS_STORE, 0, 2, 5);
+    send(entry);
+    wait_accepted(entry);
+    if (entry.tag != tag)
+      fail($sformatf("bench: %s did not get tag 0x%03h", entry.describe(), tag));
+    wait_cycles(6);
+    model.request_flush_tag(tag - ROB_W'(1));
+    wait_cycles(2);
+    model.release_fill(hold, 3);
+    wait_quiet(1500);
+    if (!entry.cancelled)
+      fail($sformatf("bench: %s was not cancelled by the flush at tag 0x%03h", entry.describe(), tag - ROB_W'(1)));
+  endtask
+
   task automatic test_flush();
     longint squashed;
     model.mode = TRAFFIC_RANDOM;
@@ -878,6 +1041,20 @@ module isq_tb;
     $display("flush: %0d flushes, %0d cancelled operations left the issue port in F or F+1", model.flushes, squashed);
     if (squashed == 0)
       fail("no cancelled operation left the issue port in F or F+1");
+
+    model.mode = TRAFFIC_DIRECTED;
+    model.flush_per_mille = 0;
+    model.flush_stall_pct = 0;
+    model.miss_pct = 0;
+    wait_quiet(3000);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      flush_own_tag(slice);
+      flush_replay_tags(slice);
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int row = 0; row < ROWS; row++)
+        flush_entry_row(row);
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+    end
   endtask
 
   // replay
@@ -976,6 +1153,39 @@ module isq_tb;
     wait_quiet(1000);
     if (user.issue_cycle < last.issue_cycle + last.latency)
       fail($sformatf("%s issued before its source p%0d was written", user.describe(), preg));
+  endtask
+
+  // the same with a longer chain, so that the other source's stamp is still
+  // ahead when the users rebook, and with one user in each slice. Rounds 16
+  // cycles apart give the stamp both values of bit 4
+  task automatic replay_other_source_live(int preg, int phase);
+    bit claimed;
+    isq_op load;
+    isq_op last;
+    isq_op users[2];
+    wait_quiet(500);
+    claim_register(preg, claimed);
+    if (!claimed)
+      return;
+    wait_cycles(int'((16 * phase - cycle % 32 + 64) % 32));
+    load = make(CLASS_LOAD, 5, 1);
+    load.set_plan(1, 1, 3, 3);
+    send(load);
+    send(make(CLASS_MUL, 7, 8, 9));
+    for (int k = 0; k < 5; k++)
+      send(make(CLASS_MUL, 7, 7, 9));
+    last = make(CLASS_MUL, 7, 7, 9);
+    last.want_dst = preg;
+    send(last);
+    wait_issued(load);
+    wait_cycles(2);
+    users[0] = make(CLASS_ALU, 10, 5, 7);
+    users[1] = make(CLASS_ALU, 12, 5, 7);
+    send(users[0], make(CLASS_STORE, 0, 1, 2), users[1], make(CLASS_STORE, 0, 2, 1));
+    wait_quiet(1000);
+    foreach (users[k])
+      if (users[k].issue_cycle < last.issue_cycle + last.latency)
+        fail($sformatf("%s issued before its source p%0d was written", users[k].describe(), preg));
   endtask
 
   task automatic replay_shortest_fill();
@@ -1262,6 +1472,9 @@ module isq_tb;
       replay_other_source_booked(gap, 8);
     for (int preg = 1; preg < NUM_PREGS; preg++)
       replay_other_source_register(preg, preg % 8);
+    for (int preg = 1; preg < NUM_PREGS; preg++)
+      for (int phase = 0; phase < 2; phase++)
+        replay_other_source_live(preg, phase);
     for (int offset = 0; offset < 24; offset++)
       replay_flush_sweep(offset);
     for (int offset = 0; offset < 12; offset++)
@@ -1826,6 +2039,7 @@ module isq_tb;
   // speculative and keep off the rows whose speculative slots the blockers
   // took
   task automatic review_settle_neighbour(int bit_index);
+    isq_op speculative[$];
     isq_op early;
     isq_op guess;
     isq_op load;
@@ -1878,6 +2092,8 @@ module isq_tb;
     if (delay_of(user) <= LATENCY_LIMIT)
       fail($sformatf("consumer %s of p%0d booked as plain after p%0d settled, issued %0d cycles after acceptance",
                      user.describe(), first, second, delay_of(user)));
+    speculative = {blockers[0], blockers[1], blockers[2], blockers[3], user};
+    expect_apart(speculative, "users of a load whose outcome is due");
   endtask
 
   // a plain booking on lane B beside a speculative one on lane A. Its user
@@ -1970,6 +2186,58 @@ module isq_tb;
         if (entries[k].issue_cycle > last_steady[entries[k].pipe / PIPES_PER_SLICE])
           fail($sformatf("the woken entry %s issued after the steady branches on its pipe, the last in cycle %0d",
                          entries[k].describe(), last_steady[entries[k].pipe / PIPES_PER_SLICE]));
+  endtask
+
+  // two entries of one slice woken by one fill under steady branches on
+  // their pipe, the second in the given row. Stores waiting on a held fill
+  // take the rows below. The second waits in the queue while the first
+  // ages in the replay lane, and must be urgent by the time it is taken
+  task automatic review_urgent_row(int row);
+    isq_op hold;
+    isq_op load;
+    isq_op first;
+    isq_op second;
+    isq_op last;
+    longint notice;
+    wait_quiet(500);
+    hold = make(CLASS_LOAD, 5, 30);
+    hold.set_plan(1, 1, FILL_HELD, 3);
+    send(hold);
+    wait_outcome(hold);
+    wait_cycles(3);
+    for (int k = 0; k < row - 1; k++)
+      send(make(CLASS_STORE, 0, 5, 31));
+    load = make(CLASS_LOAD, 11, 30);
+    load.set_plan(1, 1, FILL_HELD, 3);
+    send(load);
+    wait_outcome(load);
+    wait_cycles(3);
+    first = make(CLASS_BRANCH, 0, 11, 31);
+    second = make(CLASS_BRANCH, 0, 11, 30);
+    send(first);
+    send(second);
+    wait_accepted(second);
+    wait_cycles(12);
+    for (int k = 0; k < 36; k++) begin
+      last = make(CLASS_BRANCH, 0, 30, 31);
+      send(last);
+    end
+    wait_cycles(6);
+    model.release_fill(load, 3);
+    while (!load.fill_sent)
+      wait_cycles(1);
+    notice = load.fill_write - load.fill_delay;
+    wait_issued(first, 300);
+    wait_issued(second, 300);
+    // as in review_urgent_steady, with one entry ahead for the second
+    if (first.issue_cycle > notice + 2 + 8 + 2 + 4 + 2 || second.issue_cycle > notice + 2 + 8 + 2 + 4 + 3 + 2)
+      fail($sformatf("woken entries %s and %s, the second in row %0d, issued %0d and %0d cycles after their fill notice",
+                     first.describe(), second.describe(), row, first.issue_cycle - notice, second.issue_cycle - notice));
+    wait_issued(last, 300);
+    if (second.issue_cycle > last.issue_cycle)
+      fail($sformatf("the woken entry %s in row %0d issued after the steady branches", second.describe(), row));
+    model.release_fill(hold, 3);
+    wait_quiet(1500);
   endtask
 
   // a row with three reads taken must still admit a one-read multiply that
@@ -2112,6 +2380,7 @@ module isq_tb;
   // a load of slice 0 writing a register with the same low five bits passes
   // through its pipe while a load's register is still speculative
   task automatic review_load_beside_speculative(int first, int second);
+    isq_op speculative[$];
     bit claimed;
     isq_op early;
     isq_op probe;
@@ -2151,10 +2420,80 @@ module isq_tb;
     if (delay_of(user) <= LATENCY_LIMIT)
       fail($sformatf("consumer %s of p%0d booked as plain after a load of p%0d, issued %0d cycles after acceptance",
                      user.describe(), first, second, delay_of(user)));
+    speculative = {blockers[0], blockers[1], blockers[2], blockers[3], user};
+    expect_apart(speculative, "users of a load whose outcome is due");
     cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
   endtask
 
+  // the exact fit of review_read_count, swept until the shared row has been
+  // every calendar row of the slice
+  task automatic review_read_rows(int slice);
+    isq_op producer;
+    isq_op branch;
+    isq_op load;
+    isq_op user;
+    bit [ROWS-1:0] seen;
+    longint sent;
+    int offset;
+    int delay;
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    seen = '0;
+    offset = 12;
+    for (int round = 0; round < 3 * ROWS && !(&seen); round++) begin
+      wait_quiet(500);
+      delay = 0;
+      while (delay < ROWS && seen[int'((cycle + delay + offset) % ROWS)])
+        delay++;
+      wait_cycles(delay);
+      sent = cycle;
+      producer = make(CLASS_MUL, 20, 30);
+      send(producer);
+      branch = make(CLASS_BRANCH, 0, 20, 31);
+      load = make(CLASS_LOAD, 21, 20);
+      load.set_plan(0);
+      user = make(CLASS_MUL, 22, 20);
+      send(branch, load, user);
+      wait_quiet(500);
+      expect_back_to_back(producer, branch, "three reads in a row");
+      expect_back_to_back(producer, load, "three reads in a row");
+      expect_back_to_back(producer, user, "one-read operation into a row with three reads");
+      offset = int'(producer.issue_cycle + producer.latency - sent);
+      seen[int'((producer.issue_cycle + producer.latency) % ROWS)] = 1'b1;
+    end
+    if (!(&seen))
+      fail($sformatf("bench: the shared row of slice %0d did not meet every calendar row", slice));
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+  endtask
+
+  // a lone ALU operation two groups behind an operation of its slice, with a
+  // group for the other slice between them. The shapes put the ALU operation
+  // in lanes 0 to 2 beside operations of the load and store pipe. A round
+  // takes three groups, so a shape run twice starts in both slices
+  task automatic review_lone_alu_behind(int shape, inout int met);
+    isq_op ahead;
+    isq_op alu;
+    wait_quiet(500);
+    ahead = make(CLASS_BRANCH, 0, 30, 31);
+    alu = make(CLASS_ALU, 21, 31, 30);
+    send(ahead);
+    send(make(CLASS_STORE, 0, 30, 31));
+    case (shape)
+      0: send(alu);
+      1: send(make(CLASS_STORE, 0, 30, 31), alu);
+      2: send(alu, make(CLASS_BRANCH, 0, 30, 31), make(CLASS_STORE, 0, 30, 31), make(CLASS_STORE, 0, 31, 30));
+      default: send(make(CLASS_STORE, 0, 30, 31), make(CLASS_STORE, 0, 31, 30), alu, make(CLASS_BRANCH, 0, 31, 30));
+    endcase
+    wait_quiet(500);
+    if (alu.pipe / PIPES_PER_SLICE != ahead.pipe / PIPES_PER_SLICE)
+      return;
+    met++;
+    if (alu.pipe == ahead.pipe)
+      fail($sformatf("lone ALU operation %s took pipe %0d, the pipe of %s two groups ahead in its slice", alu.describe(),
+                     alu.pipe, ahead.describe()));
+  endtask
+
   task automatic test_review();
+    int lone_met;
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
     for (int gap = 0; gap <= 10; gap += 2)
@@ -2172,6 +2511,12 @@ module isq_tb;
     review_urgent_steady(2);
     review_urgent_steady(4);
     review_urgent_steady(70);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int row = 1; row < ROWS; row++)
+        review_urgent_row(row);
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+    end
     review_read_count(1);
     review_read_count(0);
     review_read_count(1, 1);
@@ -2183,6 +2528,15 @@ module isq_tb;
       review_flush_slice(1, round % 2);
     end
     review_lone_alu();
+    lone_met = 0;
+    for (int shape = 0; shape < 4; shape++)
+      for (int round = 0; round < 2; round++)
+        review_lone_alu_behind(shape, lone_met);
+    $display("review: %0d of 8 lone ALU operations two groups behind met an operation of their slice", lone_met);
+    if (lone_met == 0)
+      fail("bench: no lone ALU operation met an operation of its slice two groups ahead");
+    review_read_rows(0);
+    review_read_rows(1);
     review_speculative_rows(0);
     review_speculative_rows(1);
     cfg_write_reg(CFG_LATENCY, 32'h5511);
