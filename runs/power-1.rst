@@ -38,9 +38,10 @@ Open questions on the figure:
   gate, where the pin load of ``clk_main`` (5.3 to 7.1 pF) would give about 2 mW. Counted fully,
   peak power rises by about 2.3 mW and the share falls only to about 27%.
 - The bench drives random data on ``disp_uop`` and ``lsu_done_preg`` in every idle cycle while
-  the valid inputs are low, and the registers that take those inputs run on the free clock. Part
-  of the idle dynamic power (about 6.4 mW) comes from there, and the rest of it is not yet
-  broken down by unit.
+  the valid inputs are low. The LSU payload registers and the flush copies load on the free clock
+  in every cycle, so they follow that data; ``d0_uop`` loads only with an accepted group. In the
+  idle window ``clk_main`` changes once, so the main clock is gated, and the idle dynamic power
+  (about 6.4 mW) is not yet broken down by unit or clock.
 
 ``make slvt-share`` counts the SLVT cells among the standard cells (taps, fill, decaps and macros
 aside) of a placed database: 13.26% on place-3 and 13.76% on place-5, against 32%. Its fault case
