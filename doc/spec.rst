@@ -139,7 +139,10 @@ In D3 of cycle x the window holds the issue cycles x+4 to x+66, counted from the
 window, and a new booking there overwrites the old one at the same edge. A row's booked bits clear
 when D5 reads it, and its write buses clear when it becomes the origin row, so a write bus of a
 cancelled booking stays taken until its cycle passes. The load and store pipes keep no write bus,
-because every load has one latency and stores write nothing.
+because every load has one latency and stores write nothing. The row vectors of the search (the
+read row, the rows above the origin and the rows whose next one, two or four rows reach it) are
+registers kept beside each calendar and the booking buffer, each a copy that steps with the
+counter.
 
 The buffer holds twelve operations, six per slice: two lanes in age order and a queue of four
 behind them. The fields that the search reads (source states, pipe, reads, destination, ROB tag,
@@ -307,7 +310,8 @@ booking buffer. The replay lane counts its own entry as free, because the entry 
 operation books. It may rebook a speculative operation when free entries plus one exceed the
 speculative bookings held. Without this a full queue whose entries all need a speculative rebooking
 never moves (counterexample C4 in `Protocol models`_). The occupancy count follows frees one cycle
-late and may overstate by one for a cycle, which only delays a speculative booking.
+late and may overstate by one for a cycle, and speculative bookings cancelled by a flush leave the
+held count one cycle after the flush compare. Both only delay a speculative booking.
 
 An entry is written with the state of its waited register in the write cycle. The scoreboard's own
 read port answers with every broadcast up to the previous cycle, and the broadcasts of the write
