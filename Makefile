@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function ci-flow early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place ci-place early check-floorplan signoff"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power bumps"
 
 # sign-off groups that need only the sources
 function:
@@ -32,6 +32,21 @@ ci-flow:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) reset-check reset-check-fault
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
+
+# the whole sign-off on a clean build: every stage to GDS, the sign-off
+# command, then the project's own checks on the final database. every step
+# runs, and the target fails if any of them failed.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+
+signoff: finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/isq || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) reset-check || status=1; \
+	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) slvt-share SLVT_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) idle-power POWER_ODB=$(FINAL_ODB) || status=1; \
+	exit $$status
 
 model-faults:
 	$(MAKE) -C model model-faults BUILD=$(abspath $(BUILD))/model
