@@ -280,3 +280,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 174,144
      - n/a
      - ``power-1.rst``
+   * - func-10
+     - sign-off lock, design, bench, coverage, mutants on RTL c835b44 (all pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-3.rst``

@@ -194,3 +194,27 @@ operation one above the tag in the calendar, where the D6 compare still cancels 
 freed slot would show the difference. The urgency sweep covers the second of two woken entries in
 rows 1 to 63. An entry in row 0 is always taken first, so no case makes it wait in the queue, and
 an ageing mutant in row 0 would survive.
+
+func-10: the whole function group on the final RTL of this round
+-----------------------------------------------------------------
+
+``signoff run signoff/isq.toml --only lock,design,bench,coverage,mutants -j 4`` ran on commit
+c835b44 with this bench (the RTL had moved on by f8c49ab and c835b44: lane registers for the
+search fields, the faster clash test, the registered cancel count and the per-pipe flush copies).
+Every group passed::
+
+    PASS  bench        16 of 16 items passed, 1457 s
+    PASS  coverage     3 of 3 items passed, 1493 s
+    PASS  mutants      2 of 2 items passed, 2782 s
+            all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+            control: 85 % (at least 70), 17 of 20 caught
+
+Coverage was 99.76% of lines and 96.07% of branches. The survivors were 4, 10 and 104 (argued
+above), 94 (masked, above), and two new ones:
+
+- 21: bit 63 of lane 2's candidates inverted in the count tree that finds a second candidate. It
+  matters only when lanes 1 and 2 clash on lane 2's only candidate and row 63 is involved. An
+  RTL assertion holds the count tree against the search, but mutants run without assertions, so
+  the bench needs a directed clash on a single candidate in row 63.
+- 92: the rewait condition of replay entry 12 in slice 0 inverted. The rewait case of mutants-3
+  covers other entries; it needs a sweep over every entry.
