@@ -290,3 +290,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-3.rst``
+   * - place-6
+     - global placement (c835b44)
+     - -395 at global placement
+     - -2,532 at global placement
+     - not timed
+     - not routed
+     - not routed
+     - 143,782 after synthesis
+     - not measured
+     - ``place-6.rst``
