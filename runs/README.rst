@@ -291,12 +291,12 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - ``mutants-3.rst``
    * - place-6
-     - global placement (c835b44)
-     - -395 at global placement
-     - -2,532 at global placement
+     - detailed placement (c835b44)
+     - -260
+     - -1,725
      - not timed
      - not routed
      - not routed
-     - 143,782 after synthesis
-     - not measured
+     - 168,784
+     - 22,283
      - ``place-6.rst``

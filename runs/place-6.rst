@@ -3,9 +3,11 @@ place-6: registered cancel count and per-pipe flush copies (global placement)
 
 ``make place`` on commit c835b44, which counts flush-cancelled speculative bookings from a register
 in the next cycle and gives each calendar pipe its own flush copy (eleven copies), reached global
-placement in 78 minutes (synthesis 40.6, global placement 35.0) beside other runs. This record is
-taken at global placement, with ``estimate_parasitics -placement``; repair and detailed placement
-were still running when it was written.
+placement in 78 minutes (synthesis 40.6, global placement 35.0) and detailed placement in 110
+(repair 21.1, detailed placement 5.2), beside other runs.
+
+.. image:: place-6.png
+   :width: 400
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +18,30 @@ were still running when it was written.
    * - cells after synthesis
      - 147,836
      - 143,782
+   * - cells after placement, taps and macros aside
+     - 174,670
+     - 168,784
+   * - flip-flops
+     - 16,121
+     - 16,289
+   * - core (um)
+     - 223.7 x 186.0
+     - 222.2 x 184.9
+   * - SLVT share after placement
+     - 13.8%
+     - 13.9%
    * - WNS after global placement (ps)
      - -519
      - -395
    * - TNS after global placement (ns)
      - -3,135
      - -2,532
+   * - WNS after detailed placement (ps)
+     - -302
+     - -260
+   * - TNS after detailed placement (ns)
+     - -2,035
+     - -1,725
 
 The flush count into ``spec_held`` is gone from the worst paths. Three families now bind within
 25 ps of each other::
@@ -42,3 +62,8 @@ failure decision into the scoreboard's speculative bits. The second is the booki
 flush compare feeding the lane registers' next bounds and matches. The third is the D3 loop into
 the calendar. Of the 1,000 worst endpoints, 599 are calendar tags, 89 read counts, 42 speculative
 flags and 38 booked bits, and 50 are scoreboard entries.
+
+After repair and detailed placement the D6 check binds (-260 ps, SRAM read data of pipe 4 into
+the scoreboard's speculative and pending bits), and the calendar fields of the D3 loop follow:
+of the 1,000 worst endpoints, 643 are calendar tags, 103 read counts, 55 booked bits and 46
+speculative flags, then 82 scoreboard bits.
