@@ -208,6 +208,12 @@ A register is speculative while its producer is a load whose outcome has not bee
 operation that is itself speculative. An operation with a speculative source is speculative and must
 take its slice's speculative slot. A register is waiting from the miss report of its load, or from
 its producer entering replay, until a fill notice or the producer's rebooking gives it a new stamp.
+A producer enters replay in the cycle after its D6 failure, so the scoreboard takes the failure
+from a register in *f* + 1, and a booking that reads the register in *f* + 1 still sees it
+speculative and fails its own check. The SRAM word arrives about 240 ps into D6, and the check,
+the register decode and the scoreboard's update order did not fit behind it in one cycle (-260 ps
+at place-6). The replay queue's query of a waited register compares the registered failures
+directly, so an entry written in *f* + 1 already sees the register waiting.
 A miss sets waiting and clears speculative. The speculative state clears when the producer passes
 D6, for an operation that is not a load, or when the load's hit is processed. An operation
 dispatched with a waiting source is not booked and goes straight to the replay queue, even if the
@@ -376,7 +382,10 @@ including F. The flush is registered and compared in F+1 against D0 to D3, the b
 pipeline. The compare clears the booked-row valid bits before D5 of F+1 reads its row, so the row of
 cycle F+3 never reaches D6. An entry younger than the flush can still be on the replay lane in F+1,
 and the booking side must not book it. Each booked row keeps a valid bit, the ROB tag and the
-speculative flag in flip-flops beside the calendar for this compare. A cancelled booking frees its
+speculative flag in flip-flops beside the calendar for this compare. The ROB tag is written one
+cycle after the booking, from the registered booked row and tag of each lane, because only the
+flush compare reads it and its write would otherwise close the D3 loop on its 1,728 tag bits per slice.
+A slot booked in the previous cycle is compared on its lane's registered tag. A cancelled booking frees its
 pipe slot, read ports and speculative slot at once. Its write bus stays taken until its cycle
 passes.
 
@@ -386,7 +395,9 @@ yet accepted at the end of F, because the compare in F+1 only sees what was acce
 
 The flush register has eleven copies, one beside each group of compares: the booking buffer, each
 pipe's booked rows in each calendar, each replay queue, and each slice's execution queues with
-their result-due pipelines. One copy per calendar still spent about 300 ps on a single net to its
+their result-due pipelines. Each copy loads its tag only with a flush, and the LSU payload
+registers load only with their valid bits, so that port data between notices does not toggle the
+compares and decoders behind them on the free clock. One copy per calendar still spent about 300 ps on a single net to its
 192 tag compares (place-5). The port net carries the fan-out to the copies in cycle F, where the 526 ps left after
 the outside budget is ample for one net, and each copy drives only its own compares in F+1. A
 single register at the west edge spent about 530 ps of F+1 on distribution alone (place-2).

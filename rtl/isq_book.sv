@@ -122,14 +122,23 @@ module isq_book
   logic [READS-1:0][STAMP_W-1:0] read_stamp;
   logic [2*LANES-1:0][PREG_W-1:0] source_preg;
   logic [SLICES-1:0][PREG_W-1:0] other_preg;
+  logic [SLICES-1:0] fail_wait_q;
+  logic [SLICES-1:0][PREG_W-1:0] fail_preg_q;
 
   assign read_preg = {sbq_preg, other_preg, source_preg};
 
+  // a failure registered in the previous cycle is waiting already for the
+  // replay queue's query, ahead of the scoreboard taking it
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      sbq_ready[s] = read_ready[2*LANES+SLICES+s];
-      sbq_waiting[s] = read_waiting[2*LANES+SLICES+s];
-      sbq_spec[s] = read_spec[2*LANES+SLICES+s];
+      logic failed;
+      failed = 1'b0;
+      for (int k = 0; k < SLICES; k++) begin
+        failed = failed | (fail_wait_q[k] & (fail_preg_q[k] == sbq_preg[s]));
+      end
+      sbq_ready[s] = read_ready[2*LANES+SLICES+s] & ~failed;
+      sbq_waiting[s] = read_waiting[2*LANES+SLICES+s] | failed;
+      sbq_spec[s] = read_spec[2*LANES+SLICES+s] & ~failed;
       sbq_stamp[s] = read_stamp[2*LANES+SLICES+s];
     end
   end
@@ -169,8 +178,8 @@ module isq_book
       hit_preg[k] = lsu_done_preg_q[k];
     end
     for (int s = 0; s < SLICES; s++) begin
-      wait_valid[2+s] = d6_fail[s] & d6_fail_uop[s].dst_valid;
-      wait_preg[2+s] = d6_fail_uop[s].dst;
+      wait_valid[2+s] = fail_wait_q[s];
+      wait_preg[2+s] = fail_preg_q[s];
       wait_valid[4+s] = replay_wait_valid[s];
       wait_preg[4+s] = replay_wait_preg[s];
     end
@@ -179,6 +188,31 @@ module isq_book
       ready_preg[p] = rdy_set_preg[p];
       settle_valid[p] = d6_issue[p] & d6_spec[p] & d6_uop[p].dst_valid & (d6_uop[p].op_class != CLASS_LOAD);
       settle_preg[p] = d6_uop[p].dst;
+    end
+  end
+
+  // a D6 failure reaches the scoreboard from a register, in the cycle after
+  // the check, when the failing operation enters replay. The SRAM word comes
+  // about 240 ps into D6, and the check, the register decode and the
+  // scoreboard's event order do not fit behind it in one cycle. A booking
+  // that reads the register in between sees it speculative, books on the old
+  // stamp and fails its own check, which is allowed. The replay queue's query
+  // compares the registered failures directly. The register always gets its
+  // clock edge, since the D6 valid bits of the check's cycle hold the busy
+  // terms.
+  always_ff @(posedge clk_main) begin
+    if (rst) begin
+      fail_wait_q <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        fail_wait_q[s] <= d6_fail[s] & d6_fail_uop[s].dst_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_main) begin
+    for (int s = 0; s < SLICES; s++) begin
+      fail_preg_q[s] <= d6_fail_uop[s].dst;
     end
   end
 

@@ -19,8 +19,14 @@ module isq_flush_copy
     end
   end
 
+  // the tag loads only with a flush, so that the port's data between flushes
+  // does not reach the tag compares on the free clock
   always_ff @(posedge clk) begin
-    flush_tag <= rob_flush_tag;
+    if (rst) begin
+      flush_tag <= '0;
+    end else if (rob_flush_valid) begin
+      flush_tag <= rob_flush_tag;
+    end
   end
 
 endmodule

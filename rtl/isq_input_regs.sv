@@ -41,14 +41,32 @@ module isq_input_regs
     end
   end
 
-  // payload, read only with its valid bit
+  // payload, read only with its valid bit. It loads only with its valid bit
+  // too, so that the data on the ports between notices does not reach the
+  // scoreboard decoders and the broadcast compares on the free clock, and it
+  // is cleared by the reset so that the idle block holds no unknown value.
   always_ff @(posedge clk) begin
-    lsu_done_miss_q <= lsu_done_miss;
-    lsu_done_discard_q <= lsu_done_discard;
-    lsu_done_preg_q <= lsu_done_preg;
-    lsu_fill_discard_q <= lsu_fill_discard;
-    lsu_fill_preg_q <= lsu_fill_preg;
-    lsu_fill_delay_q <= lsu_fill_delay;
+    if (rst) begin
+      lsu_done_miss_q <= '0;
+      lsu_done_discard_q <= '0;
+      lsu_done_preg_q <= '0;
+      lsu_fill_discard_q <= 1'b0;
+      lsu_fill_preg_q <= '0;
+      lsu_fill_delay_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (lsu_done_valid[k]) begin
+          lsu_done_miss_q[k] <= lsu_done_miss[k];
+          lsu_done_discard_q[k] <= lsu_done_discard[k];
+          lsu_done_preg_q[k] <= lsu_done_preg[k*PREG_W +: PREG_W];
+        end
+      end
+      if (lsu_fill_valid) begin
+        lsu_fill_discard_q <= lsu_fill_discard;
+        lsu_fill_preg_q <= lsu_fill_preg;
+        lsu_fill_delay_q <= lsu_fill_delay;
+      end
+    end
   end
 
   // flush registers, one copy beside each group of compares

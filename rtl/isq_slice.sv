@@ -85,6 +85,7 @@ module isq_slice
   // bookings of the previous cycle per dispatch lane, as a prefix from the
   // chosen row
   logic [2:1][ROWS-1:0] last_prefix;
+  logic [2:0][ROWS-1:0] last_hot;
   logic [2:0] last_booked;
   logic [2:0][P-1:0] last_pipe;
   logic [2:0][2:0] last_steps;
@@ -118,18 +119,32 @@ module isq_slice
     return ~(rob[ROB_W-1] ^ ~flushed[ROB_W-1] ^ carry);
   endfunction
 
+  // tags are written one cycle after the booking, from the registered rows
+  // of each lane, because nothing but the flush compare reads them and the
+  // write would otherwise end the booking loop. A slot booked in the last
+  // cycle is compared on its lane's registered tag instead.
+  logic [2:0][ROB_W-1:0] last_rob;
+  logic [P-1:0][ROWS-1:0] last_set;
+  logic [P-1:0][ROB_W-1:0] last_set_rob;
+  logic [P-1:0] last_kill;
   logic [P-1:0][ROWS-1:0] kill;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
+      last_set[p] = '0;
+      last_set_rob[p] = '0;
+      for (int l = 0; l < 3; l++) begin
+        last_set[p] = last_set[p] | ({ROWS{last_pipe[l][p]}} & last_hot[l]);
+        last_set_rob[p] = last_set_rob[p] | ({ROB_W{last_pipe[l][p]}} & last_rob[l]);
+      end
+      last_kill[p] = flush_valid[p] & younger_than_flush(last_set_rob[p], flush_tag[p]);
       for (int r = 0; r < ROWS; r++) begin
-        kill[p][r] = flush_valid[p] & younger_than_flush(tag[p][r], flush_tag[p]);
+        kill[p][r] = last_set[p][r] ? last_kill[p] : flush_valid[p] & younger_than_flush(tag[p][r], flush_tag[p]);
       end
     end
   end
 
   // write rows of last cycle's bookings, from the registered booked rows
-  logic [2:0][ROWS-1:0] last_hot;
   logic [2:0][ROWS-1:0] last_write;
   logic [BUS_PIPES-1:0][ROWS-1:0] last_bus;
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_seen;
@@ -457,7 +472,6 @@ module isq_slice
   logic [P-1:0][ROWS-1:0] set;
   logic [P-1:0] set_spec;
   logic [P-1:0][1:0] set_reads;
-  logic [P-1:0][ROB_W-1:0] set_rob;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
@@ -466,11 +480,9 @@ module isq_slice
              | ({ROWS{pipe[2][p]}} & choice_2);
       set_spec[p] = 1'b0;
       set_reads[p] = '0;
-      set_rob[p] = '0;
       for (int l = 0; l < 3; l++) begin
         set_spec[p] = set_spec[p] | (pipe[l][p] & lane_spec[l]);
         set_reads[p] = set_reads[p] | ({2{pipe[l][p]}} & lane_reads[l]);
-        set_rob[p] = set_rob[p] | ({ROB_W{pipe[l][p]}} & lane_rob[l]);
       end
     end
   end
@@ -491,7 +503,7 @@ module isq_slice
       for (int r = 0; r < ROWS; r++) begin
         spec_flag_n[p][r] <= ~((spec_flag[p][r] & keep[p][r]) | (set_spec[p] & set[p][r]));
         reads_n[p][r] <= ~((reads[p][r] & {2{keep[p][r]}}) | (set_reads[p] & {2{set[p][r]}}));
-        tag_n[p][r] <= ~((tag[p][r] & {ROB_W{keep[p][r]}}) | (set_rob[p] & {ROB_W{set[p][r]}}));
+        tag_n[p][r] <= ~((tag[p][r] & {ROB_W{keep[p][r]}}) | (last_set_rob[p] & {ROB_W{last_set[p][r] & ~last_kill[p]}}));
       end
     end
   end
@@ -504,6 +516,7 @@ module isq_slice
       write_bus_n <= '1;
       last_prefix <= '0;
       last_hot <= '0;
+      last_rob <= '0;
       last_booked <= '0;
       last_pipe <= '0;
       last_steps <= '0;
@@ -516,6 +529,7 @@ module isq_slice
         write_bus_n[p] <= ~(bus_seen[p] & ~origin_hot);
       end
       last_dest <= lane_dest;
+      last_rob <= lane_rob;
       last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
       last_prefix[2] <= (clash ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
       last_hot[0] <= first_0;
