@@ -2,6 +2,67 @@
 # the effort is bounded, so that a netlist that misses by far still places
 # in about an hour. hold waits for the clock tree.
 estimate_parasitics -placement
+
+# logic on failing paths to SLVT
+# repair_timing swaps threshold voltage one path at a time and reaches only a
+# few hundred cells within its bound, so the combinational cells of every
+# failing path are moved to their SLVT twins first, worst path first, until
+# SLVT reaches a share below the specification's 32% that leaves room for
+# the clock tree and hold buffers. the twins have the same footprint, so
+# nothing moves. flip-flops and clock gates stay LVT.
+set slvt_cap_pct 27.0
+set db [ord::get_db]
+set block [ord::get_db_block]
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+    incr cells
+    incr slvt_cells [string match *_SL [$master getName]]
+  }
+}
+set slvt_cap [expr {int($slvt_cap_pct * $cells / 100.0)}]
+set slvt_before $slvt_cells
+
+# the loop has many parallel paths to each endpoint, so a new worst path
+# appears behind every swap. a few rounds reach them.
+for {set round 1} {$round <= 4 && $slvt_cells < $slvt_cap} {incr round} {
+  set swapped 0
+  set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 2 -slack_max 0 -sort_by_slack]
+  foreach path_end $failing {
+    if {$slvt_cells >= $slvt_cap} {
+      break
+    }
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {![$master isCore] || [$inst isDoNotTouch] || ![regexp {_ASAP7_75t_(R|L)$} $name]
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $name]} {
+        continue
+      }
+      set twin [$db findMaster [regsub {_(R|L)$} $name _SL]]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      incr slvt_cells
+      incr swapped
+    }
+  }
+  puts [format "place_repair: round %d, %d cells to SLVT over %d failing paths, SLVT %.1f%% of %d cells" \
+    $round $swapped [llength $failing] [expr {100.0 * $slvt_cells / $cells}] $cells]
+  report_worst_slack -max -digits 1
+  if {$swapped == 0} {
+    break
+  }
+}
+estimate_parasitics -placement
+
 repair_timing -setup -repair_tns 10 -max_iterations 1000 -verbose
 
 global_connect
