@@ -14,4 +14,6 @@ export POST_CTS_TCL = $(ISQ_FLOW)/cts_repair.tcl
 export ISQ_SDC_FILE = $(SDC_FILE)
 
 # hold
-export HOLD_SLACK_MARGIN = 10
+# global route took up to 20 ps off the fast corner's hold (cts-1: +12.5 ps
+# at SS and -7.8 ps at FF after global route with a margin of 10)
+export HOLD_SLACK_MARGIN = 20
