@@ -382,10 +382,12 @@ including F. The flush is registered and compared in F+1 against D0 to D3, the b
 pipeline. The compare clears the booked-row valid bits before D5 of F+1 reads its row, so the row of
 cycle F+3 never reaches D6. An entry younger than the flush can still be on the replay lane in F+1,
 and the booking side must not book it. Each booked row keeps a valid bit, the ROB tag and the
-speculative flag in flip-flops beside the calendar for this compare. The ROB tag is written one
-cycle after the booking, from the registered booked row and tag of each lane, because only the
-flush compare reads it and its write would otherwise close the D3 loop on its 1,728 tag bits per slice.
-A slot booked in the previous cycle is compared on its lane's registered tag. A cancelled booking frees its
+speculative flag in flip-flops beside the calendar for this compare. A slot with its fields is
+written one cycle after the booking, from the registered booked row, pipe, reads, speculative
+flag and ROB tag of each lane, so that the D3 loop ends at the three lanes' first rows instead of
+at the slot fields of every pipe and row (643 of the 1,000 worst endpoints at place-6 were tags).
+The search, the row checks and the flush compare see the previous cycle's bookings through these
+registers. A cancelled booking frees its
 pipe slot, read ports and speculative slot at once. Its write bus stays taken until its cycle
 passes.
 

@@ -119,13 +119,17 @@ module isq_slice
     return ~(rob[ROB_W-1] ^ ~flushed[ROB_W-1] ^ carry);
   endfunction
 
-  // tags are written one cycle after the booking, from the registered rows
-  // of each lane, because nothing but the flush compare reads them and the
-  // write would otherwise end the booking loop. A slot booked in the last
-  // cycle is compared on its lane's registered tag instead.
+  // a booking enters the calendar arrays one cycle late, from the registered
+  // rows and fields of each lane, so that the loop ends at the lanes' first
+  // rows and not at 64 rows of slot fields in every pipe. The search and the
+  // flush compare see last cycle's bookings through these registers.
   logic [2:0][ROB_W-1:0] last_rob;
+  logic [2:0][1:0] last_reads;
+  logic [2:0] last_spec;
   logic [P-1:0][ROWS-1:0] last_set;
   logic [P-1:0][ROB_W-1:0] last_set_rob;
+  logic [P-1:0][1:0] last_set_reads;
+  logic [P-1:0] last_set_spec;
   logic [P-1:0] last_kill;
   logic [P-1:0][ROWS-1:0] kill;
 
@@ -133,9 +137,13 @@ module isq_slice
     for (int p = 0; p < P; p++) begin
       last_set[p] = '0;
       last_set_rob[p] = '0;
+      last_set_reads[p] = '0;
+      last_set_spec[p] = 1'b0;
       for (int l = 0; l < 3; l++) begin
         last_set[p] = last_set[p] | ({ROWS{last_pipe[l][p]}} & last_hot[l]);
         last_set_rob[p] = last_set_rob[p] | ({ROB_W{last_pipe[l][p]}} & last_rob[l]);
+        last_set_reads[p] = last_set_reads[p] | ({2{last_pipe[l][p]}} & last_reads[l]);
+        last_set_spec[p] = last_set_spec[p] | (last_pipe[l][p] & last_spec[l]);
       end
       last_kill[p] = flush_valid[p] & younger_than_flush(last_set_rob[p], flush_tag[p]);
       for (int r = 0; r < ROWS; r++) begin
@@ -165,12 +173,20 @@ module isq_slice
   // row state seen by the search; the row read by D5 this cycle is free for
   // the far end of the window
   logic [P-1:0][ROWS-1:0] taken;
+  logic [P-1:0][ROWS-1:0] spec_now;
+  logic [P-1:0][ROWS-1:0][1:0] reads_now;
+  logic [P-1:0][ROWS-1:0][ROB_W-1:0] tag_now;
   logic [ROWS-1:0] spec_used;
   logic [4:1][ROWS-1:0] ports_left;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      taken[p] = booked[p] & ~read_hot;
+      taken[p] = (booked[p] | last_set[p]) & ~read_hot;
+      spec_now[p] = spec_flag[p] | (last_set[p] & {ROWS{last_set_spec[p]}});
+      for (int r = 0; r < ROWS; r++) begin
+        reads_now[p][r] = reads[p][r] | ({2{last_set[p][r]}} & last_set_reads[p]);
+        tag_now[p][r] = tag[p][r] | ({ROB_W{last_set[p][r]}} & last_set_rob[p]);
+      end
     end
     // reads per booking are 0, 1 or 2, so a row's count follows from how
     // many of its bookings read two and how many read one; a free slot holds
@@ -183,8 +199,8 @@ module isq_slice
       logic many_two;
       logic many_one;
       for (int p = 0; p < P; p++) begin
-        two[p] = reads[p][r][1];
-        one[p] = reads[p][r][0];
+        two[p] = reads_now[p][r][1];
+        one[p] = reads_now[p][r][0];
       end
       any_two = |two;
       any_one = |one;
@@ -194,7 +210,7 @@ module isq_slice
       ports_left[2][r] = read_hot[r] | (~many_two & ~(any_two & any_one) & ~(&one));
       ports_left[3][r] = read_hot[r] | (~any_two & ~many_one);
       ports_left[4][r] = read_hot[r] | (~any_two & ~any_one);
-      spec_used[r] = ~read_hot[r] & (spec_flag[0][r] | spec_flag[1][r] | spec_flag[2][r]);
+      spec_used[r] = ~read_hot[r] & (spec_now[0][r] | spec_now[1][r] | spec_now[2][r]);
     end
   end
 
@@ -468,28 +484,19 @@ module isq_slice
   assign lane_booked[1] = found[1] & lane_valid[1];
   assign lane_booked[2] = (clash ? found_second_2 : found[2]) & lane_valid[2];
 
-  // per-pipe update
+  // slots booked this cycle, per pipe, for the checks
   logic [P-1:0][ROWS-1:0] set;
-  logic [P-1:0] set_spec;
-  logic [P-1:0][1:0] set_reads;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
       set[p] = ({ROWS{lane_pipe[0][p]}} & first_0)
              | ({ROWS{pipe[1][p]}} & first_1)
              | ({ROWS{pipe[2][p]}} & choice_2);
-      set_spec[p] = 1'b0;
-      set_reads[p] = '0;
-      for (int l = 0; l < 3; l++) begin
-        set_spec[p] = set_spec[p] | (pipe[l][p] & lane_spec[l]);
-        set_reads[p] = set_reads[p] | ({2{pipe[l][p]}} & lane_reads[l]);
-      end
     end
   end
 
-  // a slot's fields are written, held or cleared with the slot; a set slot
-  // is never kept. The fields have no reset and are clear from the second
-  // edge of the reset on
+  // a slot's fields are held or cleared with the slot. The fields have no
+  // reset and are clear from the second edge of the reset on
   logic [P-1:0][ROWS-1:0] keep;
 
   always_comb begin
@@ -501,9 +508,9 @@ module isq_slice
   always_ff @(posedge clk) begin
     for (int p = 0; p < P; p++) begin
       for (int r = 0; r < ROWS; r++) begin
-        spec_flag_n[p][r] <= ~((spec_flag[p][r] & keep[p][r]) | (set_spec[p] & set[p][r]));
-        reads_n[p][r] <= ~((reads[p][r] & {2{keep[p][r]}}) | (set_reads[p] & {2{set[p][r]}}));
-        tag_n[p][r] <= ~((tag[p][r] & {ROB_W{keep[p][r]}}) | (last_set_rob[p] & {ROB_W{last_set[p][r] & ~last_kill[p]}}));
+        spec_flag_n[p][r] <= ~(spec_now[p][r] & keep[p][r]);
+        reads_n[p][r] <= ~(reads_now[p][r] & {2{keep[p][r]}});
+        tag_n[p][r] <= ~(tag_now[p][r] & {ROB_W{keep[p][r]}});
       end
     end
   end
@@ -517,19 +524,23 @@ module isq_slice
       last_prefix <= '0;
       last_hot <= '0;
       last_rob <= '0;
+      last_reads <= '0;
+      last_spec <= '0;
       last_booked <= '0;
       last_pipe <= '0;
       last_steps <= '0;
       last_dest <= '0;
     end else begin
       for (int p = 0; p < P; p++) begin
-        booked_n[p] <= ~(set[p] | keep[p]);
+        booked_n[p] <= ~keep[p];
       end
       for (int p = 0; p < BUS_PIPES; p++) begin
         write_bus_n[p] <= ~(bus_seen[p] & ~origin_hot);
       end
       last_dest <= lane_dest;
       last_rob <= lane_rob;
+      last_reads <= lane_reads;
+      last_spec <= lane_spec;
       last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
       last_prefix[2] <= (clash ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
       last_hot[0] <= first_0;
@@ -599,8 +610,8 @@ module isq_slice
       spec_cancel <= '0;
     end else begin
       for (int r = 0; r < ROWS; r++) begin
-        spec_cancel[r] <= (spec_flag[0][r] & kill[0][r]) | (spec_flag[1][r] & kill[1][r])
-                        | (spec_flag[2][r] & kill[2][r]);
+        spec_cancel[r] <= (spec_now[0][r] & kill[0][r]) | (spec_now[1][r] & kill[1][r])
+                        | (spec_now[2][r] & kill[2][r]);
       end
     end
   end
@@ -642,8 +653,8 @@ module isq_slice
       reads_in_row = '0;
       spec_in_row = '0;
       for (int p = 0; p < P; p++) begin
-        reads_in_row = reads_in_row + ({2'b00, reads[p][r]} & {4{booked[p][r]}});
-        spec_in_row = spec_in_row + {1'b0, spec_flag[p][r] & booked[p][r]};
+        reads_in_row = reads_in_row + ({2'b00, reads_now[p][r]} & {4{booked[p][r] | last_set[p][r]}});
+        spec_in_row = spec_in_row + {1'b0, spec_now[p][r] & (booked[p][r] | last_set[p][r])};
       end
       port_overflow[r] = reads_in_row > 4'(READ_PORTS);
       spec_overflow[r] = spec_in_row > 2'd1;
