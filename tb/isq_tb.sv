@@ -122,6 +122,7 @@ module isq_tb;
   int seed;
   isq_ref model;
   longint cycle = 0;
+  longint counter_start = 0;
   int reset_edges = 0;
   bit offer_in_reset = 0;
 
@@ -563,9 +564,12 @@ module isq_tb;
       fail("disp_ready did not fall with the asynchronous assertion of rst_n");
   endtask
 
+  // the cycle counter leaves reset two edges after the release, through the
+  // core reset synchronizer, and counts from 0 in that cycle
   task automatic core_reset_release();
     rst_n = 1'b1;
     model.in_reset = 0;
+    counter_start = cycle + 2;
   endtask
 
   task automatic core_reset_pulse(int length);
@@ -1377,14 +1381,16 @@ module isq_tb;
   endtask
 
   // an operation with both sources on held fills lands in the given row of
-  // one slice's queue behind stores on a third. The fill of its first
-  // source wakes it, and it must wait again on the second
-  task automatic replay_rewait_row(int slice, int row);
+  // the enabled slice's queue, behind stores on a third. The fill of its
+  // first source wakes it, and it must wait again on the second. The stores
+  // drain in between, so the last word read by the lane belongs to another
+  // entry, whose other source is ready
+  task automatic replay_rewait_row(int row);
     isq_op load;
     isq_op first;
     isq_op second;
     isq_op user;
-    cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+    isq_op stores[$];
     load = make(CLASS_LOAD, 5, 1);
     load.set_plan(1, 1, FILL_HELD, 3);
     first = make(CLASS_LOAD, 11, 2);
@@ -1396,21 +1402,33 @@ module isq_tb;
     wait_outcome(first);
     wait_outcome(second);
     wait_cycles(3);
-    for (int k = 0; k < row; k++)
-      send(make(CLASS_STORE, 0, 5, 2));
+    for (int k = 0; k < row; k++) begin
+      stores.push_back(make(CLASS_STORE, 0, 5, 2));
+      send(stores[k]);
+    end
     user = make(CLASS_ALU, 13, 11, 12);
     send(user);
+
+    // row 0 has no stores below it, so one goes above
+    if (row == 0) begin
+      stores.push_back(make(CLASS_STORE, 0, 5, 2));
+      send(stores[0]);
+    end
     wait_accepted(user);
     wait_cycles(12);
     model.release_fill(first, 3);
-    wait_cycles(30);
+    wait_cycles(20);
+    model.release_fill(load, 3);
+    foreach (stores[k])
+      wait_issued(stores[k], 300);
+    wait_cycles(4);
     if (user.issued)
-      fail($sformatf("%s issued before the fill of its second source", user.describe()));
+      fail($sformatf("%s in replay row %0d issued before the fill of its second source", user.describe(), row));
     model.release_fill(second, 3);
     wait_issued(user, 300);
-    model.release_fill(load, 3);
+    if (!user.issued)
+      fail($sformatf("%s in replay row %0d did not issue after the fill of its second source", user.describe(), row));
     wait_quiet(1500);
-    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
   endtask
 
   // a flush among the users of a missed load, swept over the cycles in
@@ -1459,8 +1477,12 @@ module isq_tb;
     replay_full_speculative(ROWS + 6);
     replay_urgent_entry(0);
     replay_urgent_entry(1);
-    replay_rewait_row(1, 34);
-    replay_rewait_row(0, 14);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int row = 0; row < ROWS; row++)
+        replay_rewait_row(row);
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+    end
     for (int offset = 0; offset <= 8; offset += 2)
       replay_unresolved_source(offset);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
@@ -2492,8 +2514,71 @@ module isq_tb;
                      alu.pipe, ahead.describe()));
   endtask
 
+  // two speculative users of a far load in one slice's dispatch lanes. A
+  // chain of multiplies holds the load at the far end of the window, so the
+  // users book in the cycle after it, with the load's write cycle as the
+  // first candidate of both. An ALU user has that row alone, a store has
+  // that row and the next. Both lanes want the speculative slot of the row,
+  // so lane 2 takes its second candidate, or waits a cycle when it has none.
+  // Two operations without sources follow, and the later one shows by its
+  // issue cycle whether lane 2 booked. The shared row is moved onto the
+  // given calendar row from the offset of the last round
+  task automatic review_lane_clash(bit pair, int row, inout int offset);
+    isq_op load;
+    isq_op first;
+    isq_op second;
+    isq_op follower;
+    isq_op last;
+    longint sent;
+    longint shared;
+    bit met;
+    met = 0;
+    for (int round = 0; round < 4 && !met; round++) begin
+      wait_quiet(500);
+      wait_cycles(int'(((row - (cycle + offset - counter_start) % ROWS) % ROWS + ROWS) % ROWS));
+      sent = cycle;
+      send(make(CLASS_MUL, 20, 30, 31));
+      for (int k = 0; k < 9; k++)
+        send(make(CLASS_MUL, 20, 20, 31));
+      load = make(CLASS_LOAD, 25, 20);
+      load.set_plan(0);
+      send(load);
+      if (pair) begin
+        first = make(CLASS_ALU, 26, 25, 31);
+        second = make(CLASS_STORE, 0, 25, 31);
+      end else begin
+        first = make(CLASS_STORE, 0, 25, 31);
+        second = make(CLASS_ALU, 26, 25, 31);
+      end
+      send(first, second);
+      follower = make(CLASS_BRANCH, 0);
+      last = make(CLASS_STORE, 0);
+      send(follower, last);
+      wait_quiet(800);
+
+      shared = load.issue_cycle + load.latency;
+      offset = int'(shared - sent);
+      met = (shared - counter_start) % ROWS == row;
+      if (first.issue_cycle != shared)
+        fail($sformatf("bench: lane 1's %s did not issue in the write cycle %0d of the far load", first.describe(),
+                       shared));
+      if (second.issue_cycle != shared + 1)
+        fail($sformatf("lane 2's %s issued in cycle %0d, not in the row after lane 1's, calendar row %0d",
+                       second.describe(), second.issue_cycle, (shared + 1 - counter_start) % ROWS));
+      // the lanes book 65 cycles before the shared row, and the followers
+      // one cycle later, or two when lane 2 waits
+      if (last.issue_cycle != shared - (ROWS + 1) + (pair ? 5 : 6))
+        fail($sformatf("%s behind lane 2's %s with %s candidate row %0d issued in cycle %0d, not %0d",
+                       last.describe(), second.describe(), pair ? "first" : "only", (shared - counter_start) % ROWS,
+                       last.issue_cycle, shared - (ROWS + 1) + (pair ? 5 : 6)));
+    end
+    if (!met)
+      fail($sformatf("bench: the shared row of the lane clash did not meet calendar row %0d", row));
+  endtask
+
   task automatic test_review();
     int lone_met;
+    int clash_offset;
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
     for (int gap = 0; gap <= 10; gap += 2)
@@ -2539,6 +2624,15 @@ module isq_tb;
     review_read_rows(1);
     review_speculative_rows(0);
     review_speculative_rows(1);
+    cfg_write_reg(CFG_LATENCY, 32'h5811);
+    clash_offset = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int row = ROWS - 3; row <= ROWS; row++)
+        for (int pair = 0; pair < 2; pair++)
+          review_lane_clash(pair, row % ROWS, clash_offset);
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+    end
     cfg_write_reg(CFG_LATENCY, 32'h5511);
     review_mixed_issue(0);
     review_mixed_issue(1);
