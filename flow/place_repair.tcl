@@ -26,8 +26,8 @@ set slvt_cap [expr {int($slvt_cap_pct * $cells / 100.0)}]
 set slvt_before $slvt_cells
 
 # the loop has many parallel paths to each endpoint, so a new worst path
-# appears behind every swap. a few rounds reach them.
-for {set round 1} {$round <= 4 && $slvt_cells < $slvt_cap} {incr round} {
+# appears behind every swap. rounds five to eight still gain a few ps each.
+for {set round 1} {$round <= 8 && $slvt_cells < $slvt_cap} {incr round} {
   set swapped 0
   set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 2 -slack_max 0 -sort_by_slack]
   foreach path_end $failing {
