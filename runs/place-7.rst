@@ -101,6 +101,10 @@ of the check, because a user of a producer that passed must book as plain in the
 (the bench's ``review`` run fails with the settle registered: a user issued 9 cycles after
 acceptance instead of 7). The replay wake stamps come from the scoreboard's query port.
 
+Six further SLVT rounds on the detailed-placement database of place-8, outside the flow, took WNS
+from -141 to -135, -129, -124, -122 and -120 ps (20.9% SLVT), so the flow now runs up to eight
+rounds. That database was not written back.
+
 Not done: timing at global placement was not reported, so the gain is judged after detailed
 placement only. place-7 and place-8 differ in placement density alone, so the 64 ps between
 them is the density's.
