@@ -300,3 +300,43 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 168,784
      - 22,283
      - ``place-6.rst``
+   * - func-11
+     - sign-off lock, design, bench, coverage, mutants on RTL 8ae80bf (all pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-4.rst``
+   * - place-7
+     - detailed placement (8ae80bf, density 0.60)
+     - -205
+     - -146
+     - not timed
+     - not routed
+     - not routed
+     - 173,804
+     - 22,285
+     - ``place-7.rst``
+   * - place-8
+     - detailed placement (8ae80bf, density 0.68)
+     - -141
+     - -108
+     - not timed
+     - not routed
+     - not routed
+     - 174,550
+     - 22,421
+     - ``place-7.rst``
+   * - func-12
+     - sign-off lock, design, bench, coverage, mutants on 61df0db (all pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-4.rst``
