@@ -340,3 +340,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-4.rst``
+   * - power-2
+     - idle and peak power on the place-7 netlist (idle share 14.1%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 173,804
+     - n/a
+     - ``power-2.rst``
