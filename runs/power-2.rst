@@ -40,6 +40,12 @@ with their valid bits.
     power: peak window, standard cells 22.334 mW, of which 0.569 mW leakage
     power: PASS idle share 14.10% within 15%
 
+With both root clock gates held open through the idle window (``make idle-power-fault``) the idle
+figure is 3.799 mW and the share 17.01%, which fails as it must, so the check now separates the
+gated block from the ungated one::
+
+    power: FAIL idle share 17.01% above 15%
+
 The margin is 0.9 points. Leakage rose by about 0.2 mW with the SLVT cells of place-7 (21.1% of
 cells against 13.3% in place-3), and it is now a fifth of the idle figure. Most of the remaining
 idle dynamic power is combinational (about 1.8 mW). It was not broken down by unit. With the main
