@@ -14,6 +14,8 @@ export POST_CTS_TCL = $(ISQ_FLOW)/cts_repair.tcl
 export ISQ_SDC_FILE = $(SDC_FILE)
 
 # hold
-# global route took up to 20 ps off the fast corner's hold (cts-1: +12.5 ps
-# at SS and -7.8 ps at FF after global route with a margin of 10)
-export HOLD_SLACK_MARGIN = 20
+# a margin of 10 took 2,555 buffers and left six endpoints 7.8 ps short at FF
+# after global route (cts-1). 20 took 12,224 buffers, 9,757 of them ending on scan
+# inputs, and still could not reach the margin everywhere (cts-2), so the
+# margin stays at 10 and the last misses are left to a repair after routing.
+export HOLD_SLACK_MARGIN = 10
