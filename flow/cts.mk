@@ -15,7 +15,7 @@ export ISQ_SDC_FILE = $(SDC_FILE)
 
 # hold
 # a margin of 10 took 2,555 buffers and left six endpoints 7.8 ps short at FF
-# after global route (cts-1). 20 took 12,224 buffers, 9,757 of them ending on scan
+# after global route (cts-1). 20 took 12,224 buffers, 9,757 of them driving scan
 # inputs, and still could not reach the margin everywhere (cts-2), so the
 # margin stays at 10 and the last misses are left to a repair after routing.
 export HOLD_SLACK_MARGIN = 10
