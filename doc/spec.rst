@@ -813,7 +813,10 @@ SS) has a clock-to-output of about 85 ps at 40 ps clock slew and 4 fF, and a set
 This leaves about 900 ps of logic. A two-input NAND (LVT, SS) takes 22 to 39 ps at 20 to 40 ps
 input slew and 3 to 6 fF, and with wire about 26 ps on average, so a cycle holds about 35 levels
 of two-input gates. Logic is RVT and LVT. SLVT is used on the D3 loop and other binding paths, and
-the specification's limit holds SLVT to at most 32% of cells.
+the specification's limit holds SLVT to at most 32% of cells. Before timing repair at placement,
+the flow moves the combinational cells of every failing path to SLVT, worst path first, in up to
+eight rounds and up to 27% of cells, which leaves room for the clock tree and hold buffers
+(19.7% at place-8).
 
 The paths planned to bind are the D3 search and calendar update with its bypass, the ten 128:1
 scoreboard reads, the D6 check from the SRAM output (240 ps with derate) through the readiness
