@@ -350,3 +350,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 173,804
      - n/a
      - ``power-2.rst``
+   * - cts-2
+     - clock tree and global route on place-8
+     - -196.5 after the tree (functional); -396.7 after global route (flow constraints)
+     - -184.8; -512.6
+     - -31.5 at FF after the tree; -73.6 at FF after global route
+     - 0
+     - not routed
+     - 189,929 after the tree
+     - n/a
+     - ``cts-2.rst``
