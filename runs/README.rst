@@ -357,6 +357,6 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - -31.5 at FF after the tree; -73.6 at FF after global route
      - 0
      - not routed
-     - 189,929 after the tree
+     - 189,931 after the tree (SLVT 18.4%)
      - n/a
      - ``cts-2.rst``

@@ -45,7 +45,8 @@ The port registers stay well inside the port-skew limit of 5% of the period:
      - -13.5
      - +19.5
 
-Hold repair inserted 12,224 buffers, against 2,555 at 10 ps in cts-1, and stopped with the margin
+After the tree the design holds 189,931 cells, taps and macros aside (18.4% SLVT). Hold repair
+inserted 12,224 buffers, against 2,555 at 10 ps in cts-1, and stopped with the margin
 unmet (RSZ-0064). 9,757 of the buffers drive scan inputs. The worst hold path at FF runs from the
 MBIST start synchronizer on the free-running branch to a scan input on the gated branch, whose
 registers are clocked about 65 ps later at FF (insertion 269 ps against 334 ps)::
