@@ -56,8 +56,10 @@ proc driver {net} {
 }
 
 # macro clock pins onto the register tree
-# each pin joins the leaf net of its own branch whose driver is nearest, so
-# that the SRAMs are clocked with the registers around them.
+# each pin gets a leaf buffer of its own beside it, a twin of the nearest
+# leaf driver of its branch on the same trunk net, so that the SRAM is
+# clocked with the registers around it. on a shared leaf (cts-2) the pin's
+# slew at the typical corner was 61.1 ps against 60.
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   if {![info exists branches($root_name)]} {
@@ -75,9 +77,30 @@ foreach entry $::sram_clock_pins {
       set best $distance
     }
   }
-  $iterm connect $nearest
-  puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$nearest getName] [expr {double($best) / $dbu}]]
+  set twin [[driver $nearest] getInst]
+  set trunk ""
+  foreach input [$twin getITerms] {
+    if {[$input isInputSignal]} {
+      set trunk [$input getNet]
+    }
+  }
+  set name [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block [$twin getMaster] clkbuf_sram_$name]
+  set leaf [odb::dbNet_create $block clknet_sram_$name]
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $trunk
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $leaf
+    }
+  }
+  $iterm connect $leaf
+  set site [[lindex [$block getRows] 0] getSite]
+  $buffer setLocation [expr {$pin_x - [$site getWidth] * 4}] [expr {$pin_y - [$site getHeight]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s/%s on %s, twin of %s on %s, %.1f um from the twin" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$buffer getName] [$twin getName] [$trunk getName] [expr {double($best) / $dbu}]]
 }
 
 # registers on trunk nets
