@@ -275,3 +275,26 @@ Second review of the plan
      - ``disp_ready`` is held low whenever no slice is enabled.
      - ``+test=cfg`` and ``+test=random``: both slices disabled, then enabled again. The bench
        checks that ``disp_ready`` is low and no group is accepted while no slice is enabled.
+Findings from the implementation runs
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - G1
+     - serious
+     - The TAP's memory-test request and the register port's request crossed into the core clock
+       from registers with a synchronous reset. With ``jtag_tck`` or ``cfg_clk`` stopped while the
+       core leaves reset, the register keeps its power-up value, so a memory test or a register
+       access can start that nobody asked for. Gate-level simulation from random starts
+       (gs-1) saw the memory test start 4 ns after the core reset ended, before the first
+       ``jtag_tck`` edge, and hold dispatch for good. The RTL bench starts every register at zero
+       and cannot see it.
+     - Both request registers clear asynchronously from their domain's reset synchronizer.
+     - Gate-level simulation of every bench run on the synthesized netlist, from three random
+       starts and from all ones (the sign-off ``gatesim`` check).

@@ -71,7 +71,9 @@ module isq_cfg
   assign ack_clear = cfg_rst | core_rst_cfg;
 
   // request capture
-  always_ff @(posedge cfg_clk) begin
+  // the request clears on reset without a clock edge, because cfg_clk can be
+  // stopped while the core leaves reset and would take a power-up value
+  always_ff @(posedge cfg_clk or posedge cfg_rst) begin
     if (cfg_rst) begin
       port_req_q <= 1'b0;
     end else begin

@@ -152,7 +152,9 @@ module isq_tap
     .q(start_ack_sync)
   );
 
-  always_ff @(posedge tck) begin
+  // the request clears on reset without a clock edge, because tck can be
+  // stopped while the core leaves reset and would take a power-up value
+  always_ff @(posedge tck or posedge rst) begin
     if (rst) begin
       mbist_start_req <= 1'b0;
     end else if (state_q == UPDATE_DR && select_start && dr_q[0]) begin
