@@ -259,12 +259,14 @@ module isq
   // issue side to booking side
   logic [PIPES-1:0] d6_issue;
   uop_t [PIPES-1:0] d6_uop;
-  logic [PIPES-1:0] d6_spec;
   logic [PIPES-1:0] d6_spec_done;
   logic [SLICES-1:0] d6_fail;
   uop_t [SLICES-1:0] d6_fail_uop;
   logic [PIPES-1:0] rdy_set_valid;
   logic [PIPES-1:0][PREG_W-1:0] rdy_set_preg;
+  logic [PIPES-1:0] issued_set;
+  logic [PIPES-1:0] issued_settle;
+  logic [PIPES-1:0][PREG_W-1:0] issued_preg;
   logic [SLICES-1:0][ROW_W:0] rq_used;
   logic [SLICES-1:0] rp_valid;
   uop_t [SLICES-1:0] rp_uop;
@@ -339,12 +341,14 @@ module isq
     .rq_used(rq_used),
     .d6_issue(d6_issue),
     .d6_uop(d6_uop),
-    .d6_spec(d6_spec),
     .d6_spec_done(d6_spec_done),
     .d6_fail(d6_fail),
     .d6_fail_uop(d6_fail_uop),
     .rdy_set_valid(rdy_set_valid),
     .rdy_set_preg(rdy_set_preg),
+    .issued_set(issued_set),
+    .issued_settle(issued_settle),
+    .issued_preg(issued_preg),
     .busy(busy_book),
     .idle(book_idle)
   );
@@ -368,7 +372,6 @@ module isq
     .preg_ready(preg_ready),
     .d6_issue(d6_issue),
     .d6_uop(d6_uop),
-    .d6_spec(d6_spec),
     .d6_spec_done(d6_spec_done),
     .d6_fail(d6_fail),
     .d6_fail_uop(d6_fail_uop),
@@ -376,6 +379,9 @@ module isq
     .issue_uop(issue_uop_bus),
     .rdy_set_valid(rdy_set_valid),
     .rdy_set_preg(rdy_set_preg),
+    .issued_set(issued_set),
+    .issued_settle(issued_settle),
+    .issued_preg(issued_preg),
     .dr_valid(dr_valid),
     .dr_uop(dr_uop),
     .dr_wait_src2(dr_wait_src2),

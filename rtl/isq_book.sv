@@ -57,12 +57,14 @@ module isq_book
   // D6 events
   input  logic [PIPES-1:0] d6_issue,
   input  uop_t [PIPES-1:0] d6_uop,
-  input  logic [PIPES-1:0] d6_spec,
   input  logic [SLICES-1:0] d6_fail,
   input  uop_t [SLICES-1:0] d6_fail_uop,
   input  logic [PIPES-1:0] d6_spec_done,
   input  logic [PIPES-1:0] rdy_set_valid,
   input  logic [PIPES-1:0][PREG_W-1:0] rdy_set_preg,
+  input  logic [PIPES-1:0] issued_set,
+  input  logic [PIPES-1:0] issued_settle,
+  input  logic [PIPES-1:0][PREG_W-1:0] issued_preg,
 
   // replay queues
   input  logic [SLICES-1:0][6:0] rq_used,
@@ -166,8 +168,6 @@ module isq_book
   logic [PIPES-1:0][PREG_W-1:0] ready_preg;
   logic [1:0] hit_valid;
   logic [1:0][PREG_W-1:0] hit_preg;
-  logic [PIPES-1:0] settle_valid;
-  logic [PIPES-1:0][PREG_W-1:0] settle_preg;
   logic pending_any;
 
   always_comb begin
@@ -186,8 +186,6 @@ module isq_book
     for (int p = 0; p < PIPES; p++) begin
       ready_valid[p] = rdy_set_valid[p];
       ready_preg[p] = rdy_set_preg[p];
-      settle_valid[p] = d6_issue[p] & d6_spec[p] & d6_uop[p].dst_valid & (d6_uop[p].op_class != CLASS_LOAD);
-      settle_preg[p] = d6_uop[p].dst;
     end
   end
 
@@ -222,7 +220,7 @@ module isq_book
     .WAITS(3 * SLICES),
     .READIES(PIPES),
     .HITS(2),
-    .SETTLES(PIPES)
+    .ISSUES(PIPES)
   ) u_scoreboard (
     .clk(clk_main),
     .rst,
@@ -242,8 +240,9 @@ module isq_book
     .ready_preg,
     .hit_valid,
     .hit_preg,
-    .settle_valid,
-    .settle_preg,
+    .issued_set,
+    .issued_settle,
+    .issued_preg,
     .fill_valid,
     .fill_preg(lsu_fill_preg_q),
     .fill_stamp,

@@ -23,6 +23,7 @@ module isq_exec_queue
   output logic d6_wait_src2,
 
   output logic issue_valid,
+  output logic issue_spec,
   output uop_t issue_uop,
 
   input  logic bist_sel,
@@ -111,8 +112,10 @@ module isq_exec_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
+      issue_spec <= 1'b0;
     end else begin
       issue_valid <= d6_pass;
+      issue_spec <= d6_spec;
     end
   end
 

@@ -23,7 +23,6 @@ module isq_issue
   // d6 results
   output logic [PIPES-1:0] d6_issue,
   output uop_t [PIPES-1:0] d6_uop,
-  output logic [PIPES-1:0] d6_spec,
   output logic [PIPES-1:0] d6_spec_done,
   output logic [SLICES-1:0] d6_fail,
   output uop_t [SLICES-1:0] d6_fail_uop,
@@ -35,6 +34,11 @@ module isq_issue
   // result-due events
   output logic [PIPES-1:0] rdy_set_valid,
   output logic [PIPES-1:0][PREG_W-1:0] rdy_set_preg,
+
+  // d6 results of the operations on the issue port
+  output logic [PIPES-1:0] issued_set,
+  output logic [PIPES-1:0] issued_settle,
+  output logic [PIPES-1:0][PREG_W-1:0] issued_preg,
 
   // dispatch to replay
   input  logic [SLICES-1:0] dr_valid,
@@ -83,6 +87,8 @@ module isq_issue
   localparam int DUE_STAGES = LAT_MAX - 1;
 
   logic [PIPES-1:0] d6_valid;
+  logic [PIPES-1:0] d6_spec;
+  logic [PIPES-1:0] issue_spec;
   logic [PIPES-1:0] d6_pipe_fail;
   logic [PIPES-1:0] d6_wait_src2;
   logic [PIPES-1:0] due_active;
@@ -114,6 +120,7 @@ module isq_issue
       .d6_fail(d6_pipe_fail[p]),
       .d6_wait_src2(d6_wait_src2[p]),
       .issue_valid(issue_valid[p]),
+      .issue_spec(issue_spec[p]),
       .issue_uop(issue_uop[p]),
       .bist_sel(bist_sel),
       .bist_wr_en(bist_wr_en),
@@ -127,6 +134,11 @@ module isq_issue
     // d6_spec is already qualified by the d6 valid bit, and every d6
     // operation leaves d6 after one cycle
     assign d6_spec_done[p] = d6_spec[p];
+
+    // a speculative producer that passed, taken from the issue register
+    assign issued_settle[p] = issue_valid[p] && issue_spec[p] && issue_uop[p].dst_valid
+                              && issue_uop[p].op_class != CLASS_LOAD;
+    assign issued_preg[p] = issue_uop[p].dst;
   end
 
   // result-due pipelines
@@ -134,6 +146,7 @@ module isq_issue
     if (p % PIPES_PER_SLICE == 2) begin : g_memory
       assign rdy_set_valid[p] = 1'b0;
       assign rdy_set_preg[p] = '0;
+      assign issued_set[p] = 1'b0;
       assign due_active[p] = 1'b0;
     end else begin : g_result
       isq_result_due #(
@@ -152,6 +165,7 @@ module isq_issue
         .d6_rob(d6_uop[p].rob),
         .rdy_set_valid(rdy_set_valid[p]),
         .rdy_set_preg(rdy_set_preg[p]),
+        .issued_set(issued_set[p]),
         .active(due_active[p])
       );
     end

@@ -18,6 +18,7 @@ module isq_result_due
 
   output logic rdy_set_valid,
   output logic [PREG_W-1:0] rdy_set_preg,
+  output logic issued_set,
   output logic active
 );
 
@@ -54,7 +55,9 @@ module isq_result_due
   assign d6_latency = d6_alt ? lat_alt : lat_alu;
   assign d6_due = d6_pass && d6_dst_valid;
 
-  // latency 1 sets readiness in the d6 cycle itself
+  // latency 1 is due at the end of the d6 cycle. the scoreboard takes it a
+  // cycle later from issued_set and bypasses it to the readers of that cycle,
+  // which keeps the sram word out of the scoreboard's state.
   assign d6_set = d6_due && d6_latency == LAT_W'(1);
 
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
@@ -69,7 +72,9 @@ module isq_result_due
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
+      issued_set <= 1'b0;
     end else begin
+      issued_set <= d6_set;
       stage_valid[1] <= d6_due && !d6_set;
       for (int s = 2; s <= STAGES; s++) begin
         stage_valid[s] <= stage_more[s-1];
@@ -90,10 +95,10 @@ module isq_result_due
 
   // readiness event
   // The calendar gives each write bus one writer per cycle, so at most one
-  // source is set and the selection is a plain and-or.
+  // stage is set and the selection is a plain and-or.
   always_comb begin
-    rdy_set_valid = d6_set || (|stage_set);
-    rdy_set_preg = d6_set ? d6_dst : '0;
+    rdy_set_valid = |stage_set;
+    rdy_set_preg = '0;
     for (int s = 1; s <= STAGES; s++) begin
       rdy_set_preg = rdy_set_preg | (stage_set[s] ? stage_preg[s] : '0);
     end

@@ -6,7 +6,7 @@ module isq_scoreboard
   parameter int WAITS = 6,
   parameter int READIES = 6,
   parameter int HITS = 2,
-  parameter int SETTLES = 6
+  parameter int ISSUES = 6
 ) (
   input  logic clk,
   input  logic rst,
@@ -37,9 +37,11 @@ module isq_scoreboard
   input  logic [HITS-1:0] hit_valid,
   input  logic [HITS-1:0][PREG_W-1:0] hit_preg,
 
-  // speculative producers that passed their check
-  input  logic [SETTLES-1:0] settle_valid,
-  input  logic [SETTLES-1:0][PREG_W-1:0] settle_preg,
+  // operations on the issue port: latency 1 results and speculative
+  // producers, both due from the d6 check of the previous cycle
+  input  logic [ISSUES-1:0] issued_set,
+  input  logic [ISSUES-1:0] issued_settle,
+  input  logic [ISSUES-1:0][PREG_W-1:0] issued_preg,
 
   // fill notice with its write cycle
   input  logic fill_valid,
@@ -100,7 +102,7 @@ module isq_scoreboard
   lines_t [WAITS-1:0] wait_lines;
   lines_t [READIES-1:0] ready_lines;
   lines_t [HITS-1:0] hit_lines;
-  lines_t [SETTLES-1:0] settle_lines;
+  lines_t [ISSUES-1:0] issued_lines;
   lines_t fill_lines;
 
   always_comb begin
@@ -116,11 +118,13 @@ module isq_scoreboard
     for (int k = 0; k < HITS; k++) begin
       hit_lines[k] = predecode(hit_valid[k], hit_preg[k]);
     end
-    for (int k = 0; k < SETTLES; k++) begin
-      settle_lines[k] = predecode(settle_valid[k], settle_preg[k]);
+    for (int k = 0; k < ISSUES; k++) begin
+      issued_lines[k] = predecode(1'b1, issued_preg[k]);
     end
     fill_lines = predecode(fill_valid, fill_preg);
   end
+
+  logic [NUM_PREGS-1:0] issued_ready;
 
   // a hit may come several cycles early, and a dependent booked on an older
   // stamp of a replayed load must still fail its check until the write
@@ -155,9 +159,12 @@ module isq_scoreboard
       for (int k = 0; k < HITS; k++) begin
         load_hit = load_hit | selects(hit_lines[k], r);
       end
-      for (int k = 0; k < SETTLES; k++) begin
-        settled = settled | selects(settle_lines[k], r);
+      issued_ready[r] = 1'b0;
+      for (int k = 0; k < ISSUES; k++) begin
+        issued_ready[r] = issued_ready[r] | (issued_set[k] & selects(issued_lines[k], r));
+        settled = settled | (issued_settle[k] & selects(issued_lines[k], r));
       end
+      made_ready = made_ready | issued_ready[r];
       filled = selects(fill_lines, r);
     end
 
@@ -220,6 +227,15 @@ module isq_scoreboard
         spec[r] <= 1'b0;
       end
     end
+
+    // the issue port's events act a cycle late, which is exact only while
+    // nothing else touches their register in that cycle
+    always_comb begin
+      if (!rst && (issued_ready[r] || settled)) begin
+        assert (!(booked || entered_wait || filled || load_hit))
+          else $error("an issued result meets another event of its register");
+      end
+    end
   end
 
   // reads
@@ -243,6 +259,8 @@ module isq_scoreboard
       logic [GROUPS-1:0][ENTRY_W-1:0] part;
       logic [ENTRY_W-1:0] word;
       logic [1:0] code;
+      logic issued_hit_ready;
+      logic issued_hit;
       lines = predecode(1'b1, read_preg[k]);
       word = '0;
       for (int g = 0; g < GROUPS; g++) begin
@@ -253,14 +271,27 @@ module isq_scoreboard
         word = word | (part[g] & {ENTRY_W{lines.group[g]}});
       end
       code = word[ENTRY_W-1:STAMP_W] | {2{~(|lines.group)}};
-      read_ready[k] = code[1] & code[0];
-      read_waiting[k] = code[1] & ~code[0];
-      read_spec[k] = ~code[1] & code[0];
+
+      // bypass of the issue port's events, which the state takes only at
+      // the end of this cycle
+      issued_hit_ready = 1'b0;
+      issued_hit = 1'b0;
+      for (int j = 0; j < ISSUES; j++) begin
+        logic same;
+        same = read_preg[k] == issued_preg[j];
+        issued_hit_ready = issued_hit_ready | (same & issued_set[j]);
+        issued_hit = issued_hit | (same & (issued_set[j] | issued_settle[j]));
+      end
+
+      read_ready[k] = (code[1] & code[0]) | issued_hit_ready;
+      read_waiting[k] = code[1] & ~code[0] & ~issued_hit_ready;
+      read_spec[k] = ~code[1] & code[0] & ~issued_hit;
       read_stamp[k] = word[STAMP_W-1:0];
     end
   end
 
-  assign preg_ready = ready;
+  // the d6 check sees last cycle's latency 1 results through this bypass
+  assign preg_ready = ready | issued_ready;
   assign pending_any = |pending;
 
   // checks
