@@ -222,6 +222,31 @@ failure that comes after an operation's D1 read is not tracked for it, so the op
 speculatively on the old stamp and fails D6, which is allowed. Only speculative operations can
 therefore fail D6, and at most one per slice per cycle.
 
+The two other results of D6 reach the scoreboard from the issue register in the next cycle,
+*c* + 1 for a check in cycle *c*. They are the readiness of a result with latency 1 and the end of a
+passed producer's speculative state. Unlike a failure, both must be seen in *c* + 1. A dependent
+of a latency 1 result is checked in D6 of *c* + 1, and a user of a speculative producer that
+passed must book as plain in *c* + 1 (with the speculative state taken late, a user issued 9
+cycles after acceptance instead of 7). The scoreboard therefore shows them to the readers of
+*c* + 1 through a bypass, and its state takes them at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reader in *c* + 1
+     - Bypass
+   * - D6 check
+     - The readiness vector is ORed with the decoded latency 1 destinations of the issue register.
+   * - Scoreboard read ports (dispatch, replay lanes, replay queue queries)
+     - Each port compares its register with the six destinations of the issue register. A latency
+       1 match reads ready, and any match reads as not speculative.
+
+The late update is exact because no booking, wait, fill or hit of the same register can come in
+*c* or *c* + 1. The register belongs to the producer on the issue port until that producer has
+issued, and a register freed by a flush in *c* is booked again in *c* + 4 at the earliest. An RTL
+assertion checks the cycle *c* + 1.
+
 A fill notice, or the rebooking of a producer with a destination, broadcasts the register, its new
 stamp and its speculative state in the cycle in which the scoreboard takes the stamp. A fill is
 never speculative. A rebooked producer is speculative if either of its own sources is, and that
@@ -253,10 +278,12 @@ Result-due pipeline
 
 Pipes 0, 1, 3 and 4 each have a pipeline of seven stages. Stage *s* holds an operation with a
 destination that passed D6 *s* cycles earlier, with its class, destination and ROB tag. An
-operation with latency 1 sets its register ready in its D6 cycle, and one with latency *L* of 2 to
-8 sets it from stage *L* - 1, in cycle *I* + *L* - 2 for issue cycle *I*. In both cases this is the
-end of *W* - 2. The latency is looked up in every stage, which is safe because latencies change
-only on an empty block. In F+1 every stage drops an operation younger than the flush, including one
+operation with latency *L* of 2 to 8 sets its register ready from stage *L* - 1, in cycle
+*I* + *L* - 2 for issue cycle *I*, which is the end of *W* - 2. An operation with latency 1 is due
+at the end of its D6 cycle. Its readiness is taken from the issue register one cycle later and is
+shown to that cycle's readers through the scoreboard's bypass (see `Readiness, speculation and
+replay`_). The latency is looked up in every stage, which is safe because latencies change only on
+an empty block. In F+1 every stage drops an operation younger than the flush, including one
 that would set its register in that cycle. The write bus gives a pipe one writer per cycle, so at
 most one stage of a pipe sets a register in a cycle.
 
