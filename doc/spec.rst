@@ -333,9 +333,11 @@ beside it hold the rest of each entry.
      - Cycles of eligibility, saturating at 7.
 
 The queue takes at most one write per cycle, and a write takes the lowest free row. A D6 failure in
-cycle *f* is held in a failure register and written in *f* + 1. An operation from dispatch is
-written only in a cycle with no failure registered, and not in F+1 if it is younger than the flush,
-so the write decision depends only on registers. A slice books a speculative operation from
+cycle *f* is held in a failure register and written in *f* + 1. The failure register also holds
+the waited register, selected from the word in *f*, so that the query of *f* + 1 starts one
+multiplexer nearer to the flip-flops. An operation from dispatch is written only in a cycle with
+no failure registered, and not in F+1 if it is younger than the flush, so the write decision
+depends only on registers. A slice books a speculative operation from
 dispatch, or sends an operation to replay from dispatch, only while the occupied entries, the
 failures and requests not yet written, and the speculative operations booked or in D5 and D6 stay
 within 64. A failure therefore always finds room, and an operation that cannot enter waits in the
@@ -375,6 +377,11 @@ register went waiting, so no further history is kept.
 Every valid entry whose waited register matches a broadcast takes its stamp and speculative flag
 and becomes eligible. An entry that is already eligible takes the newer stamp and keeps its age.
 The passed bit is set at the end of the cycle in which the counter equals the stamp.
+When the scoreboard's stamp equals the counter in the write cycle itself, the new entry's passed
+bit is set at the end of the next cycle instead, from a register that holds the compare and the
+written row. This keeps the compare off the write's fan-out to the 64 entries. Nothing reads the
+entry's wake fields in that cycle, because an entry that was free in the write cycle can be neither
+in the read stage nor on the lane one cycle later.
 
 One eligible entry per slice per cycle is presented to the slice's replay lane. The lane is a
 three-stage pipeline: select the entry and read its row in cycle *c*, register the SRAM data in

@@ -154,6 +154,7 @@ module isq_replay_queue
   logic fail_valid;
   uop_t fail_uop;
   logic fail_src2;
+  logic [PREG_W-1:0] fail_preg;
   logic fail_cancel;
 
   logic write_valid;
@@ -162,9 +163,13 @@ module isq_replay_queue
   uop_t write_uop;
   logic write_src2;
   logic [PREG_W-1:0] write_preg;
+  logic [PREG_W-1:0] dr_preg;
   logic [SLICES:0] write_hit;
   logic write_eligible;
   wake_t write_wake;
+  logic written_now;
+  logic [ROW_W-1:0] written_row;
+  logic [ROWS-1:0] written_now_hot;
 
   logic read_valid;
   logic [ROW_W-1:0] read_row;
@@ -221,6 +226,7 @@ module isq_replay_queue
   always_ff @(posedge clk) begin
     fail_uop <= d6_fail_uop;
     fail_src2 <= d6_fail_src2;
+    fail_preg <= d6_fail_src2 ? d6_fail_uop.src2 : d6_fail_uop.src1;
   end
 
   assign fail_cancel = flush_valid && younger_than_flush(fail_uop.rob, flush_tag);
@@ -230,7 +236,8 @@ module isq_replay_queue
   assign write_valid = (fail_valid && !fail_cancel) || dr_taken;
   assign write_uop = fail_valid ? fail_uop : dr_uop;
   assign write_src2 = fail_valid ? fail_src2 : dr_wait_src2;
-  assign write_preg = write_src2 ? write_uop.src2 : write_uop.src1;
+  assign dr_preg = dr_wait_src2 ? dr_uop.src2 : dr_uop.src1;
+  assign write_preg = fail_valid ? fail_preg : dr_preg;
   assign write_row = first_set(~entry_valid);
   assign write_hot = row_hot(write_valid, write_row);
 
@@ -239,7 +246,25 @@ module isq_replay_queue
   assign write_hit = match_broadcast(write_preg[PREG_BITS-1:0], bc_code);
   assign write_eligible = !sbq_waiting || (|write_hit);
   assign write_wake = (|write_hit) ? select_wake(write_hit, bc_wake)
-                                   : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready || sbq_stamp == now};
+                                   : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready};
+
+  // a written stamp that equals the counter is marked passed a cycle later,
+  // to keep the compare off the fan-out to the entries. nothing reads the
+  // new entry's wake fields in that cycle, as it is neither in the read stage
+  // nor on the lane.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_now <= 1'b0;
+    end else begin
+      written_now <= write_valid && !(|write_hit) && sbq_stamp == now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_row <= write_row;
+  end
+
+  assign written_now_hot = row_hot(written_now, written_row);
 
   // rewait on the other source
   assign lane_rewait = rp_rewait && !rp_booked;
@@ -287,7 +312,7 @@ module isq_replay_queue
       end else if (|hit) begin
         entry_wake[i] <= select_wake(hit, bc_wake);
       end else begin
-        entry_wake[i].passed <= entry_wake[i].passed || entry_wake[i].stamp == now;
+        entry_wake[i].passed <= entry_wake[i].passed || entry_wake[i].stamp == now || written_now_hot[i];
       end
     end
 
