@@ -377,11 +377,14 @@ register went waiting, so no further history is kept.
 Every valid entry whose waited register matches a broadcast takes its stamp and speculative flag
 and becomes eligible. An entry that is already eligible takes the newer stamp and keeps its age.
 The passed bit is set at the end of the cycle in which the counter equals the stamp.
-When the scoreboard's stamp equals the counter in the write cycle itself, the new entry's passed
-bit is set at the end of the next cycle instead, from a register that holds the compare and the
-written row. This keeps the compare off the write's fan-out to the 64 entries. Nothing reads the
-entry's wake fields in that cycle, because an entry that was free in the write cycle can be neither
-in the read stage nor on the lane one cycle later.
+
+The wake fields of a new entry (stamp, speculative flag and passed bit) are held in a staging
+register with the written row and enter the entry at the end of the next cycle, where a broadcast
+of that cycle still takes precedence. This keeps the scoreboard query off the fan-out to the 64
+entries. Nothing reads the entry's wake fields in that cycle, because an entry that was free in the
+write cycle can be neither in the read stage nor on the lane one cycle later. The valid, eligible,
+waited register and source fields are written in the write cycle itself, since the lane selection
+and the broadcast compare of the next cycle read them.
 
 One eligible entry per slice per cycle is presented to the slice's replay lane. The lane is a
 three-stage pipeline: select the entry and read its row in cycle *c*, register the SRAM data in

@@ -167,9 +167,10 @@ module isq_replay_queue
   logic [SLICES:0] write_hit;
   logic write_eligible;
   wake_t write_wake;
-  logic written_now;
+  logic written_valid;
   logic [ROW_W-1:0] written_row;
-  logic [ROWS-1:0] written_now_hot;
+  logic [ROWS-1:0] written_hot;
+  wake_t written_wake;
 
   logic read_valid;
   logic [ROW_W-1:0] read_row;
@@ -246,25 +247,26 @@ module isq_replay_queue
   assign write_hit = match_broadcast(write_preg[PREG_BITS-1:0], bc_code);
   assign write_eligible = !sbq_waiting || (|write_hit);
   assign write_wake = (|write_hit) ? select_wake(write_hit, bc_wake)
-                                   : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready};
+                                   : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready || sbq_stamp == now};
 
-  // a written stamp that equals the counter is marked passed a cycle later,
-  // to keep the compare off the fan-out to the entries. nothing reads the
-  // new entry's wake fields in that cycle, as it is neither in the read stage
-  // nor on the lane.
+  // the wake fields of a new entry are staged and enter the entry a cycle
+  // later, to keep the query off the fan-out to the entries. nothing reads
+  // them in that cycle, as the entry is neither in the read stage nor on the
+  // lane.
   always_ff @(posedge clk) begin
     if (rst) begin
-      written_now <= 1'b0;
+      written_valid <= 1'b0;
     end else begin
-      written_now <= write_valid && !(|write_hit) && sbq_stamp == now;
+      written_valid <= write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     written_row <= write_row;
+    written_wake <= write_wake;
   end
 
-  assign written_now_hot = row_hot(written_now, written_row);
+  assign written_hot = row_hot(written_valid, written_row);
 
   // rewait on the other source
   assign lane_rewait = rp_rewait && !rp_booked;
@@ -307,12 +309,13 @@ module isq_replay_queue
 
     // wake stamp
     always_ff @(posedge clk) begin
-      if (write_hot[i]) begin
-        entry_wake[i] <= write_wake;
-      end else if (|hit) begin
+      if (|hit) begin
         entry_wake[i] <= select_wake(hit, bc_wake);
+      end else if (written_hot[i]) begin
+        entry_wake[i] <= '{stamp: written_wake.stamp, spec: written_wake.spec,
+                           passed: written_wake.passed || written_wake.stamp == now};
       end else begin
-        entry_wake[i].passed <= entry_wake[i].passed || entry_wake[i].stamp == now || written_now_hot[i];
+        entry_wake[i].passed <= entry_wake[i].passed || entry_wake[i].stamp == now;
       end
     end
 
