@@ -227,8 +227,8 @@ The two other results of D6 reach the scoreboard from the issue register in the 
 passed producer's speculative state. Unlike a failure, both must be seen in *c* + 1. A dependent
 of a latency 1 result is checked in D6 of *c* + 1, and a user of a speculative producer that
 passed must book as plain in *c* + 1 (with the speculative state taken late, a user issued 9
-cycles after acceptance instead of 7). The scoreboard therefore shows them to the readers of
-*c* + 1 through a bypass, and its state takes them at the end of that cycle.
+cycles after acceptance instead of 7). The readers of *c* + 1 therefore see them through a bypass,
+and the scoreboard's state takes them at the end of that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,10 @@ cycles after acceptance instead of 7). The scoreboard therefore shows them to th
    * - Reader in *c* + 1
      - Bypass
    * - D6 check
-     - The readiness vector is ORed with the decoded latency 1 destinations of the issue register.
+     - Each source is compared with the latency 1 destinations of the issue register, beside the
+       lookup in the readiness vector, and a match reads ready. The compare takes the register
+       numbers straight from the issue registers next to the check, so the lookup's data inputs
+       still come from the readiness flip-flops alone.
    * - Scoreboard read ports (dispatch, replay lanes, replay queue queries)
      - Each port compares its register with the six destinations of the issue register. A latency
        1 match reads ready, and any match reads as not speculative.
@@ -263,10 +266,10 @@ Execution queues and D6
 
 D4 writes each booked operation into its row. In cycle *x*, D5 reads row (*x* + 2) mod 64 of every
 queue whose booked-row valid bit is set, and the row number is formed once from the counter for all
-six queues. In D6 the word arrives from the SRAM. A source is ready when its valid bit is low or
-its bit of the readiness vector is set. A register number at or above ``NUM_PREGS`` never reads
-ready, and each source's selection is made in groups of 32 registers. An operation younger than the
-registered flush is cancelled in D6.
+six queues. In D6 the word arrives from the SRAM. A source is ready when its valid bit is low, its
+bit of the readiness vector is set, or it is the destination of a latency 1 result on the issue
+port. A register number at or above ``NUM_PREGS`` never reads ready, and each source's selection is
+made in groups of 32 registers. An operation younger than the registered flush is cancelled in D6.
 
 An operation in D6 that is not cancelled issues in the next cycle if both sources are ready, and
 otherwise fails and goes to replay, waiting on source 1 if that is not ready and on source 2
@@ -281,10 +284,10 @@ destination that passed D6 *s* cycles earlier, with its class, destination and R
 operation with latency *L* of 2 to 8 sets its register ready from stage *L* - 1, in cycle
 *I* + *L* - 2 for issue cycle *I*, which is the end of *W* - 2. An operation with latency 1 is due
 at the end of its D6 cycle. Its readiness is taken from the issue register one cycle later and is
-shown to that cycle's readers through the scoreboard's bypass (see `Readiness, speculation and
-replay`_). The latency is looked up in every stage, which is safe because latencies change only on
-an empty block. In F+1 every stage drops an operation younger than the flush, including one
-that would set its register in that cycle. The write bus gives a pipe one writer per cycle, so at
+shown to that cycle's readers through a bypass (see `Readiness, speculation and replay`_). The
+latency is looked up in every stage, which is safe because latencies change only on an empty
+block. In F+1 every stage drops an operation younger than the flush, including one that would set
+its register in that cycle. The write bus gives a pipe one writer per cycle, so at
 most one stage of a pipe sets a register in a cycle.
 
 Pipes 2 and 5 set no readiness, because a load's register is set by its outcome or fill. Each keeps

@@ -14,6 +14,8 @@ module isq_exec_queue
   input  logic row_valid,
   input  logic row_spec,
   input  logic [NUM_PREGS-1:0] preg_ready,
+  input  logic [PIPES-1:0] issued_ready,
+  input  logic [PIPES-1:0][PREG_W-1:0] issued_preg,
 
   output logic d6_valid,
   output logic d6_spec,
@@ -64,6 +66,8 @@ module isq_exec_queue
   endfunction
 
   logic [SPANS*SPAN-1:0] ready_wide;
+  logic src1_issued;
+  logic src2_issued;
   logic src1_ready;
   logic src2_ready;
   logic flushed;
@@ -100,8 +104,21 @@ module isq_exec_queue
   // by its group. A register beyond NUM_PREGS matches no group and is never
   // ready, as if the vector were widened with zeros to 256 bits.
   assign ready_wide = (SPANS*SPAN)'(preg_ready);
-  assign src1_ready = !d6_uop.src1_valid || ready_of(ready_wide, d6_uop.src1);
-  assign src2_ready = !d6_uop.src2_valid || ready_of(ready_wide, d6_uop.src2);
+
+  // the scoreboard takes the latency 1 results on the issue port only at the
+  // end of this cycle, so the sources are compared with them here, beside the
+  // lookup and close to the issue registers
+  always_comb begin
+    src1_issued = 1'b0;
+    src2_issued = 1'b0;
+    for (int p = 0; p < PIPES; p++) begin
+      src1_issued = src1_issued | (issued_ready[p] && issued_preg[p] == d6_uop.src1);
+      src2_issued = src2_issued | (issued_ready[p] && issued_preg[p] == d6_uop.src2);
+    end
+  end
+
+  assign src1_ready = !d6_uop.src1_valid || ready_of(ready_wide, d6_uop.src1) || src1_issued;
+  assign src2_ready = !d6_uop.src2_valid || ready_of(ready_wide, d6_uop.src2) || src2_issued;
   assign flushed = flush_valid && younger_than_flush(d6_uop.rob, flush_tag);
 
   assign d6_pass = d6_valid && src1_ready && src2_ready && !flushed;

@@ -89,6 +89,7 @@ module isq_issue
   logic [PIPES-1:0] d6_valid;
   logic [PIPES-1:0] d6_spec;
   logic [PIPES-1:0] issue_spec;
+  logic [PIPES-1:0] issued_ready;
   logic [PIPES-1:0] d6_pipe_fail;
   logic [PIPES-1:0] d6_wait_src2;
   logic [PIPES-1:0] due_active;
@@ -113,6 +114,8 @@ module isq_issue
       .row_valid(row_valid[p]),
       .row_spec(row_spec[p]),
       .preg_ready(preg_ready),
+      .issued_ready(issued_ready),
+      .issued_preg(issued_preg),
       .d6_valid(d6_valid[p]),
       .d6_spec(d6_spec[p]),
       .d6_uop(d6_uop[p]),
@@ -139,6 +142,9 @@ module isq_issue
     assign issued_settle[p] = issue_valid[p] && issue_spec[p] && issue_uop[p].dst_valid
                               && issue_uop[p].op_class != CLASS_LOAD;
     assign issued_preg[p] = issue_uop[p].dst;
+
+    // a register beyond NUM_PREGS never reads ready
+    assign issued_ready[p] = issued_set[p] && issue_uop[p].dst < PREG_W'(NUM_PREGS);
   end
 
   // result-due pipelines

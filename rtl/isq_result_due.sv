@@ -56,8 +56,8 @@ module isq_result_due
   assign d6_due = d6_pass && d6_dst_valid;
 
   // latency 1 is due at the end of the d6 cycle. the scoreboard takes it a
-  // cycle later from issued_set and bypasses it to the readers of that cycle,
-  // which keeps the sram word out of the scoreboard's state.
+  // cycle later from issued_set, and the readers of that cycle see it through
+  // a bypass, which keeps the sram word out of the scoreboard's state.
   assign d6_set = d6_due && d6_latency == LAT_W'(1);
 
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage

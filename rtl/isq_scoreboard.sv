@@ -290,8 +290,7 @@ module isq_scoreboard
     end
   end
 
-  // the d6 check sees last cycle's latency 1 results through this bypass
-  assign preg_ready = ready | issued_ready;
+  assign preg_ready = ready;
   assign pending_any = |pending;
 
   // checks
