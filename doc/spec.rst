@@ -222,6 +222,34 @@ failure that comes after an operation's D1 read is not tracked for it, so the op
 speculatively on the old stamp and fails D6, which is allowed. Only speculative operations can
 therefore fail D6, and at most one per slice per cycle.
 
+The two other results of D6 reach the scoreboard from the issue register in the next cycle,
+*c* + 1 for a check in cycle *c*. They are the readiness of a result with latency 1 and the end of a
+passed producer's speculative state. Unlike a failure, both must be seen in *c* + 1. A dependent
+of a latency 1 result is checked in D6 of *c* + 1, and a user of a speculative producer that
+passed must book as plain in *c* + 1 (with the speculative state taken late, a user issued 9
+cycles after acceptance instead of 7). The readers of *c* + 1 therefore see them through a bypass,
+and the scoreboard's state takes them at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reader in *c* + 1
+     - Bypass
+   * - D6 check
+     - Each source is compared with the latency 1 destinations of the issue register, beside the
+       lookup in the readiness vector, and a match reads ready. The compare takes the register
+       numbers straight from the issue registers next to the check, so the lookup's data inputs
+       still come from the readiness flip-flops alone.
+   * - Scoreboard read ports (dispatch, replay lanes, replay queue queries)
+     - Each port compares its register with the six destinations of the issue register. A latency
+       1 match reads ready, and any match reads as not speculative.
+
+The late update is exact because no booking, wait, fill or hit of the same register can come in
+*c* or *c* + 1. The register belongs to the producer on the issue port until that producer has
+issued, and a register freed by a flush in *c* is booked again in *c* + 4 at the earliest. An RTL
+assertion checks the cycle *c* + 1.
+
 A fill notice, or the rebooking of a producer with a destination, broadcasts the register, its new
 stamp and its speculative state in the cycle in which the scoreboard takes the stamp. A fill is
 never speculative. A rebooked producer is speculative if either of its own sources is, and that
@@ -238,10 +266,10 @@ Execution queues and D6
 
 D4 writes each booked operation into its row. In cycle *x*, D5 reads row (*x* + 2) mod 64 of every
 queue whose booked-row valid bit is set, and the row number is formed once from the counter for all
-six queues. In D6 the word arrives from the SRAM. A source is ready when its valid bit is low or
-its bit of the readiness vector is set. A register number at or above ``NUM_PREGS`` never reads
-ready, and each source's selection is made in groups of 32 registers. An operation younger than the
-registered flush is cancelled in D6.
+six queues. In D6 the word arrives from the SRAM. A source is ready when its valid bit is low, its
+bit of the readiness vector is set, or it is the destination of a latency 1 result on the issue
+port. A register number at or above ``NUM_PREGS`` never reads ready, and each source's selection is
+made in groups of 32 registers. An operation younger than the registered flush is cancelled in D6.
 
 An operation in D6 that is not cancelled issues in the next cycle if both sources are ready, and
 otherwise fails and goes to replay, waiting on source 1 if that is not ready and on source 2
@@ -253,11 +281,13 @@ Result-due pipeline
 
 Pipes 0, 1, 3 and 4 each have a pipeline of seven stages. Stage *s* holds an operation with a
 destination that passed D6 *s* cycles earlier, with its class, destination and ROB tag. An
-operation with latency 1 sets its register ready in its D6 cycle, and one with latency *L* of 2 to
-8 sets it from stage *L* - 1, in cycle *I* + *L* - 2 for issue cycle *I*. In both cases this is the
-end of *W* - 2. The latency is looked up in every stage, which is safe because latencies change
-only on an empty block. In F+1 every stage drops an operation younger than the flush, including one
-that would set its register in that cycle. The write bus gives a pipe one writer per cycle, so at
+operation with latency *L* of 2 to 8 sets its register ready from stage *L* - 1, in cycle
+*I* + *L* - 2 for issue cycle *I*, which is the end of *W* - 2. An operation with latency 1 is due
+at the end of its D6 cycle. Its readiness is taken from the issue register one cycle later and is
+shown to that cycle's readers through a bypass (see `Readiness, speculation and replay`_). The
+latency is looked up in every stage, which is safe because latencies change only on an empty
+block. In F+1 every stage drops an operation younger than the flush, including one that would set
+its register in that cycle. The write bus gives a pipe one writer per cycle, so at
 most one stage of a pipe sets a register in a cycle.
 
 Pipes 2 and 5 set no readiness, because a load's register is set by its outcome or fill. Each keeps
@@ -306,9 +336,11 @@ beside it hold the rest of each entry.
      - Cycles of eligibility, saturating at 7.
 
 The queue takes at most one write per cycle, and a write takes the lowest free row. A D6 failure in
-cycle *f* is held in a failure register and written in *f* + 1. An operation from dispatch is
-written only in a cycle with no failure registered, and not in F+1 if it is younger than the flush,
-so the write decision depends only on registers. A slice books a speculative operation from
+cycle *f* is held in a failure register and written in *f* + 1. The failure register also holds
+the waited register, selected from the word in *f*, so that the query of *f* + 1 starts one
+multiplexer nearer to the flip-flops. An operation from dispatch is written only in a cycle with
+no failure registered, and not in F+1 if it is younger than the flush, so the write decision
+depends only on registers. A slice books a speculative operation from
 dispatch, or sends an operation to replay from dispatch, only while the occupied entries, the
 failures and requests not yet written, and the speculative operations booked or in D5 and D6 stay
 within 64. A failure therefore always finds room, and an operation that cannot enter waits in the
@@ -348,6 +380,14 @@ register went waiting, so no further history is kept.
 Every valid entry whose waited register matches a broadcast takes its stamp and speculative flag
 and becomes eligible. An entry that is already eligible takes the newer stamp and keeps its age.
 The passed bit is set at the end of the cycle in which the counter equals the stamp.
+
+The wake fields of a new entry (stamp, speculative flag and passed bit) are held in a staging
+register with the written row and enter the entry at the end of the next cycle, where a broadcast
+of that cycle still takes precedence. This keeps the scoreboard query off the fan-out to the 64
+entries. Nothing reads the entry's wake fields in that cycle, because an entry that was free in the
+write cycle can be neither in the read stage nor on the lane one cycle later. The valid, eligible,
+waited register and source fields are written in the write cycle itself, since the lane selection
+and the broadcast compare of the next cycle read them.
 
 One eligible entry per slice per cycle is presented to the slice's replay lane. The lane is a
 three-stage pipeline: select the entry and read its row in cycle *c*, register the SRAM data in

@@ -154,6 +154,7 @@ module isq_replay_queue
   logic fail_valid;
   uop_t fail_uop;
   logic fail_src2;
+  logic [PREG_W-1:0] fail_preg;
   logic fail_cancel;
 
   logic write_valid;
@@ -162,9 +163,14 @@ module isq_replay_queue
   uop_t write_uop;
   logic write_src2;
   logic [PREG_W-1:0] write_preg;
+  logic [PREG_W-1:0] dr_preg;
   logic [SLICES:0] write_hit;
   logic write_eligible;
   wake_t write_wake;
+  logic written_valid;
+  logic [ROW_W-1:0] written_row;
+  logic [ROWS-1:0] written_hot;
+  wake_t written_wake;
 
   logic read_valid;
   logic [ROW_W-1:0] read_row;
@@ -221,6 +227,7 @@ module isq_replay_queue
   always_ff @(posedge clk) begin
     fail_uop <= d6_fail_uop;
     fail_src2 <= d6_fail_src2;
+    fail_preg <= d6_fail_src2 ? d6_fail_uop.src2 : d6_fail_uop.src1;
   end
 
   assign fail_cancel = flush_valid && younger_than_flush(fail_uop.rob, flush_tag);
@@ -230,7 +237,8 @@ module isq_replay_queue
   assign write_valid = (fail_valid && !fail_cancel) || dr_taken;
   assign write_uop = fail_valid ? fail_uop : dr_uop;
   assign write_src2 = fail_valid ? fail_src2 : dr_wait_src2;
-  assign write_preg = write_src2 ? write_uop.src2 : write_uop.src1;
+  assign dr_preg = dr_wait_src2 ? dr_uop.src2 : dr_uop.src1;
+  assign write_preg = fail_valid ? fail_preg : dr_preg;
   assign write_row = first_set(~entry_valid);
   assign write_hot = row_hot(write_valid, write_row);
 
@@ -240,6 +248,25 @@ module isq_replay_queue
   assign write_eligible = !sbq_waiting || (|write_hit);
   assign write_wake = (|write_hit) ? select_wake(write_hit, bc_wake)
                                    : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready || sbq_stamp == now};
+
+  // the wake fields of a new entry are staged and enter the entry a cycle
+  // later, to keep the query off the fan-out to the entries. nothing reads
+  // them in that cycle, as the entry is neither in the read stage nor on the
+  // lane.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_row <= write_row;
+    written_wake <= write_wake;
+  end
+
+  assign written_hot = row_hot(written_valid, written_row);
 
   // rewait on the other source
   assign lane_rewait = rp_rewait && !rp_booked;
@@ -282,10 +309,11 @@ module isq_replay_queue
 
     // wake stamp
     always_ff @(posedge clk) begin
-      if (write_hot[i]) begin
-        entry_wake[i] <= write_wake;
-      end else if (|hit) begin
+      if (|hit) begin
         entry_wake[i] <= select_wake(hit, bc_wake);
+      end else if (written_hot[i]) begin
+        entry_wake[i] <= '{stamp: written_wake.stamp, spec: written_wake.spec,
+                           passed: written_wake.passed || written_wake.stamp == now};
       end else begin
         entry_wake[i].passed <= entry_wake[i].passed || entry_wake[i].stamp == now;
       end
