@@ -145,11 +145,13 @@ registers kept beside each calendar and the booking buffer, each a copy that ste
 counter.
 
 The buffer holds twelve operations, six per slice: two lanes in age order and a queue of four
-behind them. The fields that the search reads (source states, pipe, reads, destination, ROB tag,
-latency, bound and record matches) are lane registers, loaded at the end of each cycle from its
-bookings. The rest of a lane's operation is selected in the next cycle from four registered
-candidates (lane A staying, lane B staying, the first and the second refill) by which lanes left,
-so the bookings drive about 70 register bits per lane and the search starts from flip-flops.
+behind them. The fields that the row tests read (valid bit, pipe, the pending and speculative bits
+of each source, the register valid bits and the latency) are lane registers, loaded at the end of
+each cycle from its bookings. The rest of a lane, with its bound, record matches, stamps and ROB
+tag, is selected in the next cycle from four registered candidates (lane A staying, lane B staying,
+the first and the second refill) by which lanes left. The bookings therefore drive 14 register bits
+per lane. The selected fields reach the search through the lane's rows and the flush compare,
+which are ready well before the row tests of the previous cycle's bookings.
 ``disp_ready`` stays high while each slice's queue can take its share of the next group after
 this cycle's bookings. Lane B does not book on the pipe that lane A is about to book. An operation
 whose producer has not booked yet waits, and learns the producer's row and latency from the

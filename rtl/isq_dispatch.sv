@@ -401,14 +401,16 @@ module isq_dispatch
     logic [1:0][RECORDS-1:0] match;
   } lane_t;
 
-  // the fields that the booking search reads (source states, pipe, reads,
-  // destination, ROB tag, latency, bound and record matches) are lane
-  // registers, loaded at the end of the cycle from the bookings. The rest of
-  // each lane is not: the cycle registers the four candidates for the next
-  // lanes (lane A staying, lane B staying, the first and the second refill)
-  // and which lanes left, and the next cycle selects the rest from them. The
-  // bookings thus reach about 70 lane-register bits per lane, and the search
-  // starts from flip-flops
+  // the fields that the row tests read (valid, pipe, the pending and
+  // speculative bits of each source, the register valid bits and the
+  // latency) are lane registers, loaded at the end of the cycle from the
+  // bookings. The rest of each lane, the bounds, matches and tags among
+  // them, is not: the cycle registers the four candidates for the next lanes
+  // (lane A staying, lane B staying, the first and the second refill) and
+  // which lanes left, and the next cycle selects the rest from them. The
+  // bookings thus reach 14 lane-register bits per lane. The selected fields
+  // reach the search through the bounds and the flush compare, well ahead
+  // of the row tests of last cycle's bookings
   localparam int CAND_A = 0;
   localparam int CAND_B = 1;
   localparam int CAND_R0 = 2;
@@ -425,12 +427,16 @@ module isq_dispatch
   lane_t [SLICES-1:0] sel_b;
 
   // a lane as the search sees it: its early fields from the lane register,
-  // the rest of its operation from the selected candidate
+  // the rest from the selected candidate
   function automatic entry_t lane_entry(input lane_t early, input lane_t selected);
     entry_t result;
-    result = early.entry;
-    result.uop = selected.entry.uop;
-    result.uop.rob = early.entry.uop.rob;
+    result = selected.entry;
+    result.valid = early.entry.valid;
+    result.pipe = early.entry.pipe;
+    for (int j = 0; j < 2; j++) begin
+      result.src[j].pending = early.entry.src[j].pending;
+      result.src[j].spec = early.entry.src[j].spec;
+    end
     result.uop.src1_valid = early.entry.uop.src1_valid;
     result.uop.src2_valid = early.entry.uop.src2_valid;
     result.uop.dst_valid = early.entry.uop.dst_valid;
@@ -474,10 +480,10 @@ module isq_dispatch
       lane_b[s] = lane_entry(early_b[s], sel_b[s]);
       a_lat[s] = early_a[s].lat;
       b_lat[s] = early_b[s].lat;
-      a_bound[s] = early_a[s].bound;
-      b_bound[s] = early_b[s].bound;
-      a_match[s] = early_a[s].match;
-      b_match[s] = early_b[s].match;
+      a_bound[s] = sel_a[s].bound;
+      b_bound[s] = sel_b[s].bound;
+      a_match[s] = sel_a[s].match;
+      b_match[s] = sel_b[s].match;
     end
   end
   entry_t [SLICES-1:0][QUEUE_DEPTH-1:0] queue;
