@@ -153,8 +153,9 @@ of each source, the register valid bits and the latency) are lane registers, loa
 each cycle from its bookings. The rest of a lane, with its bound, record matches, stamps and ROB
 tag, is selected in the next cycle from four registered candidates (lane A staying, lane B staying,
 the first and the second refill) by which lanes left. The bookings therefore drive 14 register bits
-per lane. The selected fields reach the search through the lane's rows and the flush compare,
-which are ready well before the row tests of the previous cycle's bookings.
+per lane. The bound of every candidate is decoded ahead of the select, so the selected fields
+reach the search through the lane's rows and the flush compare well before the row tests of the
+previous cycle's bookings.
 ``disp_ready`` stays high while each slice's queue can take its share of the next group after
 this cycle's bookings. Lane B does not book on the pipe that lane A is about to book. An operation
 whose producer has not booked yet waits, and learns the producer's row and latency from the

@@ -186,25 +186,41 @@ module isq_dispatch
 
   // rows from the bound to the end of the window: the rows at or above the
   // bound row together with those below the origin, or when the bound wraps
-  // only the rows in both, which is the majority of the two and ~wrap
-  function automatic logic [ROWS-1:0] bound_rows(input bound_t bound, input logic [ROWS-1:0] below_origin);
+  // only the rows in both, which is the majority of the two and ~wrap. The
+  // decode of the bound row comes apart from the rows, so that the lanes can
+  // select decoded bounds
+  typedef struct packed {
     logic [7:0] high_above;
     logic [7:0] high_same;
     logic [7:0] low_at;
     logic open_end;
-    logic [ROWS-1:0] result;
+  } bound_code_t;
+
+  typedef bound_code_t [1:0] codes_t;
+
+  function automatic bound_code_t bound_code(input bound_t bound);
+    bound_code_t code;
     for (int h = 0; h < 8; h++) begin
-      high_above[h] = ((3'(h) > bound.row[5:3]) & ~bound.none) | bound.all;
-      high_same[h] = (3'(h) == bound.row[5:3]) & ~bound.none & ~bound.all;
-      low_at[h] = 3'(h) >= bound.row[2:0];
+      code.high_above[h] = ((3'(h) > bound.row[5:3]) & ~bound.none) | bound.all;
+      code.high_same[h] = (3'(h) == bound.row[5:3]) & ~bound.none & ~bound.all;
+      code.low_at[h] = 3'(h) >= bound.row[2:0];
     end
-    open_end = ~(bound.wrap & ~bound.all) & ~bound.none;
+    code.open_end = ~(bound.wrap & ~bound.all) & ~bound.none;
+    return code;
+  endfunction
+
+  function automatic logic [ROWS-1:0] code_rows(input bound_code_t code, input logic [ROWS-1:0] below_origin);
+    logic [ROWS-1:0] result;
     for (int r = 0; r < ROWS; r++) begin
       logic above_row;
-      above_row = high_above[r/8] | (high_same[r/8] & low_at[r%8]);
-      result[r] = (above_row & below_origin[r]) | (above_row & open_end) | (below_origin[r] & open_end);
+      above_row = code.high_above[r/8] | (code.high_same[r/8] & code.low_at[r%8]);
+      result[r] = (above_row & below_origin[r]) | (above_row & code.open_end) | (below_origin[r] & code.open_end);
     end
     return result;
+  endfunction
+
+  function automatic logic [ROWS-1:0] bound_rows(input bound_t bound, input logic [ROWS-1:0] below_origin);
+    return code_rows(bound_code(bound), below_origin);
   endfunction
 
   function automatic logic [1:0] kind_of(input logic [2:0] op_class);
@@ -448,8 +464,9 @@ module isq_dispatch
   entry_t [SLICES-1:0] lane_b;
   logic [SLICES-1:0][LAT_W-1:0] a_lat;
   logic [SLICES-1:0][LAT_W-1:0] b_lat;
-  bounds_t [SLICES-1:0] a_bound;
-  bounds_t [SLICES-1:0] b_bound;
+  codes_t [SLICES-1:0][3:0] cand_code;
+  codes_t [SLICES-1:0] a_code;
+  codes_t [SLICES-1:0] b_code;
   logic [SLICES-1:0][1:0][RECORDS-1:0] a_match;
   logic [SLICES-1:0][1:0][RECORDS-1:0] b_match;
 
@@ -458,30 +475,41 @@ module isq_dispatch
   // follows; both left, so the two refills
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < 2; j++) begin
+          cand_code[s][k][j] = bound_code(cand[s][k].bound[j]);
+        end
+      end
       case (left[s])
         2'b00: begin
           sel_a[s] = cand[s][CAND_A];
           sel_b[s] = cand[s][CAND_B];
+          a_code[s] = cand_code[s][CAND_A];
+          b_code[s] = cand_code[s][CAND_B];
         end
         2'b01: begin
           sel_a[s] = cand[s][CAND_A];
           sel_b[s] = cand[s][CAND_R0];
+          a_code[s] = cand_code[s][CAND_A];
+          b_code[s] = cand_code[s][CAND_R0];
         end
         2'b10: begin
           sel_a[s] = cand[s][CAND_B];
           sel_b[s] = cand[s][CAND_R0];
+          a_code[s] = cand_code[s][CAND_B];
+          b_code[s] = cand_code[s][CAND_R0];
         end
         default: begin
           sel_a[s] = cand[s][CAND_R0];
           sel_b[s] = cand[s][CAND_R1];
+          a_code[s] = cand_code[s][CAND_R0];
+          b_code[s] = cand_code[s][CAND_R1];
         end
       endcase
       lane_a[s] = lane_entry(early_a[s], sel_a[s]);
       lane_b[s] = lane_entry(early_b[s], sel_b[s]);
       a_lat[s] = early_a[s].lat;
       b_lat[s] = early_b[s].lat;
-      a_bound[s] = sel_a[s].bound;
-      b_bound[s] = sel_b[s].bound;
       a_match[s] = sel_a[s].match;
       b_match[s] = sel_b[s].match;
     end
@@ -1034,14 +1062,14 @@ module isq_dispatch
   // exact because a lane that searches has each pending source named by
   // exactly one record, and a lane that does not search has no rows that
   // matter
-  function automatic logic [ROWS-1:0] lane_rows(input entry_t lane, input bounds_t bound,
+  function automatic logic [ROWS-1:0] lane_rows(input entry_t lane, input codes_t code,
                                                 input logic [1:0][RECORDS-1:0] match,
                                                 input logic [SLICES-1:0][1:0][ROWS-1:0] bypass,
                                                 input logic [ROWS-1:0] below_origin);
     logic [RECORDS-1:0] needed;
     logic [ROWS-1:0] result;
     needed = (({RECORDS{lane.src[0].pending}} & match[0]) | ({RECORDS{lane.src[1].pending}} & match[1])) & rec_valid;
-    result = bound_rows(bound[0], below_origin) & bound_rows(bound[1], below_origin);
+    result = code_rows(code[0], below_origin) & code_rows(code[1], below_origin);
     for (int k = 0; k < RECORDS; k++) begin
       result = result & ~({ROWS{needed[k]}} & ~bypass[k/2][k%2]);
     end
@@ -1122,8 +1150,8 @@ module isq_dispatch
       lane_lat[s] = {b_lat[s], a_lat[s], replay[s].lat};
       lane_rob[s] = {b.uop.rob, a.uop.rob, replay[s].uop.rob};
       lane_mask[s][0] = bound_rows(replay[s].bound[0], ~upper) & bound_rows(replay[s].bound[1], ~upper);
-      lane_mask[s][1] = lane_rows(lane_a[s], a_bound[s], a_match[s], bypass_mask, ~upper);
-      lane_mask[s][2] = lane_rows(lane_b[s], b_bound[s], b_match[s], bypass_mask, ~upper);
+      lane_mask[s][1] = lane_rows(lane_a[s], a_code[s], a_match[s], bypass_mask, ~upper);
+      lane_mask[s][2] = lane_rows(lane_b[s], b_code[s], b_match[s], bypass_mask, ~upper);
     end
   end
 
