@@ -360,3 +360,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 189,931 after the tree (SLVT 18.4%)
      - n/a
      - ``cts-2.rst``
+   * - loop-1
+     - D3 loop on the booking block alone (unit synthesis, ideal clock, no wires)
+     - +75.1 (from -27.8 on eb47571)
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 100,640 in the booking block
+     - n/a
+     - ``loop-1.rst``
