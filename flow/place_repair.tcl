@@ -59,6 +59,10 @@ proc slvt_rounds {stage rounds} {
         incr swapped
       }
     }
+    # a swap drops the estimate of the nets on the cell, and the timer then
+    # sees them without wires. without a fresh estimate, place-9 reported
+    # -91 ps after eight rounds where repair_timing found -190.
+    estimate_parasitics -placement
     puts [format "place_repair: %s round %d, %d cells to SLVT over %d failing paths, SLVT %.1f%% of %d cells" \
       $stage $round $swapped [llength $failing] [expr {100.0 * $slvt_cells / $cells}] $cells]
     report_worst_slack -max -digits 1
@@ -69,7 +73,6 @@ proc slvt_rounds {stage rounds} {
 }
 
 slvt_rounds before 8
-estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 10 -max_iterations 1000 -verbose
 
