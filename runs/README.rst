@@ -370,3 +370,33 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 100,640 in the booking block
      - n/a
      - ``loop-1.rst``
+   * - sb-1
+     - D6 results into the scoreboard a cycle later (unit synthesis, ideal clock, no wires)
+     - +135.4 on ``spec`` (from -7.0 on eb47571)
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 54,440 in the timed region
+     - n/a
+     - ``sb-1.rst``
+   * - gs-1
+     - sign-off gatesim on the synthesized netlist of eb47571: every run fails (finding G1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``gs-1.rst``
+   * - place-9
+     - detailed placement (c51bb2b, RTL of place-8, SLVT rounds on flip-flops and after repair)
+     - -109.9
+     - -48.4
+     - not timed
+     - not routed
+     - not routed
+     - 174,535
+     - not read
+     - ``place-9.rst``
