@@ -400,3 +400,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 174,535
      - not read
      - ``place-9.rst``
+   * - func-13
+     - sign-off lock, design, bench, coverage, mutants on 8c76c4e (all pass; survivors 9, 27, 28, 109 open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-5.rst``
