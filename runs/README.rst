@@ -410,3 +410,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-5.rst``
+   * - cts-3
+     - clock tree and global route on place-9, hold repaired after global route
+     - -234.7 after global route (functional)
+     - -188.7
+     - +8.2 at FF, +23.5 at SS (functional)
+     - 0
+     - not routed
+     - 183,850 after global route
+     - n/a
+     - ``cts-3.rst``
