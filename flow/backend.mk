@@ -35,9 +35,12 @@ $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY
 	touch $@
 
 # detailed routing starts only without global route overflow and with enough
-# free memory. at 179,000 cells the router held 30 GB a fifth of the way
-# through its first pass, and still growing.
-ROUTE_MEMORY_GB ?= 35
+# free memory. at 184,000 cells the router grew by about 12 GB for each tenth
+# of its first pass, with glibc's allocator and with jemalloc alike, and held
+# 28 GB a fifth of the way through (route-1). the first pass alone would need
+# about 130 GB, so on a 48 GB machine the stage stops here instead of being
+# killed an hour later.
+ROUTE_MEMORY_GB ?= 130
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \

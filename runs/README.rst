@@ -420,3 +420,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 183,850 after global route
      - n/a
      - ``cts-3.rst``
+   * - route-1
+     - detailed routing on cts-3, stopped at 20% of the first pass (28.9 GB, jemalloc)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 at 20% of the first pass
+     - 183,850
+     - n/a
+     - ``route-1.rst``
