@@ -381,7 +381,8 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - ``sb-1.rst``
    * - gs-1
-     - sign-off gatesim on the synthesized netlist of eb47571: every run fails (finding G1)
+     - sign-off gatesim on the synthesized netlist of eb47571: every run fails (finding G1);
+       gs-3 on 8c76c4e: every run passes on the synthesized netlist, no final netlist
      - n/a
      - n/a
      - n/a

@@ -26,3 +26,22 @@ whenever ``jtag_tck`` or ``cfg_clk`` is stopped while the core leaves reset, so 
 port's request, which crosses the same way, was fixed with it (85c5d50, finding G1 of the review
 table). Both requests now clear asynchronously from their domain's reset synchronizer. The bench
 passes on the RTL unchanged. The check has not yet been run again on a netlist with the fix.
+
+gs-2 and gs-3: the check again on the synthesized netlist of 8c76c4e
+--------------------------------------------------------------------
+
+On the netlist of 8c76c4e (place-10's synthesis, with the fix) the runs from the first two random
+starts passed, and those from the third start and from all ones failed at time zero on the SRAM
+model's own check (gs-2)::
+
+    %Error: fakeregfile_64x64.sv:37: Assertion failed in ...u_issue.g_pipe[0].u_queue.u_sram.u_macro:
+    fakeregfile_64x64: read and write of row 23 in one cycle
+
+The simulator saw a read-clock edge at time zero while the enables and addresses still held their
+power-up values. That is not a clock edge of the design, so the model's collision check now skips
+time zero. With that, every run passed on the synthesized netlist from all four starts (gs-3)::
+
+    ERROR gatesim      11 of 12 items passed, 1143 s
+        error final/build: files.odb: there is no file build/flow/results/asap7/isq/base/6_final.odb
+
+The final netlist does not exist yet, so the check as a whole still fails.

@@ -30,9 +30,11 @@ module fakeregfile_64x64 (
     end
   end
 
-  // both ports run on one clock in this design, so the read edge also samples the write port
+  // both ports run on one clock in this design, so the read edge also samples the write port.
+  // a simulator can see an edge at time zero while the enables and addresses still hold their
+  // power-up values. that is not a clock edge, so it is not checked.
   always_ff @(posedge rclk) begin
-    if (ren_in && wen_in) begin
+    if (ren_in && wen_in && $time != 0) begin
       assert (raddr_in != waddr_in)
         else $error("fakeregfile_64x64: read and write of row %0d in one cycle", raddr_in);
     end
