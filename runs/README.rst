@@ -431,3 +431,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 183,850
      - n/a
      - ``route-1.rst``
+   * - place-10
+     - detailed placement (6bf7cad, RTL of loop-1, sb-1 and gs-1)
+     - -157.1
+     - -38.9
+     - not timed
+     - not routed
+     - not routed
+     - 190,124
+     - not read
+     - ``place-10.rst``
