@@ -139,13 +139,10 @@ In D3 of cycle x the window holds the issue cycles x+4 to x+66, counted from the
 window, and a new booking there overwrites the old one at the same edge. A row's booked bits clear
 when D5 reads it, and its write buses clear when it becomes the origin row, so a write bus of a
 cancelled booking stays taken until its cycle passes. The load and store pipes keep no write bus,
-because every load has one latency and stores write nothing. A booking enters the calendar arrays
-one cycle late, so the row tests of the next cycle see it through the registered booked row of its
-lane. Its write bus is tested at that booked row, moved once by the difference between the new
-lane's latency and its own (-7 to 7 rows), rather than moved to its write row and back. The row
-vectors of the search (the read row, the rows above the origin and the rows whose next one, two or
-four rows reach it) are registers kept beside each calendar and the booking buffer, each a copy
-that steps with the counter.
+because every load has one latency and stores write nothing. The row vectors of the search (the
+read row, the rows above the origin and the rows whose next one, two or four rows reach it) are
+registers kept beside each calendar and the booking buffer, each a copy that steps with the
+counter.
 
 The buffer holds twelve operations, six per slice: two lanes in age order and a queue of four
 behind them. The fields that the row tests read (valid bit, pipe, the pending and speculative bits

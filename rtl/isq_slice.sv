@@ -170,22 +170,6 @@ module isq_slice
     end
   end
 
-  // last cycle's bookings per write bus at their booked rows. The row tests
-  // move them once, by the difference of the two latencies, instead of to
-  // their write rows and back by the lane's latency. The lanes of a cycle
-  // take distinct pipes, so each bus holds at most one booking and one move
-  logic [BUS_PIPES-1:0][ROWS-1:0] fresh_hot;
-  logic [BUS_PIPES-1:0][LAT_MAX-1:0] fresh_move;
-
-  always_comb begin
-    for (int p = 0; p < BUS_PIPES; p++) begin
-      fresh_hot[p] = '0;
-      for (int l = 0; l < 3; l++) begin
-        fresh_hot[p] = fresh_hot[p] | ({ROWS{last_pipe[l][p] & last_dest[l]}} & last_hot[l]);
-      end
-    end
-  end
-
   // row state seen by the search; the row read by D5 this cycle is free for
   // the far end of the window
   logic [P-1:0][ROWS-1:0] taken;
@@ -244,36 +228,6 @@ module isq_slice
   // end counts as a taken write bus
   logic [2:0][P-1:0] pipe;
   logic [2:0][ROWS-1:0] room;
-  logic [2:0][ROWS-1:0] fresh_block;
-
-  // write buses of last cycle's bookings, offset by -7 to 7 rows
-  for (genvar l = 0; l < 3; l++) begin : g_fresh
-    logic [LAT_MAX-1:0] move;
-    logic [BUS_PIPES-1:0][2*LAT_MAX-2:0] offset;
-
-    always_comb begin
-      move = LAT_MAX'(1) << extra_steps(lane_lat[l]);
-      for (int p = 0; p < BUS_PIPES; p++) begin
-        for (int j = 0; j < 2 * LAT_MAX - 1; j++) begin
-          offset[p][j] = 1'b0;
-          for (int a = 0; a < LAT_MAX; a++) begin
-            if (a - j + LAT_MAX - 1 >= 0 && a - j + LAT_MAX - 1 < LAT_MAX) begin
-              offset[p][j] = offset[p][j] | (move[a] & fresh_move[p][a - j + LAT_MAX - 1]);
-            end
-          end
-          offset[p][j] = offset[p][j] & lane_pipe[l][p] & lane_dest[l];
-        end
-      end
-      for (int r = 0; r < ROWS; r++) begin
-        fresh_block[l][r] = 1'b0;
-        for (int p = 0; p < BUS_PIPES; p++) begin
-          for (int j = 0; j < 2 * LAT_MAX - 1; j++) begin
-            fresh_block[l][r] = fresh_block[l][r] | (offset[p][j] & fresh_hot[p][(r + j + ROWS - LAT_MAX + 1) % ROWS]);
-          end
-        end
-      end
-    end
-  end
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
@@ -287,8 +241,8 @@ module isq_slice
       steps_dest = steps & {3{lane_dest[l]}};
       bus_pipe = lane_pipe[l][BUS_PIPES-1:0] & {BUS_PIPES{lane_dest[l]}};
       for (int r = 0; r < ROWS; r++) begin
-        bus_block[r] = (bus_pipe[0] & write_bus[0][(r + 1) % ROWS])
-                     | (bus_pipe[1] & write_bus[1][(r + 1) % ROWS])
+        bus_block[r] = (bus_pipe[0] & bus_seen[0][(r + 1) % ROWS])
+                     | (bus_pipe[1] & bus_seen[1][(r + 1) % ROWS])
                      | (lane_dest[l] & near_origin[0][r]);
       end
       for (int k = 0; k < 3; k++) begin
@@ -308,8 +262,7 @@ module isq_slice
                & ~slot_taken
                & ports_free(ports_left, {1'b0, lane_reads[l]})
                & ~({ROWS{lane_spec[l]}} & spec_used)
-               & ~bus_block
-               & ~fresh_block[l];
+               & ~bus_block;
     end
   end
 
@@ -577,7 +530,6 @@ module isq_slice
       last_pipe <= '0;
       last_steps <= '0;
       last_dest <= '0;
-      fresh_move <= '0;
     end else begin
       for (int p = 0; p < P; p++) begin
         booked_n[p] <= ~keep[p];
@@ -598,14 +550,6 @@ module isq_slice
       last_pipe <= pipe;
       for (int l = 0; l < 3; l++) begin
         last_steps[l] <= extra_steps(lane_lat[l]);
-      end
-      for (int p = 0; p < BUS_PIPES; p++) begin
-        logic [LAT_MAX-1:0] move;
-        move = '0;
-        for (int l = 0; l < 3; l++) begin
-          move = move | ({LAT_MAX{pipe[l][p] & lane_dest[l]}} & (LAT_MAX'(1) << extra_steps(lane_lat[l])));
-        end
-        fresh_move[p] <= move;
       end
     end
   end
@@ -765,25 +709,6 @@ module isq_slice
       bus_overlap[p] = (lane_bus[0] & lane_bus[1]) | (lane_bus[0] & lane_bus[2]) | (lane_bus[1] & lane_bus[2]);
     end
   end
-
-  // the single move of last cycle's bookings against their write rows
-  logic [2:0][ROWS-1:0] fresh_expected;
-
-  always_comb begin
-    for (int l = 0; l < 3; l++) begin
-      logic [ROWS-1:0] seen;
-      seen = '0;
-      for (int p = 0; p < BUS_PIPES; p++) begin
-        seen = seen | ({ROWS{lane_pipe[l][p] & lane_dest[l]}} & last_bus[p]);
-      end
-      for (int r = 0; r < ROWS; r++) begin
-        fresh_expected[l][r] = seen[(r + 1 + int'(extra_steps(lane_lat[l]))) % ROWS];
-      end
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (rst) fresh_block == fresh_expected)
-    else $error("write-bus test of last cycle's bookings differs from their write rows");
 
   for (genvar p = 0; p < BUS_PIPES; p++) begin : g_bus_check
     assert property (@(posedge clk) disable iff (rst) ((last_bus[p] & write_bus[p]) | bus_overlap[p]) == '0)
