@@ -125,3 +125,12 @@ more cells, because the lanes' latencies and the candidate select then bound the
 
 Not done: no placement or clock tree was run on the new RTL, and the coverage and mutant groups
 were not run.
+
+After placement
+---------------
+
+Placed in place-10, the second change (033ba46) made the loop worse, not better: the flow's
+synthesis runs without ABC and maps the move by the latency difference as chains of single-drive
+OR5 gates, and the loop failed by 157.1 ps against 109.9 ps in place-9. The change was reverted
+(3fd1db1) and the bench passes without it. The first and third changes stay. The RTL without the
+second change has not been placed yet.

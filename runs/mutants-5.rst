@@ -38,4 +38,5 @@ Survivors of func-13
 - 109 (scoreboard): the settle decode of register 31 stuck at zero, in the late settle of the
   sb-1 change.
 
-27, 28 and 109 come with the RTL changes and need bench cases. They are open.
+27, 28 and 109 come with the RTL changes and need bench cases. The logic of 27 and 28 was
+removed with the revert of 033ba46 (3fd1db1), so only 9 and 109 remain open.

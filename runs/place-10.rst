@@ -66,6 +66,6 @@ Failing endpoints after detailed placement, by family (from ``3_place_endpoints.
     10  -145.09  u_book.u_dispatch.early_a
      1  -127.31  u_book.u_dispatch.disp_ready_q
 
-The next placement run takes the write-bus test of 033ba46 out or builds it as a balanced tree,
-and keeps the rest. The netlist grew by 16,582 cells, about 8,700 of them in the write-bus test.
+The write-bus test of 033ba46 was reverted after this run (3fd1db1), and the bench passes without
+it. The RTL after the revert has not been placed. The netlist grew by 16,582 cells, about 8,700 of them in the write-bus test.
 Not run on this database: the clock tree and routing.
