@@ -441,3 +441,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 190,124
      - not read
      - ``place-10.rst``
+   * - func-14
+     - sign-off lock, design, coverage, mutants on 3fd1db1 (all pass; bench passed on the same RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-5.rst``

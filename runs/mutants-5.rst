@@ -40,3 +40,11 @@ Survivors of func-13
 
 27, 28 and 109 come with the RTL changes and need bench cases. The logic of 27 and 28 was
 removed with the revert of 033ba46 (3fd1db1), so only 9 and 109 remain open.
+
+func-14: after the revert of 033ba46
+------------------------------------
+
+``signoff run signoff/isq.toml --only lock,design,coverage,mutants`` ran on commit 3fd1db1, and
+the bench had passed on the same RTL before. Every check passed: lines 99.78% (1,779 of 1,783),
+branches 96.22% (433 of 450), mutants 28 of 30 over all modules (93.3%, one more proved
+equivalent) and 18 of 20 in control logic (90%). The survivors are 9, 19, 94 and 109.
