@@ -2576,6 +2576,37 @@ module isq_tb;
       fail($sformatf("bench: the shared row of the lane clash did not meet calendar row %0d", row));
   endtask
 
+  // two groups of a multiply and an ALU operation book in consecutive
+  // cycles of one slice, at ALU latency 6 and multiply latency 5. Lane A's
+  // multiply of the second group then writes in the cycle of the first
+  // group's ALU operation, and lane B's ALU operation one cycle after it,
+  // each on the other write bus, so all four must issue 7 cycles after
+  // acceptance
+  task automatic review_fresh_bus();
+    isq_op first[2];
+    isq_op second[2];
+    isq_op ops[$];
+    wait_quiet(500);
+    first[0] = make(CLASS_MUL, 20, 30);
+    first[1] = make(CLASS_ALU, 21, 31);
+    second[0] = make(CLASS_MUL, 22, 31);
+    second[1] = make(CLASS_ALU, 23, 30);
+    send(first[0], first[1]);
+    send(second[0], second[1]);
+    wait_quiet(500);
+    if (second[0].accept_cycle != first[0].accept_cycle + 1)
+      fail($sformatf("bench: %s and %s were not accepted in consecutive cycles", first[0].describe(),
+                     second[0].describe()));
+    ops = {first[0], first[1], second[0], second[1]};
+    foreach (ops[k]) begin
+      if (ops[k].pipe % PIPES_PER_SLICE != ((k % 2) ? 0 : 1))
+        fail($sformatf("bench: %s took pipe %0d", ops[k].describe(), ops[k].pipe));
+      if (delay_of(ops[k]) != LATENCY_LIMIT)
+        fail($sformatf("%s on pipe %0d, booked beside last cycle's bookings on the other write bus, issued %0d cycles after acceptance, not %0d",
+                       ops[k].describe(), ops[k].pipe, delay_of(ops[k]), LATENCY_LIMIT));
+    end
+  endtask
+
   task automatic test_review();
     int lone_met;
     int clash_offset;
@@ -2644,6 +2675,13 @@ module isq_tb;
       review_settle_neighbour(bit_index);
     review_load_beside_speculative(82, 50);
     review_load_beside_speculative(82, 18);
+    cfg_write_reg(CFG_LATENCY, 32'h5516);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int round = 0; round < 3; round++)
+        review_fresh_bus();
+    end
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
 
     model.mode = TRAFFIC_RANDOM;
