@@ -2607,6 +2607,45 @@ module isq_tb;
     end
   endtask
 
+  // a branch and a store read p31 after its speculative producer has passed
+  // its check and before its latency 8 result is ready. Both book as plain,
+  // so they share the row of the write cycle or of their own earliest
+  // cycle, which two speculative operations of one slice cannot. The gap
+  // moves their scoreboard read through the cycles before the result
+  task automatic review_settled_pair(bit on_alu, int gap);
+    bit claimed;
+    isq_op load;
+    isq_op producer;
+    isq_op branch;
+    isq_op store;
+    longint expected;
+    wait_quiet(500);
+    claim_register(31, claimed);
+    if (!claimed) begin
+      fail("bench: p31 could not be taken for the settled pair");
+      return;
+    end
+    load = make(CLASS_LOAD, 5, 30);
+    load.set_plan(0, 2);
+    send(load);
+    producer = on_alu ? make(CLASS_ALU, 7, 5, 30) : make(CLASS_MUL, 7, 5, 30);
+    producer.want_dst = 31;
+    send(producer);
+    wait_issued(producer);
+    wait_cycles(gap);
+    branch = make(CLASS_BRANCH, 0, 7);
+    store = make(CLASS_STORE, 0, 7, 30);
+    send(branch, store);
+    wait_quiet(500);
+    if (producer.dst != 31 || producer.pipe % PIPES_PER_SLICE != (on_alu ? 0 : 1))
+      fail($sformatf("bench: %s got p%0d on pipe %0d", producer.describe(), producer.dst, producer.pipe));
+    expected = max_cycle(branch.accept_cycle + LATENCY_LIMIT, producer.issue_cycle + producer.latency);
+    if (branch.issue_cycle != expected || store.issue_cycle != expected)
+      fail($sformatf("users %s and %s of p31 from %s on pipe %0d, which passed its check, issued in cycles %0d and %0d, not both in %0d",
+                     branch.describe(), store.describe(), producer.describe(), producer.pipe, branch.issue_cycle,
+                     store.issue_cycle, expected));
+  endtask
+
   task automatic test_review();
     int lone_met;
     int clash_offset;
@@ -2680,6 +2719,13 @@ module isq_tb;
       cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
       for (int round = 0; round < 3; round++)
         review_fresh_bus();
+    end
+    cfg_write_reg(CFG_LATENCY, 32'h5888);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int on_alu = 0; on_alu < 2; on_alu++)
+        for (int gap = 0; gap < 4; gap++)
+          review_settled_pair(on_alu, gap);
     end
     cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
