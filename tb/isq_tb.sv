@@ -2607,6 +2607,51 @@ module isq_tb;
     end
   endtask
 
+  // a booking whose row is held by a dependency, in the cycle after an ALU
+  // operation of its slice booked on pipe 0, at ALU latency 3 and multiply
+  // latency 5. On lane A a multiply books two rows before the ALU operation
+  // and writes in its write cycle on the other bus. On lane B an ALU
+  // operation books four rows after it. Both must issue in the write cycle
+  // of their producer
+  task automatic review_fresh_offset(bit lane_b);
+    isq_op load;
+    isq_op early;
+    isq_op alu;
+    isq_op store;
+    isq_op user;
+    wait_quiet(500);
+    load = make(CLASS_LOAD, 5, 30);
+    load.set_plan(0);
+    if (lane_b) begin
+      send(load);
+      alu = make(CLASS_ALU, 21, 30);
+      send(alu);
+      store = make(CLASS_STORE, 0, 30, 31);
+      user = make(CLASS_ALU, 23, 5);
+      send(store, user);
+    end else begin
+      early = make(CLASS_ALU, 6, 30);
+      send(load, early);
+      alu = make(CLASS_ALU, 21, 5);
+      send(alu);
+      user = make(CLASS_MUL, 22, 6);
+      send(user);
+    end
+    wait_quiet(500);
+    if (alu.accept_cycle != load.accept_cycle + 1 || user.accept_cycle != alu.accept_cycle + 1)
+      fail($sformatf("bench: %s, %s and %s were not accepted in consecutive cycles", load.describe(), alu.describe(),
+                     user.describe()));
+    if (alu.pipe % PIPES_PER_SLICE != 0 || user.pipe % PIPES_PER_SLICE != (lane_b ? 0 : 1))
+      fail($sformatf("bench: %s took pipe %0d and %s pipe %0d", alu.describe(), alu.pipe, user.describe(), user.pipe));
+    if (lane_b) begin
+      expect_prompt(alu, "ALU operation ahead of a lane B booking");
+      expect_back_to_back(load, user, "lane B booking four rows after last cycle's ALU booking");
+    end else begin
+      expect_back_to_back(load, alu, "ALU operation held by a load");
+      expect_back_to_back(early, user, "lane A booking two rows before last cycle's ALU booking");
+    end
+  endtask
+
   // a branch and a store read p31 after its speculative producer has passed
   // its check and before its latency 8 result is ready. Both book as plain,
   // so they share the row of the write cycle or of their own earliest
@@ -2719,6 +2764,12 @@ module isq_tb;
       cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
       for (int round = 0; round < 3; round++)
         review_fresh_bus();
+    end
+    cfg_write_reg(CFG_LATENCY, 32'h5513);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int round = 0; round < 4; round++)
+        review_fresh_offset(round % 2);
     end
     cfg_write_reg(CFG_LATENCY, 32'h5888);
     for (int slice = 0; slice < SLICES; slice++) begin
