@@ -410,3 +410,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-5.rst``
+   * - func-14
+     - sign-off lock, design, bench, mutants on 7de7041 with new review cases (all pass, 109 caught); bench again with a third case, which catches 27 and 28 on the mutated netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-6.rst``
