@@ -2576,6 +2576,121 @@ module isq_tb;
       fail($sformatf("bench: the shared row of the lane clash did not meet calendar row %0d", row));
   endtask
 
+  // two groups of a multiply and an ALU operation book in consecutive
+  // cycles of one slice, at ALU latency 6 and multiply latency 5. Lane A's
+  // multiply of the second group then writes in the cycle of the first
+  // group's ALU operation, and lane B's ALU operation one cycle after it,
+  // each on the other write bus, so all four must issue 7 cycles after
+  // acceptance
+  task automatic review_fresh_bus();
+    isq_op first[2];
+    isq_op second[2];
+    isq_op ops[$];
+    wait_quiet(500);
+    first[0] = make(CLASS_MUL, 20, 30);
+    first[1] = make(CLASS_ALU, 21, 31);
+    second[0] = make(CLASS_MUL, 22, 31);
+    second[1] = make(CLASS_ALU, 23, 30);
+    send(first[0], first[1]);
+    send(second[0], second[1]);
+    wait_quiet(500);
+    if (second[0].accept_cycle != first[0].accept_cycle + 1)
+      fail($sformatf("bench: %s and %s were not accepted in consecutive cycles", first[0].describe(),
+                     second[0].describe()));
+    ops = {first[0], first[1], second[0], second[1]};
+    foreach (ops[k]) begin
+      if (ops[k].pipe % PIPES_PER_SLICE != ((k % 2) ? 0 : 1))
+        fail($sformatf("bench: %s took pipe %0d", ops[k].describe(), ops[k].pipe));
+      if (delay_of(ops[k]) != LATENCY_LIMIT)
+        fail($sformatf("%s on pipe %0d, booked beside last cycle's bookings on the other write bus, issued %0d cycles after acceptance, not %0d",
+                       ops[k].describe(), ops[k].pipe, delay_of(ops[k]), LATENCY_LIMIT));
+    end
+  endtask
+
+  // a booking whose row is held by a dependency, in the cycle after an ALU
+  // operation of its slice booked on pipe 0, at ALU latency 3 and multiply
+  // latency 5. On lane A a multiply books two rows before the ALU operation
+  // and writes in its write cycle on the other bus. On lane B an ALU
+  // operation books four rows after it. Both must issue in the write cycle
+  // of their producer
+  task automatic review_fresh_offset(bit lane_b);
+    isq_op load;
+    isq_op early;
+    isq_op alu;
+    isq_op store;
+    isq_op user;
+    wait_quiet(500);
+    load = make(CLASS_LOAD, 5, 30);
+    load.set_plan(0);
+    if (lane_b) begin
+      send(load);
+      alu = make(CLASS_ALU, 21, 30);
+      send(alu);
+      store = make(CLASS_STORE, 0, 30, 31);
+      user = make(CLASS_ALU, 23, 5);
+      send(store, user);
+    end else begin
+      early = make(CLASS_ALU, 6, 30);
+      send(load, early);
+      alu = make(CLASS_ALU, 21, 5);
+      send(alu);
+      user = make(CLASS_MUL, 22, 6);
+      send(user);
+    end
+    wait_quiet(500);
+    if (alu.accept_cycle != load.accept_cycle + 1 || user.accept_cycle != alu.accept_cycle + 1)
+      fail($sformatf("bench: %s, %s and %s were not accepted in consecutive cycles", load.describe(), alu.describe(),
+                     user.describe()));
+    if (alu.pipe % PIPES_PER_SLICE != 0 || user.pipe % PIPES_PER_SLICE != (lane_b ? 0 : 1))
+      fail($sformatf("bench: %s took pipe %0d and %s pipe %0d", alu.describe(), alu.pipe, user.describe(), user.pipe));
+    if (lane_b) begin
+      expect_prompt(alu, "ALU operation ahead of a lane B booking");
+      expect_back_to_back(load, user, "lane B booking four rows after last cycle's ALU booking");
+    end else begin
+      expect_back_to_back(load, alu, "ALU operation held by a load");
+      expect_back_to_back(early, user, "lane A booking two rows before last cycle's ALU booking");
+    end
+  endtask
+
+  // a branch and a store read p31 after its speculative producer has passed
+  // its check and before its latency 8 result is ready. Both book as plain,
+  // so they share the row of the write cycle or of their own earliest
+  // cycle, which two speculative operations of one slice cannot. The gap
+  // moves their scoreboard read through the cycles before the result
+  task automatic review_settled_pair(bit on_alu, int gap);
+    bit claimed;
+    isq_op load;
+    isq_op producer;
+    isq_op branch;
+    isq_op store;
+    longint expected;
+    wait_quiet(500);
+    claim_register(31, claimed);
+    if (!claimed) begin
+      fail("bench: p31 could not be taken for the settled pair");
+      return;
+    end
+    load = make(CLASS_LOAD, 5, 30);
+    load.set_plan(0, 2);
+    send(load);
+    producer = on_alu ? make(CLASS_ALU, 7, 5, 30) : make(CLASS_MUL, 7, 5, 30);
+    producer.want_dst = 31;
+    send(producer);
+    wait_issued(producer);
+    wait_cycles(gap);
+    branch = make(CLASS_BRANCH, 0, 7);
+    store = make(CLASS_STORE, 0, 7, 30);
+    send(branch, store);
+    wait_quiet(500);
+    if (producer.dst != 31 || producer.pipe % PIPES_PER_SLICE != (on_alu ? 0 : 1))
+      fail($sformatf("bench: %s got p%0d on pipe %0d", producer.describe(), producer.dst, producer.pipe));
+    expected = max_cycle(branch.accept_cycle + LATENCY_LIMIT, producer.issue_cycle + producer.latency);
+    if (branch.issue_cycle != expected || store.issue_cycle != expected)
+      fail($sformatf("users %s and %s of p31 from %s on pipe %0d, which passed its check, issued in cycles %0d and %0d, not both in %0d",
+                     branch.describe(), store.describe(), producer.describe(), producer.pipe, branch.issue_cycle,
+                     store.issue_cycle, expected));
+  endtask
+
   task automatic test_review();
     int lone_met;
     int clash_offset;
@@ -2644,6 +2759,26 @@ module isq_tb;
       review_settle_neighbour(bit_index);
     review_load_beside_speculative(82, 50);
     review_load_beside_speculative(82, 18);
+    cfg_write_reg(CFG_LATENCY, 32'h5516);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int round = 0; round < 3; round++)
+        review_fresh_bus();
+    end
+    cfg_write_reg(CFG_LATENCY, 32'h5513);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int round = 0; round < 4; round++)
+        review_fresh_offset(round % 2);
+    end
+    cfg_write_reg(CFG_LATENCY, 32'h5888);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int on_alu = 0; on_alu < 2; on_alu++)
+        for (int gap = 0; gap < 4; gap++)
+          review_settled_pair(on_alu, gap);
+    end
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
 
     model.mode = TRAFFIC_RANDOM;
