@@ -461,3 +461,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-6.rst``
+   * - func-16
+     - sign-off lock, design, bench on the merge of the review cases with 3fd1db1 (all pass, 7 cycles, 338 per 100 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-6.rst``
