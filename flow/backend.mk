@@ -36,11 +36,8 @@ $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY
 
 # detailed routing starts only without global route overflow and with enough
 # free memory. at 184,000 cells the router grew by about 12 GB for each tenth
-# of its first pass, with glibc's allocator and with jemalloc alike, and held
-# 28 GB a fifth of the way through (route-1). the first pass alone would need
-# about 130 GB, so on a 48 GB machine the stage stops here instead of being
-# killed an hour later.
-ROUTE_MEMORY_GB ?= 130
+# of the first fifth of its first pass and then held 36.5 GB (route-2).
+ROUTE_MEMORY_GB ?= 42
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \
