@@ -472,12 +472,12 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - ``mutants-6.rst``
    * - route-2
-     - detailed routing on cts-3 with a swap file, first pass at 80% when the session ended (46.7 GB, 5.9 GB swapped)
+     - detailed routing on cts-3 with a swap file, first pass done in 75 minutes (47.6 GB peak), second pass cut off
      - n/a
      - n/a
      - n/a
      - 0
-     - 75,640 at 80% of the first pass
+     - 113,880 after the first pass
      - 183,850
      - n/a
      - ``route-1.rst``

@@ -81,10 +81,25 @@ did not go on: it was fast through the first fifth of the first pass and slowed 
      - 46,732
      - 75,640
 
-From 70% on the router used the swap file (5.9 GB at most by 80%) while its resident set stayed
-at about 47 GB, and the pass slowed from about 5 to about 10 minutes per tenth. The first
-pass needs about 50 GB in all, so the 130 GB read into route-1 was wrong, and ``make route`` now
-asks for 42 GB of free memory. The stage does fit on this machine with a swap file. Its first
-pass takes a little over an hour at ten threads and leaves tens of thousands of violations for
-the later passes. The session ended with the first pass at about 80%, so the violation classes,
-the later passes and their time were not seen.
+The first pass ended after 75.0 minutes with a peak of 47.6 GB resident and 113,880 violations,
+and the router then used 16.6 GB of swap at the start of the second pass::
+
+    [INFO DRT-0199]   Number of violations = 113880.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0   1409      0    472      0     52      0
+    EOL                  0      0   8450      0   2283      0   1045      0     63      0     10
+    Metal Spacing      204      0   3282      0   6149      0   1283      0     93      0    198
+    Recheck             22      0   8471      0   6017      0   2046      0    520      0     74
+    Short                0      2  12140    523   3342     88   1981     28    331      4    133
+    eolKeepOut           0      0  40509      0   7283      0   4835      0    405      0     55
+    [INFO DRT-0267] cpu time = 11:24:03, elapsed time = 01:14:57, memory = 47415.27 (MB), peak = 47626.12 (MB)
+    Total wire length = 1753849 um.
+
+The wires lie on M2 to M7 (M2 321,035 um, M3 531,815 um, M7 50,202 um, none on M8 or M9), with
+2,529,411 vias. From 70% on the router used the swap file while its resident set stayed at about
+47 GB, and the pass slowed from about 5 to about 10 minutes per tenth. The first pass needs about
+50 GB in all, so the 130 GB read into route-1 was wrong, and ``make route`` now asks for 42 GB of
+free memory. The stage fits on this machine only with a swap file. Most violations are end-of-line
+keep-outs and shorts on M2, where the cell rails and pins crowd the signal tracks. The session
+ended in the second pass, so the later passes, their time and the router's final count were not
+seen, and fill, GDS and the whole sign-off run did not run.
