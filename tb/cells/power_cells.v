@@ -49,6 +49,15 @@ module SDFHx1_ASAP7_75t_L (CLK, D, QN, SE, SI);
   assign QN = ~state;
 endmodule
 
+module SDFHx1_ASAP7_75t_SL (CLK, D, QN, SE, SI);
+  input CLK, D, SE, SI;
+  output QN;
+  reg state;
+  always @(posedge CLK)
+    state <= SE ? SI : D;
+  assign QN = ~state;
+endmodule
+
 // lockup latch, open while the clock is low
 module DLLx1_ASAP7_75t_L (CLK, D, Q);
   input CLK, D;
