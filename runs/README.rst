@@ -481,3 +481,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 183,850
      - n/a
      - ``route-1.rst``
+   * - ir-map-dev
+     - static IR-drop map on the global-route database with a development activity of 0.1 (worst 5.32% on VDD and 4.41% on VSS at that power)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``ir-map-dev.rst``
