@@ -3,6 +3,28 @@ set nets {VDD VSS}
 set scale 1.25
 file mkdir $out
 
+# activity source
+# the peak workload's window from the gate-level bench. a global toggle
+# activity is accepted only when asked for by name, and every figure and
+# picture then says so.
+set vcd [expr {[info exists ::env(IR_VCD)] ? $::env(IR_VCD) : ""}]
+set development [expr {[info exists ::env(IR_DEV_ACTIVITY)] ? $::env(IR_DEV_ACTIVITY) : ""}]
+if {$vcd ne "" && $development ne ""} {
+  error "ir: IR_VCD and IR_DEV_ACTIVITY are both given. give one of them"
+} elseif {$vcd ne ""} {
+  if {![file readable $vcd]} {
+    error "ir: activity file $vcd not found (make $vcd builds the peak workload's window)"
+  }
+  set activity "peak workload ([file tail $vcd])"
+} elseif {$development ne ""} {
+  if {![string is double -strict $development] || $development < 0} {
+    error "ir: IR_DEV_ACTIVITY must be a number of transitions per clock period, not $development"
+  }
+  set activity "DEVELOPMENT activity $development on every net, not the peak workload"
+} else {
+  error "ir: no activity. give IR_VCD (the peak workload's window), or IR_DEV_ACTIVITY for a labelled development map"
+}
+
 # supply
 # the drop is given against the nominal voltage of the slow-corner cell
 # libraries, which must all agree. the kit characterizes the macro at TT
@@ -44,17 +66,8 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # activity
-# the peak workload's window from the gate-level bench. a global toggle
-# activity is accepted only when asked for by name, and every figure and
-# picture then says so.
-set vcd [expr {[info exists ::env(IR_VCD)] ? $::env(IR_VCD) : ""}]
-set development [expr {[info exists ::env(IR_DEV_ACTIVITY)] ? $::env(IR_DEV_ACTIVITY) : ""}]
 if {$vcd ne ""} {
-  if {![file readable $vcd]} {
-    error "ir: activity file $vcd not found (make $vcd builds the peak workload's window)"
-  }
   read_vcd -scope isq_tb/dut/u_netlist $vcd
-  set activity "peak workload ([file tail $vcd])"
 
   # pins of the standard cells that the file left to propagation. the macros
   # are not traced. a file from another netlist leaves most pins here.
@@ -79,11 +92,8 @@ if {$vcd ne ""} {
   if {$annotated_pct < 95.0} {
     error "ir: $vcd leaves [format %.2f [expr {100.0 - $annotated_pct}]]% of the pins without activity, so it is not from the netlist of $::env(IR_ODB)"
   }
-} elseif {$development ne ""} {
-  set_power_activity -global -activity $development
-  set activity "DEVELOPMENT activity $development on every net, not the peak workload"
 } else {
-  error "ir: no activity. give IR_VCD (the peak workload's window), or IR_DEV_ACTIVITY for a labelled development map"
+  set_power_activity -global -activity $development
 }
 puts "ir: activity: $activity"
 report_power
@@ -95,7 +105,7 @@ set macro_mw [expr {[lindex $power 19] * 1e3}]
 # each point of the bump list becomes a square of its strap's width. the
 # solver feeds the net's top layer only, so every point must lie on a strap
 # of that layer. where no grid node falls inside a square the solver takes
-# the nearest node of the strap.
+# the nearest node of the net on that layer.
 set stream [open $::env(IR_BUMPS)]
 set bumps [read $stream]
 close $stream
