@@ -18,7 +18,7 @@ minutes with ``-fno-inline``, and was stopped both times before it wrote any C++
 therefore uses a global activity of 0.1 (``set_power_activity -global -activity 0.1``), and the
 pictures and the log say so::
 
-    make ir-map IR_ODB=.../5_1_grt.odb IR_VCD= IR_DEV_ACTIVITY=0.1
+    make ir-map IR_ODB=.../5_1_grt.odb IR_DEV_ACTIVITY=0.1
 
 .. list-table::
    :header-rows: 1
@@ -118,5 +118,5 @@ Not done or not checked:
   place of ``flow/rc.tcl``
 - the sign-off IR check itself
 
-Each run took about 7 minutes 50 seconds at two threads, with a peak resident memory of 3.36 GB
+Each run took 7.5 to 8 minutes at two threads, with a peak resident memory of 3.36 GB at most
 (activity 0.1) and 2.30 GB (activity 0).
