@@ -491,3 +491,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``ir-map-dev.rst``
+   * - place-11
+     - detailed placement (85fec18, write-bus test reverted)
+     - -163.8
+     - -34.5
+     - not timed
+     - not routed
+     - not routed
+     - 174,471
+     - not read
+     - ``place-11.rst``
