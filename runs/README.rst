@@ -501,3 +501,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 174,471
      - not read
      - ``place-11.rst``
+   * - cts-4
+     - clock tree on place-11 (85fec18)
+     - -310.0 (flow timing, scan enables free)
+     - -71.3
+     - +16.7 SS, +7.2 FF
+     - not routed
+     - not routed
+     - n/a
+     - not read
+     - ``cts-4.rst``
+   * - route-3
+     - detailed routing on cts-3, two passes of three (stopped in the third)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 32,509 after the second pass
+     - 183,850
+     - n/a
+     - ``route-3.rst``
