@@ -115,6 +115,17 @@ module SDFHx1_ASAP7_75t_L (CLK, D, QN, SE, SI);
   assign #0.010 QN = ~state;
 endmodule
 
+// the placement repair moves path-end scan flip-flops to SLVT
+module SDFHx1_ASAP7_75t_SL (CLK, D, QN, SE, SI);
+  input CLK, D, SE, SI;
+  output QN;
+  wire selected;
+  wire state;
+  assign selected = (SE & SI) | (~SE & D) | (D & SI);
+  cells_flop_rise flop (state, selected, CLK);
+  assign #0.010 QN = ~state;
+endmodule
+
 module DLLx1_ASAP7_75t_L (CLK, D, Q);
   input CLK, D;
   output Q;
