@@ -30,8 +30,7 @@ $(POWER_BUILD)/liberty_cells.v: tb/cells/power_cells.v
 # tb/gates.
 $(POWER_BUILD)/isq_netlist.v: $(POWER_ODB)
 	mkdir -p $(@D)
-	echo 'read_db $<; write_verilog -remove_cells TAPCELL_ASAP7_75t_L $@.tmp' \
-	  | openroad -no_init -threads 1 > $(@D)/netlist.log 2>&1
+	POWER_ODB=$< POWER_NETLIST=$@.tmp openroad -no_init -threads 1 -exit scripts/power_netlist.tcl > $(@D)/netlist.log 2>&1
 	sed -i 's/^module isq (/module isq_netlist (/' $@.tmp
 	grep -q '^module isq_netlist (' $@.tmp
 	mv $@.tmp $@
