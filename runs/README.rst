@@ -521,3 +521,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 183,850
      - n/a
      - ``route-3.rst``
+   * - whole-1
+     - first whole sign-off run, final database of cts-4 without signal wires (SIGNOFF FAIL, 14 checks pass, everything behind extraction not measured)
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - drc 0 (wires absent), 181,491 nets open
+     - 182,062
+     - 23,324
+     - ``whole-1.rst``
