@@ -502,11 +502,11 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - ``place-11.rst``
    * - cts-4
-     - clock tree on place-11 (85fec18)
-     - -310.0 (flow timing, scan enables free)
-     - -71.3
-     - +16.7 SS, +7.2 FF
-     - not routed
+     - clock tree and global route on place-11 (85fec18); functional mode after global route
+     - -266.6
+     - -107.6
+     - +22.5 SS, +10.0 FF
+     - 0
      - not routed
      - n/a
      - not read

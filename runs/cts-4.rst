@@ -44,5 +44,39 @@ input buffer, so the tree's insertion delay comes off its budget::
       502.3 source latency u_inputs.g_flush[0].u_copy/flush_valid$_SDFF_PP0_/CLK ^
      -122.3 target latency u_clock.u_gate_main.u_icg/CLK ^
 
-Global and detailed routing were not run on this database. It went on, without wires, to the
-first whole sign-off run (whole-1).
+The tree database went on, without wires, to the first whole sign-off run (whole-1).
+
+Global route
+------------
+
+``make global-route`` then ran on the same tree in 40.8 minutes at a 6.4 GB peak, without
+overflow. The hold-only repair on global route parasitics inserted 287 buffers. In the flow's
+timing hold is met at SS (+22.5 ps) and FF (+10.0 ps).
+
+In the functional mode (``constraints/isq_func.sdc``) on the global route parasitics, setup at SS
+is -266.6 ps with TNS -107.6 ns over 1,815 endpoints, setup at FF is +221.9 ps, and hold is met
+at both corners. Failing endpoints by register, with the worst slack of each family:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Endpoints
+     - Worst slack (ps)
+   * - slice ``last_hot`` and ``last_prefix``
+     - 441
+     - -266.6
+   * - replay queue ``entry_rob``, ``entry_wake``, ``entry_preg``, ``entry_eligible``
+     - 636
+     - -123.4
+   * - scoreboard ``spec``, ``pending``, ``preg_ready``, ``waiting``, ``entry``
+     - 400
+     - -97.1
+   * - booking buffer ``book_uop``, ``replay``, ``cand``, ``d1``
+     - 178
+     - -56.9
+
+The main root gate's enable now fails by 5.5 ps, from the core reset synchronizer, against
+78.5 ps in cts-3. The slice loop is 103 ps worse than after placement (-163.8 ps). Its paths
+after the tree were not read in this run, so the share of clock skew and of wire in that loss is
+not known.
