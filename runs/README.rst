@@ -491,3 +491,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``ir-map-dev.rst``
+   * - loop-2
+     - D3 loop with the write rows registered already moved (b892239; unit synthesis with the flow's script, ideal clock, no wires)
+     - +107.7 on the loop (from +73.8 on main); -420.6 with gain-4 buffer trees (from -552.8)
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 129,429 in the booking block
+     - n/a
+     - ``loop-2.rst``
