@@ -111,7 +111,36 @@ Checks
 
 The bench passes on b892239 with a dispatch-to-issue latency of 7 cycles and 338 operations per
 100 cycles, as on main (16 of 16 items, ``build/signoff/bench-1``). It also passed on the trial
-(``bench-2``). No case was added or changed. The coverage and mutant groups are still running (``build/signoff/cm-2``).
+(``bench-2``). No case was added or changed.
+
+``signoff run signoff/isq.toml --only coverage,mutants -j 3`` passed on b892239 (cm-2, 3,822 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - coverage, lines (bar 90%)
+     - 99.8%, 1,830 of 1,834, none missed in the slice
+   * - coverage, branches (bar 90%)
+     - 96.2%, 435 of 452
+   * - mutants, all modules (bar 85%)
+     - 26 of 30, 86.7%, one more proved equivalent
+   * - mutants, control logic (bar 70%)
+     - 19 of 20, 95%
+
+Two of the four survivors in all modules fall in the new moved merge of slice 1 (``moved_reach``)::
+
+    note: survivor 21 (all): rtl/isq_slice.sv:107: u_book.g_rows[2].u_copy.upper[31] stuck at 0
+          in '~above[b] | above[a-1]', in the logic of u_book.g_slice[1].u_slice.moved_reach
+    note: survivor 27 (all): rtl/isq_slice.sv:442: 'shift[s] & origin_outside(above, GROUP * g, i)'
+          stuck at 1 in 'pass[0] | open', in the logic of u_book.g_slice[1].u_slice.moved_reach
+
+Both can change the registered write rows, and with them the next cycle's write-bus test. The
+mutants run on the netlist, which keeps no assertion, so the check of ``last_write`` against the
+moved ``last_hot`` cannot catch them there. They stay listed as misses, and no bench case aimed at
+them was written. The other survivors are 9 (memory test counter), 19 (reset value of a flush
+copy) and, in control, 94 (``|due_active`` in the issue stage's idle test).
 
 Not done
 --------
