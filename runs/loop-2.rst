@@ -149,3 +149,18 @@ b892239 was not placed, so its gain after placement is an estimate from unplaced
 gain-4 view, whose worst path has the placed structure, suggests about 130 ps on the loop and
 110 ps on the block. The last such estimate (loop-1) did not hold after placement, but it was
 made outside the flow's synthesis.
+
+Whole-block size
+----------------
+
+The whole block was then synthesized with b892239 (``make synth`` in its worktree) and held to the
+sign-off's size check alone (``signoff run --only size``, run size-1)::
+
+    fail cells: 1.5005e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+    figures: synth_cells=1.6873e+05
+
+The change takes the logic cells from 140,220 (whole-1) to 150,050, 50 over the sign-off's bar of
+1.5 times the planned cells. It is therefore kept off main for now and reverted there right after
+the merge, together with its sentence in the specification. It comes back only with a saving in
+cells elsewhere, with bench cases for survivors 21 and 27, and with a placement that confirms the
+gain. ``git revert`` of the revert commit restores it.
