@@ -532,7 +532,7 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 23,324
      - ``whole-1.rst``
    * - loop-2
-     - D3 loop with the write rows registered already moved (b892239; unit synthesis with the flow's script, ideal clock, no wires)
+     - D3 loop with the write rows registered already moved (b892239; unit synthesis with the flow's script, ideal clock, no wires); whole block 150,050 logic cells, over the size bar, so kept off main
      - +107.7 on the loop (from +73.8 on main); -420.6 with gain-4 buffer trees (from -552.8)
      - not timed
      - not timed
