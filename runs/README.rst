@@ -542,7 +542,7 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - ``loop-2.rst``
    * - ir-map-1
-     - static IR map on whole-1s final database at the peak workload (VDD 5.54% and VSS 4.49% at the SRAM pins, 6.93% and 5.61% at 1.25 times)
+     - static IR map on whole-1's final database at the peak workload (VDD 5.54% and VSS 4.49% at the SRAM pins, 6.93% and 5.61% at 1.25 times)
      - n/a
      - n/a
      - n/a
