@@ -59,3 +59,14 @@ $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
 	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	rm -f $(FLOW_STAMPS)/finish-*
 	touch $@
+
+# functional-mode timing of any stage's database, read beside the flow's own
+# reports, which use the flow's constraints with the scan enables free
+FUNC_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+FUNC_OUT ?= build/func-timing
+
+.PHONY: func-timing
+func-timing:
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/func_timing.tcl RUN_LOG_NAME_STEM=func_timing \
+	  FUNC_ODB=$(abspath $(FUNC_ODB)) FUNC_OUT=$(abspath $(FUNC_OUT))
+	cat $(FUNC_OUT)/summary.txt
