@@ -5,10 +5,12 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FUNC_ODB)
 source $::env(LAYER_PARASITICS_FILE)
-read_sdc constraints/isq_func.sdc
 
-# clocks are propagated once the tree is built
+# clocks are propagated once the tree is built, and the port budgets then
+# follow the tree's mean arrival
 set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+set ::clock_tree_built $tree
+read_sdc constraints/isq_func.sdc
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
