@@ -551,3 +551,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 182,062
      - n/a
      - ``ir-map-1.rst``
+   * - place-12
+     - clean rebuild of place-11 on a new machine (4ab6289), synthesis through detailed placement; repeats place-11 exactly
+     - -163.8
+     - -34.5
+     - not timed
+     - n/a
+     - n/a
+     - 153,889 after synthesis
+     - not read
+     - ``cts-5.rst``
+   * - cts-5
+     - clock tree (repeats cts-4) and global route with 45% of M2 and 30% of M3 kept free; functional mode after global route
+     - -282.5
+     - -120.5
+     - +25.9 SS, +7.1 FF
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``cts-5.rst``
