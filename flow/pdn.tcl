@@ -5,21 +5,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# rails on M1 and M2, narrow M5 straps over rows and macros, and a mesh of
-# M8 and M9 over all. M3, M4, M6 and M7 carry no straps, so that the
-# scoreboard and calendar keep their tracks. the M9 pair pitch puts two
-# straps of each net under every 16 um bump pad.
+# rails on M1 and M2, narrow M5 straps over rows and macros, and a mesh of M8
+# and M9 over all. M3, M4, M6 and M7 carry no straps, so that the scoreboard
+# and calendar keep their tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+# the mesh takes most of the drop from the bumps to the macro row, so its
+# straps are at the deck's largest width of 2 um, with the 1 um spacing that
+# wide straps need. the 6 um pair pitch puts two or three straps of each net
+# under every 16 um bump pad.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # stock via arrays break the deck's cut spacing above M6, and a full stack
-# under a 1.6 um M8 strap leaves M6 landings wider than the 640 nm M6 limit.
+# under a wide M8 strap leaves M6 landings wider than the 640 nm M6 limit.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
