@@ -5,9 +5,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# rails on M1 and M2, narrow M5 straps over rows and macros, and a mesh of M8
-# and M9 over all. M3, M4, M6 and M7 carry no straps, so that the scoreboard
-# and calendar keep their tracks.
+# rails on M1 and M2, narrow M5 straps over the rows, and a mesh of M8 and M9
+# over all. M3, M4, M6 and M7 carry no straps, so that the scoreboard and
+# calendar keep their tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -28,6 +28,10 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
-# the queue macros have their supply pins on M4, crossed by the M5 straps.
+# the row straps at 5.4 um cross a macro once or twice, and some of them only
+# at the ends of its M4 pins. the macros get straps of their own, three pairs
+# a macro, each joined to every M8 strap above it.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
