@@ -551,3 +551,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 182,062
      - n/a
      - ``ir-map-1.rst``
+   * - ir-2
+     - static IR map at the peak workload on main's clock-tree database (802f92f) with the grid rebuilt: old grid as ir-map-1 (ir-2e), wide M8 and M9 (ir-2g), and with macro straps (ir-2f, committed), which reads 1.98% on VDD and 2.00% on VSS at the worst cell pins and 1.57% and 1.63% at the SRAM pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``ir-2.rst``
