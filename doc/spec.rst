@@ -814,6 +814,12 @@ is expected near the corners. IR drop is judged with each bump as source
 points on the M9 straps under its 16 um pad. The bump coordinates join the locked limits with the
 outline at RTL freeze, and until then the grid is fed only at bump points.
 
+The M8 and M9 straps are 2.0 um wide, the largest width the kit's rules allow, at a pitch of 6 um
+per pair with the 1.0 um spacing that wide straps need, so each 16 um bump pad covers two or three
+straps of its rail. The row straps on M5 are 0.12 um wide at 5.4 um. Each macro has M5 straps of
+its own, three pairs of 0.216 um at 2.7 um, joined to its M4 pins and to every M8 strap above it,
+and the row straps end at the macro's 2 um halo.
+
 The specification's limit is 3% per rail at 1.25 times the peak workload's power. Static drop is
 linear in current, and the current is proportional to power at a fixed supply, so the drop at 1.25
 times the power is 1.25 times the drop at the power itself. The limit at the workload's own power
