@@ -30,7 +30,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro grid
 # the row straps at 5.4 um cross a macro once or twice, and some of them only
 # at the ends of its M4 pins. the macros get straps of their own, three pairs
-# a macro, each joined to every M8 strap above it.
+# a macro, each joined to every M8 strap above it. keep the M5 width an odd
+# multiple of 24 nm, which the deck requires.
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -233,9 +233,13 @@ Not measured
   extracted parasitics at the typical corner and the kit's resistances, and no routed database
   exists yet.
 - The power came from parasitics estimated from placement, not from extraction.
-- DRC, routing and timing were not run on the new grid. M8 and M9 at exactly 2.0 um sit at the
-  deck's width limit, and the new M5 and M7 widths were chosen against its rules, but no deck ran.
-  Detailed routing with the extra stacks on M6 and M7 is not known.
+- The kit's DRC deck, detailed routing and timing were not run on the new grid. M8 and M9 at
+  exactly 2.0 um sit at the deck's width limit, and the new M5 and M7 widths were chosen against
+  its rules. The router's checker (``drt::check_drc``) over the macro row (x 40 to 190 um, y 0 to
+  60 um) of the global-route database of the same run, with the new grid, wrote an empty report
+  in 13 minutes at a peak of 8.5 GB. It was not repeated on the old grid, so it is not shown that
+  the check would have found a marker there. How detailed routing takes the extra stacks on M6 and
+  M7 is not known.
 - Both databases were placed and repaired with the old grid. The floorplan of the flow now builds
   the new one before placement, which was not run.
 - ``make bumps`` was not run. The feed points were written by its script from the rebuilt placed
