@@ -152,15 +152,13 @@ module isq_slice
     end
   end
 
-  // write rows of last cycle's bookings, from the registered booked rows
+  // write rows of last cycle's bookings; they are registered already moved by
+  // the latency, so that the move is not in series with the row tests
   logic [2:0][ROWS-1:0] last_write;
   logic [BUS_PIPES-1:0][ROWS-1:0] last_bus;
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_seen;
 
   always_comb begin
-    for (int l = 0; l < 3; l++) begin
-      last_write[l] = move_up(last_hot[l], last_steps[l]);
-    end
     for (int p = 0; p < BUS_PIPES; p++) begin
       last_bus[p] = '0;
       for (int l = 0; l < 3; l++) begin
@@ -303,7 +301,9 @@ module isq_slice
   // it. The field one marks the rows from the first candidate to the window
   // end, and two the rows from the second
   typedef struct packed {
+    logic [GROUPS-1:0] incoming_two;
     logic [GROUPS-1:0] incoming;
+    logic [ROWS-1:0] local_two;
     logic [ROWS-1:0] local_one;
     logic [ROWS-1:0] two;
     logic [ROWS-1:0] one;
@@ -375,6 +375,7 @@ module isq_slice
     result.one = one;
     result.two = two;
     result.local_one = one;
+    result.local_two = two;
     for (int g = 0; g < GROUPS; g++) begin
       logic in_one;
       logic in_two;
@@ -392,6 +393,7 @@ module isq_slice
       end
       in_one = in_one | (wraps & top_one);
       result.incoming[g] = in_one;
+      result.incoming_two[g] = in_two;
       for (int i = GROUP * g; i < GROUP * g + GROUP; i++) begin
         logic pass;
         pass = origin_outside(above, GROUP * g, i);
@@ -400,6 +402,50 @@ module isq_slice
           result.two[i] = two[i] | (pass & (in_two | (one[i] & in_one)));
         end
       end
+    end
+    return result;
+  endfunction
+
+  // fields one and two of a search result moved up by 1 + steps, with the
+  // shift one-hot. The move is applied ahead of the merge, so the carries into
+  // the groups stay the last inputs. The eight source rows of a row span at
+  // most two groups, the one below it (high) and the one before that (low)
+  function automatic logic [1:0][ROWS-1:0] move_reach(input reach_t reach, input logic [ROWS-1:0] above,
+                                                     input logic [7:0] shift);
+    logic [1:0][ROWS-1:0] result;
+    for (int r = 0; r < ROWS; r++) begin
+      int high;
+      int low;
+      logic early_one;
+      logic early_two;
+      logic [1:0] pass;
+      logic [1:0] pass_one;
+      high = ((r + ROWS - 1) % ROWS) / GROUP;
+      low = ((r + ROWS - 8) % ROWS) / GROUP;
+      early_one = 1'b0;
+      early_two = 1'b0;
+      pass = '0;
+      pass_one = '0;
+      for (int s = 0; s < 8; s++) begin
+        int i;
+        int g;
+        logic open;
+        i = (r + ROWS - 1 - s) % ROWS;
+        g = i / GROUP;
+        open = shift[s] & origin_outside(above, GROUP * g, i);
+        early_one = early_one | (shift[s] & reach.local_one[i]);
+        early_two = early_two | (shift[s] & reach.local_two[i]);
+        if (g == high) begin
+          pass[1] = pass[1] | open;
+          pass_one[1] = pass_one[1] | (open & reach.local_one[i]);
+        end else begin
+          pass[0] = pass[0] | open;
+          pass_one[0] = pass_one[0] | (open & reach.local_one[i]);
+        end
+      end
+      result[0][r] = early_one | (pass[1] & reach.incoming[high]) | (pass[0] & reach.incoming[low]);
+      result[1][r] = early_two | (pass[1] & reach.incoming_two[high]) | (pass_one[1] & reach.incoming[high])
+                   | (pass[0] & reach.incoming_two[low]) | (pass_one[0] & reach.incoming[low]);
     end
     return result;
   endfunction
@@ -478,6 +524,33 @@ module isq_slice
 
   assign choice_2 = clash ? second_2 : first_2;
 
+  // booked rows moved to their write rows for the next cycle's bus test
+  logic [2:0][7:0] shift;
+  logic [2:0][ROWS-1:0] moved_open;
+  logic [2:0][1:0][ROWS-1:0] moved_reach;
+  logic [2:0][ROWS-1:0] moved_first;
+  logic [ROWS-1:0] moved_second_2;
+  logic [2:0][ROWS-1:0] write_next;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      shift[l] = 8'b1 << extra_steps(lane_lat[l]);
+    end
+    moved_open[0] = move_up(fit_0, extra_steps(lane_lat[0]));
+    moved_open[1] = move_up(open_1, extra_steps(lane_lat[1]));
+    moved_open[2] = move_up(open_2, extra_steps(lane_lat[2]));
+    moved_reach[0] = move_reach(reach_0, upper, shift[0]);
+    moved_reach[1] = move_reach(reach_1, upper, shift[1]);
+    moved_reach[2] = move_reach(reach_2, upper, shift[2]);
+    for (int l = 0; l < 3; l++) begin
+      moved_first[l] = moved_open[l] & ~rotate_up(moved_reach[l][0], 1);
+    end
+    moved_second_2 = moved_open[2] & rotate_up(moved_reach[2][0] & ~moved_reach[2][1], 1);
+    write_next[0] = moved_first[0];
+    write_next[1] = moved_first[1] & {ROWS{lane_valid[1]}};
+    write_next[2] = (clash ? moved_second_2 : moved_first[2]) & {ROWS{lane_valid[2]}};
+  end
+
   // lane_valid settles last, so lanes 1 and 2 apply it after the search
 
   assign lane_booked[0] = found[0];
@@ -523,6 +596,7 @@ module isq_slice
       write_bus_n <= '1;
       last_prefix <= '0;
       last_hot <= '0;
+      last_write <= '0;
       last_rob <= '0;
       last_reads <= '0;
       last_spec <= '0;
@@ -546,6 +620,7 @@ module isq_slice
       last_hot[0] <= first_0;
       last_hot[1] <= first_1 & {ROWS{lane_valid[1]}};
       last_hot[2] <= choice_2 & {ROWS{lane_valid[2]}};
+      last_write <= write_next;
       last_booked <= lane_booked;
       last_pipe <= pipe;
       for (int l = 0; l < 3; l++) begin
@@ -696,6 +771,11 @@ module isq_slice
 
   assert property (@(posedge clk) disable iff (rst) found_second_2 == (|second_2))
     else $error("second-candidate test differs from the search");
+
+  for (genvar l = 0; l < 3; l++) begin : g_write_check
+    assert property (@(posedge clk) disable iff (rst) last_write[l] == move_up(last_hot[l], last_steps[l]))
+      else $error("registered write row differs from the booked row moved by its latency");
+  end
 
   // last_bus holds every lane's write row of the previous cycle
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_overlap;
