@@ -430,9 +430,9 @@ written one cycle after the booking, from the registered booked row, pipe, reads
 flag and ROB tag of each lane, so that the D3 loop ends at the three lanes' first rows instead of
 at the slot fields of every pipe and row (643 of the 1,000 worst endpoints at place-6 were tags).
 The search, the row checks and the flush compare see the previous cycle's bookings through these
-registers. The write row of each lane's booking is registered as well, already moved by the
-lane's latency, so the next cycle's write-bus test does not wait for that move (run loop-2). A
-cancelled booking frees its
+registers. The write buses that the bookings take are registered as well, one row vector per
+pipe with each booked row already moved by its latency, so the next cycle's write-bus test does
+not wait for that move (runs loop-2 and loop-3). A cancelled booking frees its
 pipe slot, read ports and speculative slot at once. Its write bus stays taken until its cycle
 passes.
 

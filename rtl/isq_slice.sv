@@ -152,21 +152,13 @@ module isq_slice
     end
   end
 
-  // write rows of last cycle's bookings; they are registered already moved by
-  // the latency, so that the move is not in series with the row tests
-  logic [2:0][ROWS-1:0] last_write;
+  // write buses of last cycle's bookings, registered per pipe with each row
+  // already moved by its latency, so that the move is not in series with
+  // the row tests
   logic [BUS_PIPES-1:0][ROWS-1:0] last_bus;
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_seen;
 
-  always_comb begin
-    for (int p = 0; p < BUS_PIPES; p++) begin
-      last_bus[p] = '0;
-      for (int l = 0; l < 3; l++) begin
-        last_bus[p] = last_bus[p] | ({ROWS{last_pipe[l][p] & last_dest[l]}} & last_write[l]);
-      end
-      bus_seen[p] = write_bus[p] | last_bus[p];
-    end
-  end
+  assign bus_seen = write_bus | last_bus;
 
   // row state seen by the search; the row read by D5 this cycle is free for
   // the far end of the window
@@ -406,50 +398,6 @@ module isq_slice
     return result;
   endfunction
 
-  // fields one and two of a search result moved up by 1 + steps, with the
-  // shift one-hot. The move is applied ahead of the merge, so the carries into
-  // the groups stay the last inputs. The eight source rows of a row span at
-  // most two groups, the one below it (high) and the one before that (low)
-  function automatic logic [1:0][ROWS-1:0] move_reach(input reach_t reach, input logic [ROWS-1:0] above,
-                                                     input logic [7:0] shift);
-    logic [1:0][ROWS-1:0] result;
-    for (int r = 0; r < ROWS; r++) begin
-      int high;
-      int low;
-      logic early_one;
-      logic early_two;
-      logic [1:0] pass;
-      logic [1:0] pass_one;
-      high = ((r + ROWS - 1) % ROWS) / GROUP;
-      low = ((r + ROWS - 8) % ROWS) / GROUP;
-      early_one = 1'b0;
-      early_two = 1'b0;
-      pass = '0;
-      pass_one = '0;
-      for (int s = 0; s < 8; s++) begin
-        int i;
-        int g;
-        logic open;
-        i = (r + ROWS - 1 - s) % ROWS;
-        g = i / GROUP;
-        open = shift[s] & origin_outside(above, GROUP * g, i);
-        early_one = early_one | (shift[s] & reach.local_one[i]);
-        early_two = early_two | (shift[s] & reach.local_two[i]);
-        if (g == high) begin
-          pass[1] = pass[1] | open;
-          pass_one[1] = pass_one[1] | (open & reach.local_one[i]);
-        end else begin
-          pass[0] = pass[0] | open;
-          pass_one[0] = pass_one[0] | (open & reach.local_one[i]);
-        end
-      end
-      result[0][r] = early_one | (pass[1] & reach.incoming[high]) | (pass[0] & reach.incoming[low]);
-      result[1][r] = early_two | (pass[1] & reach.incoming_two[high]) | (pass_one[1] & reach.incoming[high])
-                   | (pass[0] & reach.incoming_two[low]) | (pass_one[0] & reach.incoming[low]);
-    end
-    return result;
-  endfunction
-
   // lane 2 takes its second candidate when lane 1 takes the row of its
   // first and the two do not fit together there
   reach_t reach_0;
@@ -524,31 +472,70 @@ module isq_slice
 
   assign choice_2 = clash ? second_2 : first_2;
 
-  // booked rows moved to their write rows for the next cycle's bus test
-  logic [2:0][7:0] shift;
-  logic [2:0][ROWS-1:0] moved_open;
-  logic [2:0][1:0][ROWS-1:0] moved_reach;
+  // booked rows moved to their write rows for the next cycle's bus test.
+  // A candidate is a lane's first when no candidate lies before it in its
+  // group from the origin on and none is carried into the group. The rows
+  // and the carry test are moved first and the group carries are applied
+  // to the moved rows, so that the carries stay the last inputs, as in the
+  // search. Lane 2's second candidate has exactly one candidate before it.
+  // A moved row takes the carry of one of the two groups its source can lie
+  // in, chosen by the steps
+  function automatic logic [ROWS-1:0] moved_carry(input logic [GROUPS-1:0] carry, input logic [2:0] steps);
+    logic [ROWS-1:0] result;
+    for (int w = 0; w < ROWS; w++) begin
+      int prior;
+      logic close;
+      prior = (w + ROWS - 2) % ROWS;
+      close = steps <= 3'(prior % GROUP);
+      result[w] = (close & carry[prior / GROUP]) | (~close & carry[((prior + ROWS - GROUP) % ROWS) / GROUP]);
+    end
+    return result;
+  endfunction
+
+  logic [ROWS-1:0] outside_prior;
+  logic [2:0][2:0] steps_next;
+  logic [2:0][ROWS-1:0] moved_outside;
+  logic [2:0][ROWS-1:0] moved_clear;
+  logic [2:0][ROWS-1:0] carry_one;
+  logic [ROWS-1:0] moved_once_2;
+  logic [ROWS-1:0] carry_two_2;
   logic [2:0][ROWS-1:0] moved_first;
   logic [ROWS-1:0] moved_second_2;
   logic [2:0][ROWS-1:0] write_next;
+  logic [BUS_PIPES-1:0][ROWS-1:0] bus_next;
 
   always_comb begin
-    for (int l = 0; l < 3; l++) begin
-      shift[l] = 8'b1 << extra_steps(lane_lat[l]);
+    for (int i = 0; i < ROWS; i++) begin
+      int prior;
+      prior = (i + ROWS - 1) % ROWS;
+      outside_prior[i] = origin_outside(upper, GROUP * (prior / GROUP), prior);
     end
-    moved_open[0] = move_up(fit_0, extra_steps(lane_lat[0]));
-    moved_open[1] = move_up(open_1, extra_steps(lane_lat[1]));
-    moved_open[2] = move_up(open_2, extra_steps(lane_lat[2]));
-    moved_reach[0] = move_reach(reach_0, upper, shift[0]);
-    moved_reach[1] = move_reach(reach_1, upper, shift[1]);
-    moved_reach[2] = move_reach(reach_2, upper, shift[2]);
     for (int l = 0; l < 3; l++) begin
-      moved_first[l] = moved_open[l] & ~rotate_up(moved_reach[l][0], 1);
+      steps_next[l] = extra_steps(lane_lat[l]);
+      moved_outside[l] = move_up(outside_prior, steps_next[l]);
     end
-    moved_second_2 = moved_open[2] & rotate_up(moved_reach[2][0] & ~moved_reach[2][1], 1);
+    moved_clear[0] = move_up(fit_0 & ~rotate_up(reach_0.local_one, 1), steps_next[0]);
+    moved_clear[1] = move_up(open_1 & ~rotate_up(reach_1.local_one, 1), steps_next[1]);
+    moved_clear[2] = move_up(open_2 & ~rotate_up(reach_2.local_one, 1), steps_next[2]);
+    moved_once_2 = move_up(open_2 & rotate_up(reach_2.local_one & ~reach_2.local_two, 1), steps_next[2]);
+    carry_one[0] = moved_carry(reach_0.incoming, steps_next[0]);
+    carry_one[1] = moved_carry(reach_1.incoming, steps_next[1]);
+    carry_one[2] = moved_carry(reach_2.incoming, steps_next[2]);
+    carry_two_2 = moved_carry(reach_2.incoming_two, steps_next[2]);
+    for (int l = 0; l < 3; l++) begin
+      moved_first[l] = moved_clear[l] & ~(moved_outside[l] & carry_one[l]);
+    end
+    moved_second_2 = (moved_once_2 & ~(moved_outside[2] & (carry_one[2] | carry_two_2)))
+                   | (moved_clear[2] & moved_outside[2] & carry_one[2] & ~carry_two_2);
     write_next[0] = moved_first[0];
     write_next[1] = moved_first[1] & {ROWS{lane_valid[1]}};
     write_next[2] = (clash ? moved_second_2 : moved_first[2]) & {ROWS{lane_valid[2]}};
+    for (int p = 0; p < BUS_PIPES; p++) begin
+      bus_next[p] = '0;
+      for (int l = 0; l < 3; l++) begin
+        bus_next[p] = bus_next[p] | ({ROWS{lane_pipe[l][p] & lane_dest[l]}} & write_next[l]);
+      end
+    end
   end
 
   // lane_valid settles last, so lanes 1 and 2 apply it after the search
@@ -588,6 +575,12 @@ module isq_slice
     end
   end
 
+  // the lanes are clear from the first edge of a reset, so the registered
+  // write buses are clear from the second and need no reset of their own
+  always_ff @(posedge clk) begin
+    last_bus <= bus_next;
+  end
+
   // write buses are entered from the registered bookings one cycle later,
   // and the row tests of that cycle look at them through last_bus
   always_ff @(posedge clk) begin
@@ -596,7 +589,6 @@ module isq_slice
       write_bus_n <= '1;
       last_prefix <= '0;
       last_hot <= '0;
-      last_write <= '0;
       last_rob <= '0;
       last_reads <= '0;
       last_spec <= '0;
@@ -620,7 +612,6 @@ module isq_slice
       last_hot[0] <= first_0;
       last_hot[1] <= first_1 & {ROWS{lane_valid[1]}};
       last_hot[2] <= choice_2 & {ROWS{lane_valid[2]}};
-      last_write <= write_next;
       last_booked <= lane_booked;
       last_pipe <= pipe;
       for (int l = 0; l < 3; l++) begin
@@ -772,23 +763,23 @@ module isq_slice
   assert property (@(posedge clk) disable iff (rst) found_second_2 == (|second_2))
     else $error("second-candidate test differs from the search");
 
-  for (genvar l = 0; l < 3; l++) begin : g_write_check
-    assert property (@(posedge clk) disable iff (rst) last_write[l] == move_up(last_hot[l], last_steps[l]))
-      else $error("registered write row differs from the booked row moved by its latency");
-  end
-
   // last_bus holds every lane's write row of the previous cycle
+  logic [BUS_PIPES-1:0][ROWS-1:0] bus_expected;
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_overlap;
 
   always_comb begin
     for (int p = 0; p < BUS_PIPES; p++) begin
       logic [2:0][ROWS-1:0] lane_bus;
       for (int l = 0; l < 3; l++) begin
-        lane_bus[l] = {ROWS{last_pipe[l][p] & last_dest[l]}} & last_write[l];
+        lane_bus[l] = {ROWS{last_pipe[l][p] & last_dest[l]}} & move_up(last_hot[l], last_steps[l]);
       end
+      bus_expected[p] = lane_bus[0] | lane_bus[1] | lane_bus[2];
       bus_overlap[p] = (lane_bus[0] & lane_bus[1]) | (lane_bus[0] & lane_bus[2]) | (lane_bus[1] & lane_bus[2]);
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) last_bus == bus_expected)
+    else $error("registered write buses differ from the booked rows moved by their latencies");
 
   for (genvar p = 0; p < BUS_PIPES; p++) begin : g_bus_check
     assert property (@(posedge clk) disable iff (rst) ((last_bus[p] & write_bus[p]) | bus_overlap[p]) == '0)
