@@ -478,22 +478,50 @@ module isq_slice
   // and the carry test are moved first and the group carries are applied
   // to the moved rows, so that the carries stay the last inputs, as in the
   // search. Lane 2's second candidate has exactly one candidate before it.
-  // A moved row takes the carry of one of the two groups its source can lie
-  // in, chosen by the steps
-  function automatic logic [ROWS-1:0] moved_carry(input logic [GROUPS-1:0] carry, input logic [2:0] steps);
+  // The row before a moved row's source lies in one of two groups, chosen
+  // by the steps, and the carry test needs only that group and the place
+  // of the row in it
+  function automatic logic [ROWS-1:0] move_hot(input logic [ROWS-1:0] x, input logic [7:0] shift);
+    logic [ROWS-1:0] result;
+    for (int w = 0; w < ROWS; w++) begin
+      result[w] = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        result[w] = result[w] | (shift[k] & x[(w + ROWS - 1 - k) % ROWS]);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ROWS-1:0] moved_group(input logic [GROUPS-1:0] group, input logic [2:0] steps);
     logic [ROWS-1:0] result;
     for (int w = 0; w < ROWS; w++) begin
       int prior;
       logic close;
       prior = (w + ROWS - 2) % ROWS;
       close = steps <= 3'(prior % GROUP);
-      result[w] = (close & carry[prior / GROUP]) | (~close & carry[((prior + ROWS - GROUP) % ROWS) / GROUP]);
+      result[w] = (close & group[prior / GROUP]) | (~close & group[((prior + ROWS - GROUP) % ROWS) / GROUP]);
     end
     return result;
   endfunction
 
-  logic [ROWS-1:0] outside_prior;
+  // origin group and the places in a group at or above the origin's
+  logic [GROUPS-1:0] origin_group;
+  logic [GROUP-1:0] origin_place;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      origin_group[g] = upper[GROUP * g + GROUP - 1] & ~(g > 0 && upper[(GROUP * g + ROWS - 1) % ROWS]);
+    end
+    for (int q = 0; q < GROUP; q++) begin
+      origin_place[q] = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        origin_place[q] = origin_place[q] | (origin_group[g] & upper[GROUP * g + q]);
+      end
+    end
+  end
+
   logic [2:0][2:0] steps_next;
+  logic [2:0][7:0] shift;
   logic [2:0][ROWS-1:0] moved_outside;
   logic [2:0][ROWS-1:0] moved_clear;
   logic [2:0][ROWS-1:0] carry_one;
@@ -505,23 +533,30 @@ module isq_slice
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_next;
 
   always_comb begin
-    for (int i = 0; i < ROWS; i++) begin
-      int prior;
-      prior = (i + ROWS - 1) % ROWS;
-      outside_prior[i] = origin_outside(upper, GROUP * (prior / GROUP), prior);
-    end
     for (int l = 0; l < 3; l++) begin
+      logic [ROWS-1:0] in_group;
+      logic [GROUP-1:0] at_origin;
       steps_next[l] = extra_steps(lane_lat[l]);
-      moved_outside[l] = move_up(outside_prior, steps_next[l]);
+      shift[l] = 8'b1 << steps_next[l];
+      in_group = moved_group(origin_group, steps_next[l]);
+      for (int k = 0; k < GROUP; k++) begin
+        at_origin[k] = 1'b0;
+        for (int t = 0; t < 8; t++) begin
+          at_origin[k] = at_origin[k] | (shift[l][t] & origin_place[(k + GROUP - t) % GROUP]);
+        end
+      end
+      for (int w = 0; w < ROWS; w++) begin
+        moved_outside[l][w] = ~(in_group[w] & at_origin[(w + ROWS - 2) % GROUP]);
+      end
     end
-    moved_clear[0] = move_up(fit_0 & ~rotate_up(reach_0.local_one, 1), steps_next[0]);
-    moved_clear[1] = move_up(open_1 & ~rotate_up(reach_1.local_one, 1), steps_next[1]);
-    moved_clear[2] = move_up(open_2 & ~rotate_up(reach_2.local_one, 1), steps_next[2]);
-    moved_once_2 = move_up(open_2 & rotate_up(reach_2.local_one & ~reach_2.local_two, 1), steps_next[2]);
-    carry_one[0] = moved_carry(reach_0.incoming, steps_next[0]);
-    carry_one[1] = moved_carry(reach_1.incoming, steps_next[1]);
-    carry_one[2] = moved_carry(reach_2.incoming, steps_next[2]);
-    carry_two_2 = moved_carry(reach_2.incoming_two, steps_next[2]);
+    moved_clear[0] = move_hot(fit_0 & ~rotate_up(reach_0.local_one, 1), shift[0]);
+    moved_clear[1] = move_hot(open_1 & ~rotate_up(reach_1.local_one, 1), shift[1]);
+    moved_clear[2] = move_hot(open_2 & ~rotate_up(reach_2.local_one, 1), shift[2]);
+    moved_once_2 = move_hot(open_2 & rotate_up(reach_2.local_one & ~reach_2.local_two, 1), shift[2]);
+    carry_one[0] = moved_group(reach_0.incoming, steps_next[0]);
+    carry_one[1] = moved_group(reach_1.incoming, steps_next[1]);
+    carry_one[2] = moved_group(reach_2.incoming, steps_next[2]);
+    carry_two_2 = moved_group(reach_2.incoming_two, steps_next[2]);
     for (int l = 0; l < 3; l++) begin
       moved_first[l] = moved_clear[l] & ~(moved_outside[l] & carry_one[l]);
     end
