@@ -529,7 +529,6 @@ module isq_slice
   logic [ROWS-1:0] carry_two_2;
   logic [2:0][ROWS-1:0] moved_first;
   logic [ROWS-1:0] moved_second_2;
-  logic [2:0][ROWS-1:0] write_next;
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_next;
 
   always_comb begin
@@ -562,14 +561,15 @@ module isq_slice
     end
     moved_second_2 = (moved_once_2 & ~(moved_outside[2] & (carry_one[2] | carry_two_2)))
                    | (moved_clear[2] & moved_outside[2] & carry_one[2] & ~carry_two_2);
-    write_next[0] = moved_first[0];
-    write_next[1] = moved_first[1] & {ROWS{lane_valid[1]}};
-    write_next[2] = (clash ? moved_second_2 : moved_first[2]) & {ROWS{lane_valid[2]}};
+    // lane 2's clash choice comes last, so both of its rows are merged
+    // into the buses ahead of it
     for (int p = 0; p < BUS_PIPES; p++) begin
-      bus_next[p] = '0;
-      for (int l = 0; l < 3; l++) begin
-        bus_next[p] = bus_next[p] | ({ROWS{lane_pipe[l][p] & lane_dest[l]}} & write_next[l]);
-      end
+      logic [ROWS-1:0] older;
+      logic lane_2;
+      older = ({ROWS{lane_pipe[0][p] & lane_dest[0]}} & moved_first[0])
+            | ({ROWS{lane_pipe[1][p] & lane_dest[1] & lane_valid[1]}} & moved_first[1]);
+      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2];
+      bus_next[p] = clash ? older | ({ROWS{lane_2}} & moved_second_2) : older | ({ROWS{lane_2}} & moved_first[2]);
     end
   end
 
