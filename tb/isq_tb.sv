@@ -2691,6 +2691,80 @@ module isq_tb;
                      store.issue_cycle, expected));
   endtask
 
+  // operations of one slice that do not depend on each other, checked in
+  // the order of acceptance against the booking rule: each takes the first
+  // cycle from 7 cycles after its acceptance in which its pipe is free and,
+  // if it writes a register, its pipe's write bus in its write cycle
+  function automatic void expect_first_free(isq_op ops[$], string what);
+    bit slot[longint];
+    bit bus[longint];
+    foreach (ops[k]) begin
+      int pipe;
+      longint when;
+      pipe = ops[k].pipe % PIPES_PER_SLICE;
+      when = ops[k].accept_cycle + LATENCY_LIMIT;
+      while (slot.exists(when * PIPES_PER_SLICE + pipe)
+             || (ops[k].dst_valid && bus.exists((when + ops[k].latency) * PIPES_PER_SLICE + pipe)))
+        when++;
+      slot[when * PIPES_PER_SLICE + pipe] = 1;
+      if (ops[k].dst_valid)
+        bus[(when + ops[k].latency) * PIPES_PER_SLICE + pipe] = 1;
+      if (!ops[k].issued || ops[k].issue_cycle != when) begin
+        fail($sformatf("%s: %s on pipe %0d with latency %0d issued in cycle %0d, not in %0d, its first cycle with the pipe and the write bus free",
+                       what, ops[k].describe(), ops[k].pipe, ops[k].latency, ops[k].issue_cycle, when));
+        return;
+      end
+    end
+  endfunction
+
+  // a multiply and, in the next group, an ALU operation one cycle shorter
+  // book on pipe 1 of one slice in consecutive cycles, so the ALU
+  // operation's earliest cycle writes in the multiply's write cycle and it
+  // must take a later one. The multiply's write row reaches the next
+  // cycle's bus test only through last cycle's bookings. With one slice
+  // enabled the second ALU operation of a group takes pipe 1, behind one
+  // without a destination on pipe 0, and a store ahead of the multiply puts
+  // it in lane B. Rounds three cycles apart move the multiply's row over
+  // every calendar row in each lane. Rounds two cycles apart push it past
+  // rows taken by the rounds before, 32 of them so that every booking stays
+  // within 36 cycles of its search
+  task automatic review_moved_bus(int slice);
+    isq_op ops[$];
+    int pipes[$];
+    for (int round = 0; round < 2 * ROWS + 32; round++) begin
+      isq_op mul;
+      isq_op alu;
+      isq_op ahead;
+      isq_op store;
+      bit lane_b;
+      lane_b = (round < 2 * ROWS) ? round >= ROWS : round % 2 == 1;
+      mul = make(CLASS_MUL, 20);
+      alu = make(CLASS_ALU, 21);
+      ahead = make(CLASS_ALU, 0);
+      if (lane_b) begin
+        store = make(CLASS_STORE, 0);
+        send(store, mul);
+        ops.push_back(store);
+        pipes.push_back(2);
+      end else begin
+        send(mul);
+      end
+      send(ahead, alu);
+      ops = {ops, mul, ahead, alu};
+      pipes = {pipes, 1, 0, 1};
+      wait_cycles(round < 2 * ROWS ? 3 : 2);
+    end
+    wait_quiet(500);
+    foreach (ops[k]) begin
+      if (ops[k].pipe != slice * PIPES_PER_SLICE + pipes[k]) begin
+        fail($sformatf("bench: %s took pipe %0d, not %0d", ops[k].describe(), ops[k].pipe,
+                       slice * PIPES_PER_SLICE + pipes[k]));
+        return;
+      end
+    end
+    expect_first_free(ops, "booking after last cycle's multiply on its write bus");
+  endtask
+
   task automatic test_review();
     int lone_met;
     int clash_offset;
@@ -2770,6 +2844,13 @@ module isq_tb;
       cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
       for (int round = 0; round < 4; round++)
         review_fresh_offset(round % 2);
+    end
+    for (int latency = 1; latency < LAT_MAX; latency++) begin
+      cfg_write_reg(CFG_LATENCY, 32'h5010 | 32'((latency + 1) << 8) | 32'(latency));
+      for (int slice = 0; slice < SLICES; slice++) begin
+        cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+        review_moved_bus(slice);
+      end
     end
     cfg_write_reg(CFG_LATENCY, 32'h5888);
     for (int slice = 0; slice < SLICES; slice++) begin
