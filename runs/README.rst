@@ -541,6 +541,16 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 129,429 in the booking block
      - n/a
      - ``loop-2.rst``
+   * - loop-3
+     - D3 loop with the write buses registered per pipe and the rows moved ahead of the group carries (3e0bb2c; unit synthesis with the flow's script, ideal clock, no wires); whole block 144,510 logic cells (size-4)
+     - +133.3 on the loop (from +107.7 on b892239); -397.4 with gain-4 buffer trees (from -420.6), -420.6 on the whole unit (from -438.6)
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 124,571 in the booking block
+     - n/a
+     - ``loop-3.rst``
    * - ir-map-1
      - static IR map on whole-1's final database at the peak workload (VDD 5.54% and VSS 4.49% at the SRAM pins, 6.93% and 5.61% at 1.25 times)
      - n/a
