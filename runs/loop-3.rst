@@ -148,8 +148,9 @@ Checks
 
 ``signoff run signoff/isq.toml --only lock,design,bench`` passed on 3e0bb2c (run bench-1), 16 of 16
 items, with the RTL assertions on. The dispatch-to-issue latency is 7 cycles and the peak workload
-338 operations per 100 cycles, as on main. The eleven runs took 18.7 s of simulation together,
-the review run about 7 s of it::
+338 operations per 100 cycles, as on main. The eleven runs took 18.7 s of simulation together.
+The review run took 5.5 s of it and ends at 57 us of simulated time, within its watchdog of
+100 us::
 
     PASS  bench        16 of 16 items passed, 726 s
     figures: bench_dispatch_to_issue_cycles=7 bench_dispatch_per_100_cycles=338
