@@ -155,6 +155,33 @@ The review run took 5.5 s of it and ends at 57 us of simulated time, within its 
     PASS  bench        16 of 16 items passed, 726 s
     figures: bench_dispatch_to_issue_cycles=7 bench_dispatch_per_100_cycles=338
 
+``signoff run signoff/isq.toml --only coverage,mutants -j 2`` passed on 3e0bb2c (run cm-1,
+1,151 s for coverage and 2,938 s for mutants).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - coverage, lines (bar 90%)
+     - 99.8%, 1,831 of 1,835
+   * - coverage, branches (bar 90%)
+     - 96.2%, 435 of 452
+   * - mutants, all modules (bar 85%)
+     - 28 of 30, 93.3%, one more proved equivalent
+   * - mutants, control logic (bar 70%)
+     - 19 of 20, 95%
+
+The draw follows the text of each expression, so with the moved merge rewritten, numbers 21 and 27
+now fall elsewhere in the slice (lane 2's second-candidate count and the clash test), and both are
+caught. No mutant of this draw lies in the new merge. The survivors are 9 (memory test counter),
+19 (reset value of a flush copy) and, in control, 94 (``|due_active`` in the issue stage's idle
+test), as in cm-2 of run loop-2::
+
+    note: survivor 9 (all): rtl/isq_mbist.sv:144: bit 5 of the value after 'if (last_step) begin' inverted
+    note: survivor 19 (all): rtl/isq_flush_copy.sv:26: bit 5 of a constant inverted in 'flush_tag <= '0;'
+    note: survivor 94 (control): rtl/isq_issue.sv:280: '|due_active' stuck at 0, in the logic of u_issue.idle
+
 Not done
 --------
 
