@@ -152,23 +152,13 @@ module isq_slice
     end
   end
 
-  // write rows of last cycle's bookings, from the registered booked rows
-  logic [2:0][ROWS-1:0] last_write;
+  // write buses of last cycle's bookings, registered per pipe with each row
+  // already moved by its latency, so that the move is not in series with
+  // the row tests
   logic [BUS_PIPES-1:0][ROWS-1:0] last_bus;
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_seen;
 
-  always_comb begin
-    for (int l = 0; l < 3; l++) begin
-      last_write[l] = move_up(last_hot[l], last_steps[l]);
-    end
-    for (int p = 0; p < BUS_PIPES; p++) begin
-      last_bus[p] = '0;
-      for (int l = 0; l < 3; l++) begin
-        last_bus[p] = last_bus[p] | ({ROWS{last_pipe[l][p] & last_dest[l]}} & last_write[l]);
-      end
-      bus_seen[p] = write_bus[p] | last_bus[p];
-    end
-  end
+  assign bus_seen = write_bus | last_bus;
 
   // row state seen by the search; the row read by D5 this cycle is free for
   // the far end of the window
@@ -303,7 +293,9 @@ module isq_slice
   // it. The field one marks the rows from the first candidate to the window
   // end, and two the rows from the second
   typedef struct packed {
+    logic [GROUPS-1:0] incoming_two;
     logic [GROUPS-1:0] incoming;
+    logic [ROWS-1:0] local_two;
     logic [ROWS-1:0] local_one;
     logic [ROWS-1:0] two;
     logic [ROWS-1:0] one;
@@ -375,6 +367,7 @@ module isq_slice
     result.one = one;
     result.two = two;
     result.local_one = one;
+    result.local_two = two;
     for (int g = 0; g < GROUPS; g++) begin
       logic in_one;
       logic in_two;
@@ -392,6 +385,7 @@ module isq_slice
       end
       in_one = in_one | (wraps & top_one);
       result.incoming[g] = in_one;
+      result.incoming_two[g] = in_two;
       for (int i = GROUP * g; i < GROUP * g + GROUP; i++) begin
         logic pass;
         pass = origin_outside(above, GROUP * g, i);
@@ -478,6 +472,107 @@ module isq_slice
 
   assign choice_2 = clash ? second_2 : first_2;
 
+  // booked rows moved to their write rows for the next cycle's bus test.
+  // A candidate is a lane's first when no candidate lies before it in its
+  // group from the origin on and none is carried into the group. The rows
+  // and the carry test are moved first and the group carries are applied
+  // to the moved rows, so that the carries stay the last inputs, as in the
+  // search. Lane 2's second candidate has exactly one candidate before it.
+  // The row before a moved row's source lies in one of two groups, chosen
+  // by the steps, and the carry test needs only that group and the place
+  // of the row in it
+  function automatic logic [ROWS-1:0] move_hot(input logic [ROWS-1:0] x, input logic [7:0] shift);
+    logic [ROWS-1:0] result;
+    for (int w = 0; w < ROWS; w++) begin
+      result[w] = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        result[w] = result[w] | (shift[k] & x[(w + ROWS - 1 - k) % ROWS]);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ROWS-1:0] moved_group(input logic [GROUPS-1:0] group, input logic [2:0] steps);
+    logic [ROWS-1:0] result;
+    for (int w = 0; w < ROWS; w++) begin
+      int prior;
+      logic close;
+      prior = (w + ROWS - 2) % ROWS;
+      close = steps <= 3'(prior % GROUP);
+      result[w] = (close & group[prior / GROUP]) | (~close & group[((prior + ROWS - GROUP) % ROWS) / GROUP]);
+    end
+    return result;
+  endfunction
+
+  // origin group and the places in a group at or above the origin's
+  logic [GROUPS-1:0] origin_group;
+  logic [GROUP-1:0] origin_place;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      origin_group[g] = upper[GROUP * g + GROUP - 1] & ~(g > 0 && upper[(GROUP * g + ROWS - 1) % ROWS]);
+    end
+    for (int q = 0; q < GROUP; q++) begin
+      origin_place[q] = 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        origin_place[q] = origin_place[q] | (origin_group[g] & upper[GROUP * g + q]);
+      end
+    end
+  end
+
+  logic [2:0][2:0] steps_next;
+  logic [2:0][7:0] shift;
+  logic [2:0][ROWS-1:0] moved_outside;
+  logic [2:0][ROWS-1:0] moved_clear;
+  logic [2:0][ROWS-1:0] carry_one;
+  logic [ROWS-1:0] moved_once_2;
+  logic [ROWS-1:0] carry_two_2;
+  logic [2:0][ROWS-1:0] moved_first;
+  logic [ROWS-1:0] moved_second_2;
+  logic [BUS_PIPES-1:0][ROWS-1:0] bus_next;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      logic [ROWS-1:0] in_group;
+      logic [GROUP-1:0] at_origin;
+      steps_next[l] = extra_steps(lane_lat[l]);
+      shift[l] = 8'b1 << steps_next[l];
+      in_group = moved_group(origin_group, steps_next[l]);
+      for (int k = 0; k < GROUP; k++) begin
+        at_origin[k] = 1'b0;
+        for (int t = 0; t < 8; t++) begin
+          at_origin[k] = at_origin[k] | (shift[l][t] & origin_place[(k + GROUP - t) % GROUP]);
+        end
+      end
+      for (int w = 0; w < ROWS; w++) begin
+        moved_outside[l][w] = ~(in_group[w] & at_origin[(w + ROWS - 2) % GROUP]);
+      end
+    end
+    moved_clear[0] = move_hot(fit_0 & ~rotate_up(reach_0.local_one, 1), shift[0]);
+    moved_clear[1] = move_hot(open_1 & ~rotate_up(reach_1.local_one, 1), shift[1]);
+    moved_clear[2] = move_hot(open_2 & ~rotate_up(reach_2.local_one, 1), shift[2]);
+    moved_once_2 = move_hot(open_2 & rotate_up(reach_2.local_one & ~reach_2.local_two, 1), shift[2]);
+    carry_one[0] = moved_group(reach_0.incoming, steps_next[0]);
+    carry_one[1] = moved_group(reach_1.incoming, steps_next[1]);
+    carry_one[2] = moved_group(reach_2.incoming, steps_next[2]);
+    carry_two_2 = moved_group(reach_2.incoming_two, steps_next[2]);
+    for (int l = 0; l < 3; l++) begin
+      moved_first[l] = moved_clear[l] & ~(moved_outside[l] & carry_one[l]);
+    end
+    moved_second_2 = (moved_once_2 & ~(moved_outside[2] & (carry_one[2] | carry_two_2)))
+                   | (moved_clear[2] & moved_outside[2] & carry_one[2] & ~carry_two_2);
+    // lane 2's clash choice comes last, so both of its rows are merged
+    // into the buses ahead of it
+    for (int p = 0; p < BUS_PIPES; p++) begin
+      logic [ROWS-1:0] older;
+      logic lane_2;
+      older = ({ROWS{lane_pipe[0][p] & lane_dest[0]}} & moved_first[0])
+            | ({ROWS{lane_pipe[1][p] & lane_dest[1] & lane_valid[1]}} & moved_first[1]);
+      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2];
+      bus_next[p] = clash ? older | ({ROWS{lane_2}} & moved_second_2) : older | ({ROWS{lane_2}} & moved_first[2]);
+    end
+  end
+
   // lane_valid settles last, so lanes 1 and 2 apply it after the search
 
   assign lane_booked[0] = found[0];
@@ -513,6 +608,12 @@ module isq_slice
         tag_n[p][r] <= ~(tag_now[p][r] & {ROB_W{keep[p][r]}});
       end
     end
+  end
+
+  // the lanes are clear from the first edge of a reset, so the registered
+  // write buses are clear from the second and need no reset of their own
+  always_ff @(posedge clk) begin
+    last_bus <= bus_next;
   end
 
   // write buses are entered from the registered bookings one cycle later,
@@ -698,17 +799,22 @@ module isq_slice
     else $error("second-candidate test differs from the search");
 
   // last_bus holds every lane's write row of the previous cycle
+  logic [BUS_PIPES-1:0][ROWS-1:0] bus_expected;
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_overlap;
 
   always_comb begin
     for (int p = 0; p < BUS_PIPES; p++) begin
       logic [2:0][ROWS-1:0] lane_bus;
       for (int l = 0; l < 3; l++) begin
-        lane_bus[l] = {ROWS{last_pipe[l][p] & last_dest[l]}} & last_write[l];
+        lane_bus[l] = {ROWS{last_pipe[l][p] & last_dest[l]}} & move_up(last_hot[l], last_steps[l]);
       end
+      bus_expected[p] = lane_bus[0] | lane_bus[1] | lane_bus[2];
       bus_overlap[p] = (lane_bus[0] & lane_bus[1]) | (lane_bus[0] & lane_bus[2]) | (lane_bus[1] & lane_bus[2]);
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) last_bus == bus_expected)
+    else $error("registered write buses differ from the booked rows moved by their latencies");
 
   for (genvar p = 0; p < BUS_PIPES; p++) begin : g_bus_check
     assert property (@(posedge clk) disable iff (rst) ((last_bus[p] & write_bus[p]) | bus_overlap[p]) == '0)
