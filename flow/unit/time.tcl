@@ -15,10 +15,12 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
+set top $::env(ISQ_UNIT_TOP)
 read_verilog $::env(ISQ_UNIT_NETLIST)
-link_design isq_book
+link_design $top
 
-create_clock -name clk -period 1111 [get_ports {clk_main clk_free}]
+# clock and port delays of the unit
+read_sdc $::env(ISQ_UNIT_SDC)
 set_clock_uncertainty -setup 30 [all_clocks]
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
@@ -57,16 +59,44 @@ proc worst_to {pins} {
 }
 
 set cells [llength [get_cells -hierarchical *]]
-set loop_ends [data_pins {*last_hot* *last_prefix*}]
-
 set report $::env(ISQ_UNIT_REPORT)
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay max -to $loop_ends -fields {slew cap fanout} -digits 1 >> $report
 
 puts "cells $cells"
-puts "loop endpoints [llength $loop_ends]"
 report_worst_slack -max -digits 1
 report_tns -digits 1
+
+# register groups of each unit, by name prefix, and the worst path into each
+set groups {
+  isq_replay_queue {entry_rob entry_wake entry_preg entry_eligible entry_valid entry_src2 entry_age
+                    written_ fail_ rp_ read_ rotate_start rq_used}
+  isq_scoreboard {spec pending preg_ready waiting entry}
+  isq_dispatch {book_uop booked_uop book_from book_spec replay cand d1 early_a early_b left record queue dr_ slack_q room disp_ready_q}
+  isq_result_due {rdy_set stage_ issued_set}
+}
+if {[dict exists $groups $top]} {
+  foreach group [dict get $groups $top] {
+    set pins [data_pins "${group}*"]
+    puts "to $group [llength $pins] slack [worst_to $pins]"
+    if {[llength $pins] > 0} {
+      report_checks -path_delay max -to $pins -fields {slew cap fanout} -digits 1 >> $report
+    }
+  }
+
+  # paths that end at an output run into a budget of the unit's own choice
+  set path [lindex [find_timing_paths -to [all_outputs]] 0]
+  if {$path ne ""} {
+    puts "to outputs slack [format %.1f [get_property $path slack]]"
+    report_checks -path_delay max -to [all_outputs] -fields {slew cap fanout} -digits 1 >> $report
+  }
+  exit
+}
+
+set loop_ends [data_pins {*last_hot* *last_prefix*}]
+
+report_checks -path_delay max -to $loop_ends -fields {slew cap fanout} -digits 1 >> $report
+
+puts "loop endpoints [llength $loop_ends]"
 puts "loop slack [worst_to $loop_ends]"
 puts "write row slack [worst_to [data_pins *last_write*]]"
 puts "lane register slack [worst_to [data_pins {u_dispatch.lane_* u_dispatch.early_* u_dispatch.*_view* u_dispatch.queue_*}]]"
