@@ -338,21 +338,26 @@ beside it hold the rest of each entry.
      - 3
      - Cycles of eligibility, saturating at 7.
 
-The queue takes at most one write per cycle, and a write takes the lowest free row. A D6 failure in
+The queue takes at most one write per cycle. A write takes the lowest row that was free in the
+previous cycle and was not written then, which is found a cycle ahead, so that the search does not
+stand in front of the entries. A row freed in a cycle is used from the second cycle after it. A D6 failure in
 cycle *f* is held in a failure register and written in *f* + 1. The failure register also holds
 the waited register, selected from the word in *f*, so that the query of *f* + 1 starts one
 multiplexer nearer to the flip-flops. An operation from dispatch is written only in a cycle with
-no failure registered, and not in F+1 if it is younger than the flush, so the write decision
-depends only on registers. A slice books a speculative operation from
+no failure registered. Neither write waits for the flush compare, so the write decision depends
+only on registers, and an entry written in F+1 for an operation younger than the flush is
+cancelled in F+2. A slice books a speculative operation from
 dispatch, or sends an operation to replay from dispatch, only while the occupied entries, the
 failures and requests not yet written, and the speculative operations booked or in D5 and D6 stay
 within 64. A failure therefore always finds room, and an operation that cannot enter waits in the
 booking buffer. The replay lane counts its own entry as free, because the entry is freed when the
 operation books. It may rebook a speculative operation when free entries plus one exceed the
 speculative bookings held. Without this a full queue whose entries all need a speculative rebooking
-never moves (counterexample C4 in `Protocol models`_). The occupancy count follows frees one cycle
-late and may overstate by one for a cycle, and speculative bookings cancelled by a flush leave the
-held count one cycle after the flush compare. Both only delay a speculative booking.
+never moves (counterexample C4 in `Protocol models`_). An entry is freed one cycle after its
+booking or its flush compare (see below), and the occupancy count follows frees one cycle later
+still. The count also takes a request from dispatch that waits behind a failure, and speculative
+bookings cancelled by a flush leave the held count one cycle after the flush compare. All of these
+only delay a speculative booking.
 
 An entry is written with the state of its waited register in the write cycle. The scoreboard's own
 read port answers with every broadcast up to the previous cycle, and the broadcasts of the write
@@ -384,13 +389,14 @@ Every valid entry whose waited register matches a broadcast takes its stamp and 
 and becomes eligible. An entry that is already eligible takes the newer stamp and keeps its age.
 The passed bit is set at the end of the cycle in which the counter equals the stamp.
 
-The wake fields of a new entry (stamp, speculative flag and passed bit) are held in a staging
-register with the written row and enter the entry at the end of the next cycle, where a broadcast
-of that cycle still takes precedence. This keeps the scoreboard query off the fan-out to the 64
-entries. Nothing reads the entry's wake fields in that cycle, because an entry that was free in the
-write cycle can be neither in the read stage nor on the lane one cycle later. The valid, eligible,
-waited register and source fields are written in the write cycle itself, since the lane selection
-and the broadcast compare of the next cycle read them.
+The eligible bit and the wake fields of a new entry (stamp, speculative flag and passed bit) are
+held in a staging register with the written row and enter the entry at the end of the next cycle,
+where a broadcast of that cycle still takes precedence. This keeps the scoreboard query off the
+fan-out to the 64 entries. In that cycle the lane selection and the age count take the staged
+eligible bit. Nothing reads the entry's wake fields then, because an entry that was free in the
+write cycle can be neither in the read stage nor on the lane one cycle later. The valid, waited
+register and source fields are written in the write cycle itself, since the broadcast compare of
+the next cycle reads them.
 
 One eligible entry per slice per cycle is presented to the slice's replay lane. The lane is a
 three-stage pipeline: select the entry and read its row in cycle *c*, register the SRAM data in
@@ -412,9 +418,12 @@ The replay lane has its own scoreboard read port for the other source, so the sc
 read ports for booking. One more query port per slice gives the state of the waited register when an
 entry is written. The bound is the later of the wake stamp and the other source's stamp, and a
 passed stamp bounds nothing. The rebooked operation is speculative if either source is. If the other
-source is waiting, the booking side answers that the entry must wait again. The entry then waits on
-the other source and is eligible only if that register is broadcast in the same cycle. If the
-operation is booked, the entry is freed.
+source is waiting, the booking side answers that the entry must wait again. The answer comes late
+in the cycle, so the queue registers it and applies it at the end of the next cycle, in which the
+entry is not chosen. If the operation is booked, the entry is then freed. On a rewait the entry
+waits on the other source and is eligible only once that register is broadcast. A rewait whose
+register is broadcast in the answer cycle itself is dropped: the entry stays eligible on its own
+register, and its next presentation reads the new stamp from the scoreboard.
 
 Flush
 -----
@@ -424,7 +433,11 @@ including F. The flush is registered and compared in F+1 against D0 to D3, the b
 384 booked rows, the replay entries and pending replay writes, the D6 registers and the result-due
 pipeline. The compare clears the booked-row valid bits before D5 of F+1 reads its row, so the row of
 cycle F+3 never reaches D6. An entry younger than the flush can still be on the replay lane in F+1,
-and the booking side must not book it. Each booked row keeps a valid bit, the ROB tag and the
+and the booking side must not book it. The replay queue registers the compare of each entry and
+frees the entry at the end of F+2, so that the compare does not stand between the flush tag and
+the entry updates. The entry in the queue's read stage in F+1 is compared with the word just read
+and is not presented, and one chosen in F+1 is dropped in the read stage of F+2, where it is no
+longer valid. Each booked row keeps a valid bit, the ROB tag and the
 speculative flag in flip-flops beside the calendar for this compare. A slot with its fields is
 written one cycle after the booking, from the registered booked row, pipe, reads, speculative
 flag and ROB tag of each lane, so that the D3 loop ends at the three lanes' first rows instead of

@@ -145,6 +145,8 @@ module isq_replay_queue
   wake_t [ROWS-1:0] entry_wake;
   logic [ROWS-1:0][2:0] entry_age;
   logic [ROWS-1:0] entry_alive;
+  logic [ROWS-1:0] entry_kill;
+  logic [ROWS-1:0] entry_ready;
   logic [ROWS-1:0] entry_urgent;
   logic [ROWS-1:0] entry_senior;
 
@@ -155,10 +157,10 @@ module isq_replay_queue
   uop_t fail_uop;
   logic fail_src2;
   logic [PREG_W-1:0] fail_preg;
-  logic fail_cancel;
 
   logic write_valid;
   logic [ROW_W-1:0] write_row;
+  logic [ROW_W-1:0] free_row;
   logic [ROWS-1:0] write_hot;
   uop_t write_uop;
   logic write_src2;
@@ -167,10 +169,13 @@ module isq_replay_queue
   logic [SLICES:0] write_hit;
   logic write_eligible;
   wake_t write_wake;
+  logic write_cancel;
   logic written_valid;
   logic [ROW_W-1:0] written_row;
   logic [ROWS-1:0] written_hot;
   wake_t written_wake;
+  logic written_eligible;
+  logic written_cancel;
 
   logic read_valid;
   logic [ROW_W-1:0] read_row;
@@ -201,6 +206,13 @@ module isq_replay_queue
   logic lane_rewait;
   logic [PREG_BITS-1:0] rewait_preg;
   logic [SLICES:0] rewait_hit;
+  logic answer_valid;
+  logic answer_booked;
+  logic [ROW_W-1:0] answer_row;
+  logic [ROWS-1:0] answer_hot;
+  logic [PREG_BITS-1:0] answer_preg;
+  logic [SLICES:0] answer_hit;
+  logic read_cancel;
 
   logic [ROW_W:0] used_base;
 
@@ -230,17 +242,31 @@ module isq_replay_queue
     fail_preg <= d6_fail_src2 ? d6_fail_uop.src2 : d6_fail_uop.src1;
   end
 
-  assign fail_cancel = flush_valid && younger_than_flush(fail_uop.rob, flush_tag);
-
   // write port
-  assign dr_taken = dr_valid && !fail_valid && !(flush_valid && younger_than_flush(dr_uop.rob, flush_tag));
-  assign write_valid = (fail_valid && !fail_cancel) || dr_taken;
+  // The write is decided without the flush compare, which would otherwise
+  // stand between the flush tag and all 64 entries. An entry written in F+1
+  // for an operation younger than the flush is cancelled in the next cycle.
+  assign dr_taken = dr_valid && !fail_valid;
+  assign write_valid = fail_valid || dr_valid;
   assign write_uop = fail_valid ? fail_uop : dr_uop;
+  assign write_cancel = flush_valid && younger_than_flush(write_uop.rob, flush_tag);
   assign write_src2 = fail_valid ? fail_src2 : dr_wait_src2;
   assign dr_preg = dr_wait_src2 ? dr_uop.src2 : dr_uop.src1;
   assign write_preg = fail_valid ? fail_preg : dr_preg;
-  assign write_row = first_set(~entry_valid);
+  assign write_row = free_row;
   assign write_hot = row_hot(write_valid, write_row);
+
+  // The row for the next write is found a cycle ahead among the rows free
+  // now and not written now, so the search does not stand in front of the
+  // entries. A row freed now is found one cycle later, which the free-entry
+  // rule leaves room for.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_row <= '0;
+    end else begin
+      free_row <= first_set(~entry_valid & ~write_hot);
+    end
+  end
 
   // state of the waited register at write time
   assign sbq_preg = write_preg;
@@ -249,10 +275,11 @@ module isq_replay_queue
   assign write_wake = (|write_hit) ? select_wake(write_hit, bc_wake)
                                    : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready || sbq_stamp == now};
 
-  // the wake fields of a new entry are staged and enter the entry a cycle
-  // later, to keep the query off the fan-out to the entries. nothing reads
-  // them in that cycle, as the entry is neither in the read stage nor on the
-  // lane.
+  // the eligible bit and the wake fields of a new entry are staged and enter
+  // the entry a cycle later, to keep the query off the fan-out to the
+  // entries. the lane selection of that cycle takes the staged eligible bit.
+  // nothing reads the wake fields in that cycle, as the entry is neither in
+  // the read stage nor on the lane.
   always_ff @(posedge clk) begin
     if (rst) begin
       written_valid <= 1'b0;
@@ -264,25 +291,53 @@ module isq_replay_queue
   always_ff @(posedge clk) begin
     written_row <= write_row;
     written_wake <= write_wake;
+    written_eligible <= write_eligible;
+    written_cancel <= write_cancel;
   end
 
   assign written_hot = row_hot(written_valid, written_row);
 
-  // rewait on the other source
+  // lane answer
+  // The booking side answers late in the cycle, so the answer is registered
+  // and acts on the entry in the next cycle, in which the entry is not
+  // chosen. A rewait whose other source is broadcast in the answer cycle is
+  // dropped: the entry stays eligible and the next presentation reads the
+  // new stamp from the scoreboard.
   assign lane_rewait = rp_rewait && !rp_booked;
   assign rewait_preg = lane_src2 ? lane_uop.src1[PREG_BITS-1:0] : lane_uop.src2[PREG_BITS-1:0];
   assign rewait_hit = match_broadcast(rewait_preg, bc_code);
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= rp_booked || (lane_rewait && !(|rewait_hit));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_booked <= rp_booked;
+    answer_row <= lane_row;
+    answer_preg <= rewait_preg;
+  end
+
+  assign answer_hot = row_hot(answer_valid, answer_row);
+  assign answer_hit = match_broadcast(answer_preg, bc_code);
+
   // entries
+  // The flush compare of each entry is registered and frees the entry one
+  // cycle later, so the compare does not stand in front of the entry
+  // updates. The entry in the read stage is compared at once instead.
   for (genvar i = 0; i < ROWS; i++) begin : g_entry
     logic rewait_here;
     logic keep;
     logic [SLICES:0] hit;
 
-    assign rewait_here = lane_hot[i] && lane_rewait;
-    assign entry_alive[i] = entry_valid[i] && !(flush_valid && younger_than_flush(entry_rob[i], flush_tag));
-    assign keep = entry_alive[i] && !(lane_hot[i] && rp_booked);
-    assign hit = rewait_here ? rewait_hit : match_broadcast(entry_preg[i], bc_code);
+    assign rewait_here = answer_hot[i] && !answer_booked;
+    assign entry_alive[i] = entry_valid[i] && !entry_kill[i] && !(written_hot[i] && written_cancel);
+    assign keep = entry_alive[i] && !(answer_hot[i] && answer_booked);
+    assign hit = rewait_here ? answer_hit : match_broadcast(entry_preg[i], bc_code);
+    assign entry_ready[i] = entry_eligible[i] || (written_hot[i] && written_eligible);
     assign entry_urgent[i] = entry_age[i] == AGE_URGENT;
     assign entry_senior[i] = entry_age[i][2] && entry_age[i][1];
 
@@ -290,9 +345,11 @@ module isq_replay_queue
       if (rst) begin
         entry_valid[i] <= 1'b0;
         entry_eligible[i] <= 1'b0;
+        entry_kill[i] <= 1'b0;
       end else begin
         entry_valid[i] <= write_hot[i] || keep;
-        entry_eligible[i] <= write_hot[i] ? write_eligible : keep && ((entry_eligible[i] && !rewait_here) || (|hit));
+        entry_eligible[i] <= keep && ((entry_ready[i] && !rewait_here) || (|hit));
+        entry_kill[i] <= entry_valid[i] && flush_valid && younger_than_flush(entry_rob[i], flush_tag);
       end
     end
 
@@ -302,7 +359,7 @@ module isq_replay_queue
         entry_preg[i] <= write_preg[PREG_BITS-1:0];
         entry_src2[i] <= write_src2;
       end else if (rewait_here) begin
-        entry_preg[i] <= rewait_preg;
+        entry_preg[i] <= answer_preg;
         entry_src2[i] <= !entry_src2[i];
       end
     end
@@ -321,18 +378,18 @@ module isq_replay_queue
 
     // cycles of eligibility, saturating
     always_ff @(posedge clk) begin
-      entry_age[i] <= entry_eligible[i] ? entry_age[i] + 3'(!entry_urgent[i]) : '0;
+      entry_age[i] <= entry_ready[i] ? entry_age[i] + 3'(!entry_urgent[i]) : '0;
     end
   end
 
   // lane selection
-  // Entries in the read and presentation stages are left out, so one entry
-  // is never in two stages. Urgent entries go first, in rotation from the
+  // Entries in the read, presentation and answer stages are left out, so one
+  // entry is never in two stages. Urgent entries go first, in rotation from the
   // last one served. The rest go lowest row first.
   assign read_hot = row_hot(read_valid, read_row);
   assign lane_hot = row_hot(lane_valid, lane_row);
   assign upper_mask = {ROWS{1'b1}} << rotate_start;
-  assign candidate = entry_eligible & ~read_hot & ~lane_hot;
+  assign candidate = entry_ready & ~read_hot & ~lane_hot & ~answer_hot;
   assign urgent_candidate = candidate & entry_urgent;
   assign upper_candidate = urgent_candidate & upper_mask;
   assign any_candidate = |candidate;
@@ -373,6 +430,7 @@ module isq_replay_queue
   assign read_src2 = |(read_hot & entry_src2);
   assign read_preg = read_src2 ? sram_uop.src2[PREG_BITS-1:0] : sram_uop.src1[PREG_BITS-1:0];
   assign read_hit = match_broadcast(read_preg, bc_code);
+  assign read_cancel = flush_valid && younger_than_flush(sram_uop.rob, flush_tag);
 
   always_comb begin
     read_wake = '0;
@@ -388,7 +446,7 @@ module isq_replay_queue
       rotate_start <= '0;
     end else begin
       read_valid <= any_candidate;
-      lane_valid <= |(read_hot & entry_alive);
+      lane_valid <= |(read_hot & entry_alive) && !read_cancel;
       rotate_start <= any_urgent ? pick_row + ROW_W'(1) : rotate_start;
     end
   end
@@ -457,11 +515,11 @@ module isq_replay_queue
   assign active = (|entry_valid) || fail_valid;
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) !((fail_valid && !fail_cancel) && dr_taken))
+  assert property (@(posedge clk) disable iff (rst) !(fail_valid && dr_taken))
   else $error("replay: two writes in one cycle");
 
-  assert property (@(posedge clk) disable iff (rst) !(write_valid && (&entry_valid)))
-  else $error("replay: write to a full queue");
+  assert property (@(posedge clk) disable iff (rst) !(write_valid && entry_valid[write_row]))
+  else $error("replay: write to an occupied row");
 
   assert property (@(posedge clk) disable iff (rst) !(write_valid && write_preg >= PREG_W'(NUM_PREGS)))
   else $error("replay: write of an entry waiting on a register beyond NUM_PREGS");
