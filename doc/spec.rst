@@ -182,7 +182,13 @@ The replay lane takes the presented entry into a hold register and books it in a
 pipe that no dispatch lane of the slice holds, unless the entry is urgent. A speculative operation in
 the hold keeps its replay entry reserved. The dispatch lanes treat every row in which the replay
 lane fits and cannot share as taken, which is conservative and matters only in cycles in which the
-replay lane books.
+replay lane books. An empty hold loads the presented entry's fields in every cycle, and only its
+valid bit waits for the booking answer, which comes late because it rests on a scoreboard read of
+the replay queue's own output.
+
+The booked words of a slice's three lanes are registered whole at the end of D3, and each pipe's
+word for D4 is chosen after the register by a registered select. The booking decisions of D3 thus
+drive 12 select bits instead of 384 word bits.
 
 A load hit clears the register's speculative bit and sets it ready at the end of cycle W-2, like a
 fill, and not at once. Otherwise a dependent booked on an older stamp of a replayed load would pass
@@ -340,24 +346,23 @@ beside it hold the rest of each entry.
 
 The queue takes at most one write per cycle. A write takes the lowest row that was free in the
 previous cycle and was not written then, which is found a cycle ahead, so that the search does not
-stand in front of the entries. A row freed in a cycle is used from the second cycle after it. A D6 failure in
-cycle *f* is held in a failure register and written in *f* + 1. The failure register also holds
-the waited register, selected from the word in *f*, so that the query of *f* + 1 starts one
-multiplexer nearer to the flip-flops. An operation from dispatch is written only in a cycle with
-no failure registered. Neither write waits for the flush compare, so the write decision depends
-only on registers, and an entry written in F+1 for an operation younger than the flush is
-cancelled in F+2. A slice books a speculative operation from
-dispatch, or sends an operation to replay from dispatch, only while the occupied entries, the
-failures and requests not yet written, and the speculative operations booked or in D5 and D6 stay
-within 64. A failure therefore always finds room, and an operation that cannot enter waits in the
-booking buffer. The replay lane counts its own entry as free, because the entry is freed when the
-operation books. It may rebook a speculative operation when free entries plus one exceed the
-speculative bookings held. Without this a full queue whose entries all need a speculative rebooking
-never moves (counterexample C4 in `Protocol models`_). An entry is freed one cycle after its
-booking or its flush compare (see below), and the occupancy count follows frees one cycle later
-still. The count also takes a request from dispatch that waits behind a failure, and speculative
-bookings cancelled by a flush leave the held count one cycle after the flush compare. All of these
-only delay a speculative booking.
+stand in front of the entries. A row freed in a cycle is used from the second cycle after it. A D6
+failure in cycle *f* is held in a failure register and written in *f* + 1. The failure register also
+holds the waited register, selected from the word in *f*, so that the query of *f* + 1 starts one
+multiplexer nearer to the flip-flops. An operation from dispatch is written only in a cycle with no
+failure registered. Neither write waits for the flush compare, so the write decision depends only on
+registers, and an entry written in F+1 for an operation younger than the flush is cancelled in F+2.
+A slice books a speculative operation from dispatch, or sends an operation to replay from dispatch,
+only while the occupied entries, the failures and requests not yet written, and the speculative
+operations booked or in D5 and D6 stay within 64. A failure therefore always finds room, and an
+operation that cannot enter waits in the booking buffer. The replay lane counts its own entry as
+free, because the entry is freed when the operation books. It may rebook a speculative operation
+when free entries plus one exceed the speculative bookings held. Without this a full queue whose
+entries all need a speculative rebooking never moves (counterexample C4 in `Protocol models`_). An
+entry is freed one cycle after its booking or its flush compare (see below), and the occupancy count
+follows frees one cycle later still. The count also takes a request from dispatch that waits behind
+a failure, and speculative bookings cancelled by a flush leave the held count one cycle after the
+flush compare. All of these only delay a speculative booking.
 
 An entry is written with the state of its waited register in the write cycle. The scoreboard's own
 read port answers with every broadcast up to the previous cycle, and the broadcasts of the write

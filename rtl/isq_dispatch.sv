@@ -1297,9 +1297,12 @@ module isq_dispatch
         end
 
         // replay hold
-        if (replay_take[s]) begin
+        // An empty hold takes the presented entry's fields in every cycle,
+        // so that only its valid bit waits for the late booking answer.
+        if (!replay[s].valid) begin
           replay[s] <= replay_next[s];
-        end else if (replay[s].valid && !lane_booked[s][0] && !r_kill[s]) begin
+          replay[s].valid <= replay_take[s];
+        end else if (!lane_booked[s][0] && !r_kill[s]) begin
           replay[s].passed <= replay_passed[s];
           replay[s].bound <= replay_bound[s];
           // an ALU operation whose pipe a dispatch lane holds tries the other
@@ -1342,6 +1345,25 @@ module isq_dispatch
       end
     end
   end
+  // booked rows
+  // The words of the three lanes are registered whole, and the pipe's word
+  // is chosen after the register by a registered select, so the late
+  // booking decision drives 12 select bits and not 384 data bits.
+  uop_t [SLICES-1:0][2:0] booked_uop;
+  logic [SLICES-1:0][PIPES_PER_SLICE-1:0][1:0] book_from;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PIPES_PER_SLICE; p++) begin
+        case (book_from[s][p])
+          2'd1: book_uop[s*PIPES_PER_SLICE+p] = booked_uop[s][1];
+          2'd2: book_uop[s*PIPES_PER_SLICE+p] = booked_uop[s][2];
+          default: book_uop[s*PIPES_PER_SLICE+p] = booked_uop[s][0];
+        endcase
+      end
+    end
+  end
+
   // data of the dispatch-to-replay request and of the booked rows
   always_ff @(posedge clk_main) begin
     for (int s = 0; s < SLICES; s++) begin
@@ -1353,15 +1375,18 @@ module isq_dispatch
                                   : (b_view[s].entry.src[0].spec & ~b_view[s].entry.src[0].waiting)
                                     | (b_view[s].entry.src[1].spec & ~b_view[s].entry.src[1].waiting);
       end
+      booked_uop[s][0] <= replay[s].uop;
+      booked_uop[s][1] <= a_view[s].entry.uop;
+      booked_uop[s][2] <= b_view[s].entry.uop;
       for (int p = 0; p < PIPES_PER_SLICE; p++) begin
         if (a_pipe_hot[s][p] && a_search[s]) begin
-          book_uop[s*PIPES_PER_SLICE+p] <= a_view[s].entry.uop;
+          book_from[s][p] <= 2'd1;
           book_spec[s*PIPES_PER_SLICE+p] <= a_spec[s];
         end else if (b_pipe_hot[s][p] && b_search[s]) begin
-          book_uop[s*PIPES_PER_SLICE+p] <= b_view[s].entry.uop;
+          book_from[s][p] <= 2'd2;
           book_spec[s*PIPES_PER_SLICE+p] <= b_spec[s];
         end else begin
-          book_uop[s*PIPES_PER_SLICE+p] <= replay[s].uop;
+          book_from[s][p] <= 2'd0;
           book_spec[s*PIPES_PER_SLICE+p] <= replay[s].spec;
         end
       end
