@@ -390,9 +390,12 @@ register went waiting, so no further history is kept.
      - 
      - 
 
-Every valid entry whose waited register matches a broadcast takes its stamp and speculative flag
-and becomes eligible. An entry that is already eligible takes the newer stamp and keeps its age.
-The passed bit is set at the end of the cycle in which the counter equals the stamp.
+Every valid entry whose waited register matches a broadcast becomes eligible at the end of that
+cycle. The rebooking stamp comes late in the cycle, so the queue holds the broadcasts for a cycle,
+and the entry takes the stamp and speculative flag at the end of the next cycle. If the entry is
+in the read stage in that cycle, the lane takes them from the held broadcast. An entry that is
+already eligible takes the newer stamp and keeps its age. The passed bit is set at the end of the
+cycle in which the counter equals the stamp.
 
 The eligible bit and the wake fields of a new entry (stamp, speculative flag and passed bit) are
 held in a staging register with the written row and enter the entry at the end of the next cycle,

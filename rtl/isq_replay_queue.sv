@@ -147,10 +147,13 @@ module isq_replay_queue
   logic [ROWS-1:0] entry_alive;
   logic [ROWS-1:0] entry_kill;
   logic [ROWS-1:0] entry_ready;
+  logic [ROWS-1:0][SLICES:0] entry_woken;
   logic [ROWS-1:0] entry_urgent;
   logic [ROWS-1:0] entry_senior;
 
   wake_t [SLICES:0] bc_wake;
+  wake_t [SLICES:0] held_wake;
+  wake_t [SLICES:0] held_now;
   logic [SLICES:0][CODE_W-1:0] bc_code;
 
   logic fail_valid;
@@ -197,6 +200,7 @@ module isq_replay_queue
 
   logic read_src2;
   wake_t read_wake;
+  logic [SLICES:0] read_woken;
   logic [PREG_BITS-1:0] read_preg;
   logic [SLICES:0] read_hit;
   logic lane_src2;
@@ -221,6 +225,16 @@ module isq_replay_queue
   for (genvar k = 0; k <= SLICES; k++) begin : g_broadcast
     assign bc_wake[k] = '{stamp: bc_stamp[k], spec: bc_spec[k], passed: bc_stamp[k] == now};
     assign bc_code[k] = bc_valid[k] ? CODE_W'(bc_preg[k][PREG_BITS-1:0]) : '1;
+    assign held_now[k] = '{stamp: held_wake[k].stamp, spec: held_wake[k].spec,
+                           passed: held_wake[k].passed || held_wake[k].stamp == now};
+  end
+
+  // The stamp of a rebooking comes late in the cycle, so the entries take a
+  // broadcast's wake fields one cycle after its compare. The compare sets
+  // the eligible bit at once, and the read stage takes the held fields of
+  // an entry woken in the previous cycle.
+  always_ff @(posedge clk) begin
+    held_wake <= bc_wake;
   end
 
   // failure register
@@ -346,10 +360,12 @@ module isq_replay_queue
         entry_valid[i] <= 1'b0;
         entry_eligible[i] <= 1'b0;
         entry_kill[i] <= 1'b0;
+        entry_woken[i] <= '0;
       end else begin
         entry_valid[i] <= write_hot[i] || keep;
         entry_eligible[i] <= keep && ((entry_ready[i] && !rewait_here) || (|hit));
         entry_kill[i] <= entry_valid[i] && flush_valid && younger_than_flush(entry_rob[i], flush_tag);
+        entry_woken[i] <= entry_valid[i] ? hit : '0;
       end
     end
 
@@ -366,8 +382,8 @@ module isq_replay_queue
 
     // wake stamp
     always_ff @(posedge clk) begin
-      if (|hit) begin
-        entry_wake[i] <= select_wake(hit, bc_wake);
+      if (|entry_woken[i]) begin
+        entry_wake[i] <= select_wake(entry_woken[i], held_now);
       end else if (written_hot[i]) begin
         entry_wake[i] <= '{stamp: written_wake.stamp, spec: written_wake.spec,
                            passed: written_wake.passed || written_wake.stamp == now};
@@ -434,8 +450,10 @@ module isq_replay_queue
 
   always_comb begin
     read_wake = '0;
+    read_woken = '0;
     for (int r = 0; r < ROWS; r++) begin
       read_wake = read_wake | ({WAKE_W{read_hot[r]}} & entry_wake[r]);
+      read_woken = read_woken | ({(SLICES + 1){read_hot[r]}} & entry_woken[r]);
     end
   end
 
@@ -458,6 +476,8 @@ module isq_replay_queue
     lane_urgent <= |(read_hot & entry_senior);
     if (|read_hit) begin
       lane_wake <= select_wake(read_hit, bc_wake);
+    end else if (|read_woken) begin
+      lane_wake <= select_wake(read_woken, held_now);
     end else begin
       lane_wake <= '{stamp: read_wake.stamp, spec: read_wake.spec, passed: read_wake.passed || read_wake.stamp == now};
     end
@@ -531,7 +551,8 @@ module isq_replay_queue
   else $error("replay: lane answered both booked and rewait");
 
   assert property (@(posedge clk) disable iff (rst)
-    !lane_valid || (entry_eligible[lane_row] && entry_src2[lane_row] == lane_src2 && entry_wake[lane_row] == lane_wake
+    !lane_valid || (entry_eligible[lane_row] && entry_src2[lane_row] == lane_src2
+                    && ((|entry_woken[lane_row]) ? select_wake(entry_woken[lane_row], held_wake) : entry_wake[lane_row]) == lane_wake
                     && entry_urgent[lane_row] == lane_urgent))
   else $error("replay: lane registers differ from the presented entry");
 
