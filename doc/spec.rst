@@ -295,9 +295,12 @@ operation with latency *L* of 2 to 8 sets its register ready from stage *L* - 1,
 at the end of its D6 cycle. Its readiness is taken from the issue register one cycle later and is
 shown to that cycle's readers through a bypass (see `Readiness, speculation and replay`_). The
 latency is looked up in every stage, which is safe because latencies change only on an empty
-block. In F+1 every stage drops an operation younger than the flush, including one that would set
-its register in that cycle. The write bus gives a pipe one writer per cycle, so at
-most one stage of a pipe sets a register in a cycle.
+block. The readiness event of a cycle is found from the stage before it and registered, so it
+reaches the scoreboard from a flip-flop and not from the flush compare. In F+1 every stage drops an
+operation younger than the flush, but an event registered for F+1 still sets its register. That
+register belongs to no operation until it is booked again in F+4 at the earliest, and every
+operation that reads it is younger than the flush, so nothing sees the extra readiness. The write
+bus gives a pipe one writer per cycle, so at most one stage of a pipe sets a register in a cycle.
 
 Pipes 2 and 5 set no readiness, because a load's register is set by its outcome or fill. Each keeps
 a chain of valid bits as long as the load latency, which only keeps the clock gate open. These bits

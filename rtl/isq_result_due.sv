@@ -50,6 +50,8 @@ module isq_result_due
   logic [STAGES:1] stage_set;
   logic [STAGES:1] stage_more;
   logic [STAGES:0] set_sources;
+  logic [STAGES:1] next_set;
+  logic [PREG_W-1:0] next_preg;
 
   assign d6_alt = d6_class == ALT_CLASS;
   assign d6_latency = d6_alt ? lat_alt : lat_alu;
@@ -94,14 +96,32 @@ module isq_result_due
   end
 
   // readiness event
-  // The calendar gives each write bus one writer per cycle, so at most one
-  // stage is set and the selection is a plain and-or.
+  // The event of the next cycle is found from the stage before and
+  // registered, so that it leaves for the scoreboard from a flip-flop and
+  // not from the flush compare. An event due in F+1 is therefore not
+  // dropped by the flush: its register is booked again in F+4 at the
+  // earliest, and every reader of it is younger than the flush. The calendar
+  // gives each write bus one writer per cycle, so at most one stage is set
+  // and the selection is a plain and-or.
   always_comb begin
-    rdy_set_valid = |stage_set;
-    rdy_set_preg = '0;
-    for (int s = 1; s <= STAGES; s++) begin
-      rdy_set_preg = rdy_set_preg | (stage_set[s] ? stage_preg[s] : '0);
+    next_set[1] = d6_due && d6_latency == LAT_W'(2);
+    next_preg = next_set[1] ? d6_dst : '0;
+    for (int s = 2; s <= STAGES; s++) begin
+      next_set[s] = stage_more[s-1] && (stage_alt[s-1] ? lat_alt : lat_alu) == LAT_W'(s + 1);
+      next_preg = next_preg | (next_set[s] ? stage_preg[s-1] : '0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rdy_set_valid <= 1'b0;
+    end else begin
+      rdy_set_valid <= |next_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdy_set_preg <= next_preg;
   end
 
   assign active = |stage_valid;
@@ -115,5 +135,20 @@ module isq_result_due
 
   assert property (@(posedge clk) disable iff (rst) (set_sources & (set_sources - 1'b1)) == '0)
   else $error("result-due: two results of one pipe due in one cycle");
+
+  // the registered event is the stage that is due, unless a flush dropped
+  // that stage
+  logic [PREG_W-1:0] due_preg;
+
+  always_comb begin
+    due_preg = '0;
+    for (int s = 1; s <= STAGES; s++) begin
+      due_preg = due_preg | (stage_set[s] ? stage_preg[s] : '0);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst)
+    flush_valid || (rdy_set_valid == (|stage_set) && (!rdy_set_valid || rdy_set_preg == due_preg)))
+  else $error("result-due: registered event differs from the stage that is due");
 
 endmodule
