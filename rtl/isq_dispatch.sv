@@ -542,9 +542,28 @@ module isq_dispatch
     end
   end
 
-  // destinations of operations not booked yet
+  // destinations of operations not booked yet. The lanes are compared in
+  // their four registered candidates, and the candidates that the lanes
+  // hold are picked after the compare, which keeps the select by left and
+  // its fan-out off this path.
+  logic [SLICES-1:0][3:0] cand_held;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic a_held;
+      logic b_held;
+      a_held = early_a[s].entry.valid & early_a[s].entry.uop.dst_valid;
+      b_held = early_b[s].entry.valid & early_b[s].entry.uop.dst_valid;
+      case (left[s])
+        2'b00: cand_held[s] = {1'b0, 1'b0, b_held, a_held};
+        2'b01: cand_held[s] = {1'b0, b_held, 1'b0, a_held};
+        2'b10: cand_held[s] = {1'b0, b_held, a_held, 1'b0};
+        default: cand_held[s] = {b_held, a_held, 1'b0, 1'b0};
+      endcase
+    end
+  end
+
   function automatic logic produced_by_buffer(input logic [PREG_W-1:0] preg, input entry_t [LANES-1:0] stage,
-                                              input entry_t [SLICES-1:0] a, input entry_t [SLICES-1:0] b,
                                               input entry_t [SLICES-1:0][QUEUE_DEPTH-1:0] q,
                                               input logic [SLICES-1:0][QUEUE_DEPTH-1:0] live);
     logic hit;
@@ -553,8 +572,9 @@ module isq_dispatch
       hit = hit | (stage[i].valid & stage[i].uop.dst_valid & (stage[i].uop.dst == preg));
     end
     for (int s = 0; s < SLICES; s++) begin
-      hit = hit | (a[s].valid & a[s].uop.dst_valid & (a[s].uop.dst == preg));
-      hit = hit | (b[s].valid & b[s].uop.dst_valid & (b[s].uop.dst == preg));
+      for (int k = 0; k < 4; k++) begin
+        hit = hit | (cand_held[s][k] & (cand[s][k].entry.uop.dst == preg));
+      end
       for (int k = 0; k < QUEUE_DEPTH; k++) begin
         hit = hit | (live[s][k] & q[s][k].valid & q[s][k].uop.dst_valid & (q[s][k].uop.dst == preg));
       end
@@ -587,7 +607,7 @@ module isq_dispatch
         for (int k = 0; k < i; k++) begin
           in_group = in_group | (d0_lane_valid[k] & d0_uop[k].dst_valid & (d0_uop[k].dst == preg));
         end
-        in_buffer = produced_by_buffer(preg, d1, lane_a, lane_b, queue, queue_live);
+        in_buffer = produced_by_buffer(preg, d1, queue, queue_live);
         recorded = 1'b0;
         recorded_replay = 1'b0;
         recorded_stamp = '0;
@@ -1298,11 +1318,14 @@ module isq_dispatch
 
         // replay hold
         // An empty hold takes the presented entry's fields in every cycle,
-        // so that only its valid bit waits for the late booking answer.
+        // and a full one updates them whether or not it books, so that only
+        // the valid bit waits for the late booking answers of the replay
+        // queue and of the calendar.
         if (!replay[s].valid) begin
           replay[s] <= replay_next[s];
           replay[s].valid <= replay_take[s];
-        end else if (!lane_booked[s][0] && !r_kill[s]) begin
+        end else begin
+          replay[s].valid <= !lane_booked[s][0] && !r_kill[s];
           replay[s].passed <= replay_passed[s];
           replay[s].bound <= replay_bound[s];
           // an ALU operation whose pipe a dispatch lane holds tries the other
@@ -1312,8 +1335,6 @@ module isq_dispatch
           if (replay[s].age != 3'd7) begin
             replay[s].age <= replay[s].age + 3'd1;
           end
-        end else begin
-          replay[s].valid <= 1'b0;
         end
 
         // dispatch to replay
