@@ -179,6 +179,7 @@ module isq_replay_queue
   wake_t written_wake;
   logic written_eligible;
   logic written_cancel;
+  logic written_passed;
 
   logic read_valid;
   logic [ROW_W-1:0] read_row;
@@ -221,9 +222,12 @@ module isq_replay_queue
   logic [ROW_W:0] used_base;
 
   // An idle broadcast carries the all-ones code, which is no register, so
-  // the entry compares need no valid term.
+  // the entry compares need no valid term. A broadcast stamp lies at least
+  // two cycles ahead (a fill delay of 3 or more, a rebooking at least two
+  // rows and one latency ahead of now + 2), so it is never passed yet and
+  // the late stamp needs no compare here.
   for (genvar k = 0; k <= SLICES; k++) begin : g_broadcast
-    assign bc_wake[k] = '{stamp: bc_stamp[k], spec: bc_spec[k], passed: bc_stamp[k] == now};
+    assign bc_wake[k] = '{stamp: bc_stamp[k], spec: bc_spec[k], passed: 1'b0};
     assign bc_code[k] = bc_valid[k] ? CODE_W'(bc_preg[k][PREG_BITS-1:0]) : '1;
     assign held_now[k] = '{stamp: held_wake[k].stamp, spec: held_wake[k].spec,
                            passed: held_wake[k].passed || held_wake[k].stamp == now};
@@ -286,14 +290,14 @@ module isq_replay_queue
   assign sbq_preg = write_preg;
   assign write_hit = match_broadcast(write_preg[PREG_BITS-1:0], bc_code);
   assign write_eligible = !sbq_waiting || (|write_hit);
-  assign write_wake = (|write_hit) ? select_wake(write_hit, bc_wake)
-                                   : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready || sbq_stamp == now};
+  assign write_wake = (|write_hit) ? select_wake(write_hit, bc_wake) : '{stamp: sbq_stamp, spec: sbq_spec, passed: sbq_ready};
 
   // the eligible bit and the wake fields of a new entry are staged and enter
   // the entry a cycle later, to keep the query off the fan-out to the
   // entries. the lane selection of that cycle takes the staged eligible bit.
   // nothing reads the wake fields in that cycle, as the entry is neither in
-  // the read stage nor on the lane.
+  // the read stage nor on the lane. the passed bit of the staged stamp is
+  // found then too, against the counter of both cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
       written_valid <= 1'b0;
@@ -310,6 +314,7 @@ module isq_replay_queue
   end
 
   assign written_hot = row_hot(written_valid, written_row);
+  assign written_passed = written_wake.passed || written_wake.stamp == now || written_wake.stamp + STAMP_W'(1) == now;
 
   // lane answer
   // The booking side answers late in the cycle, so the answer is registered
@@ -385,8 +390,7 @@ module isq_replay_queue
       if (|entry_woken[i]) begin
         entry_wake[i] <= select_wake(entry_woken[i], held_now);
       end else if (written_hot[i]) begin
-        entry_wake[i] <= '{stamp: written_wake.stamp, spec: written_wake.spec,
-                           passed: written_wake.passed || written_wake.stamp == now};
+        entry_wake[i] <= '{stamp: written_wake.stamp, spec: written_wake.spec, passed: written_passed};
       end else begin
         entry_wake[i].passed <= entry_wake[i].passed || entry_wake[i].stamp == now;
       end
@@ -568,6 +572,9 @@ module isq_replay_queue
   for (genvar k = 0; k <= SLICES; k++) begin : g_broadcast_check
     assert property (@(posedge clk) disable iff (rst) !(bc_valid[k] && bc_preg[k] >= PREG_W'(NUM_PREGS)))
     else $error("replay: broadcast of a register beyond NUM_PREGS");
+
+    assert property (@(posedge clk) disable iff (rst) !(bc_valid[k] && bc_stamp[k] - now < STAMP_W'(2)))
+    else $error("replay: broadcast stamp less than two cycles ahead");
   end
 
 endmodule
