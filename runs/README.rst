@@ -551,3 +551,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 182,062
      - n/a
      - ``ir-map-1.rst``
+   * - rq-1
+     - unit timing of the replay queue, scoreboard, dispatch unit and result-due pipeline (flow's synthesis, ideal clock, no wires, stated port budgets), and a reading of main's placement with the RTL of b8e7347; bench passes at 7 cycles and 340 per 100 cycles
+     - replay entries -178.7 to +407.3, scoreboard state -29.9 to +270.4, booked words +102.1 to +276.6 with gain-4 buffer trees; dispatch ``replay`` -224.7 open
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 17,359 per replay queue, 34,532 in the dispatch unit
+     - n/a
+     - ``rq-1.rst``
