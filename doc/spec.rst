@@ -989,7 +989,7 @@ branches, multiplies, the second slice, and more than one flush per run.
 Writing the models required these decisions, which the sections above now state: the free-entry
 rule for the lane's own entry, the choice of dispatch lanes, an operation with no free cycle
 staying for the next search, when the speculative and waiting bits change, readiness no earlier
-than *W* - 2 for every kind of result, and the flush compare before D5. Three further decisions
+than *W* - 2 for every kind of result, and the flush compare before D5. Four further decisions
 differ from the RTL.
 
 * A failing operation waits on a source that is waiting, or else on the first source that is not
@@ -1001,6 +1001,12 @@ differ from the RTL.
 * The lane takes the oldest eligible entry by ROB age. The RTL takes urgent entries in rotation and
   otherwise the lowest row. Liveness under the RTL's order rests on the urgent rotation, which the
   model does not cover.
+* A rewait takes effect at once and wakes on a broadcast of the same cycle. The RTL applies the
+  lane's answer a cycle later and drops a rewait whose register is broadcast in the answer cycle,
+  so the entry is presented again and the booking side reads the new stamp.
+
+The models were not run again after the RTL came to register the lane's answer, the flush compare
+of the replay entries and the readiness events of the result-due pipelines (run rq-1).
 
 The models assume that a notice in the flush cycle itself has the discard bit clear and found that
 harmless, because rename books the register again at F+4 at the earliest. The Cataract-ISQ

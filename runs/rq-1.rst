@@ -194,6 +194,14 @@ versions with one another only.
 The block gains about 2,400 cells after synthesis (140,220 logic cells in whole-1), most of them the
 registered flush compares and held broadcasts of the replay entries.
 
+The booking block ``isq_book``, the unit's first use, was synthesized again with the new scripts
+(book-rq1). It has 119,763 cells against 118,182 on main in loop-2, its loop slack is +94.5 ps with
+ABC's buffers (+73.8) and -510.2 ps with buffer trees (-552.8), and its lane registers read
+-545.3 ps with buffer trees against -525.9 ps. The lane registers (``early_a``, ``early_b``,
+``left``) take the slices' booking answer, and their logic did not change. In the dispatch unit
+their worst path runs through the same gates as before with one more level in the buffer tree of
+the lanes' leave signals, so the loss is one of synthesis.
+
 Every change passed the bench at 7 cycles from dispatch to issue and 340 operations per 100 cycles,
 against 338 on main (bench-0). The final RTL passed in bench-10, and each step before it in bench-3
 to bench-7. bench-1, bench-8 and bench-9 were stopped when the RTL under them was superseded, and
