@@ -207,6 +207,40 @@ against 338 on main (bench-0). The final RTL passed in bench-10, and each step b
 to bench-7. bench-1, bench-8 and bench-9 were stopped when the RTL under them was superseded, and
 bench-2 passed an intermediate version.
 
+Coverage and mutants
+--------------------
+
+``signoff run signoff/isq.toml --only coverage,mutants -j 2`` passed on the final RTL (cm-1, 1,015 s
+and 2,815 s): lines 99.8%, branches 96.6%, mutants 26 of 30 (86.7%) over all modules and 18 of 20
+(90%) in control logic. Two survivors lay in the new logic::
+
+    note: survivor 26 (all): rtl/isq_replay_queue.sv:363: u_issue.g_slice[1].u_replay.entry_woken[109]
+          stuck at 0 (Yosys's $dff, pin Q, bit 1 of 3)
+    note: survivor 99 (control): rtl/isq_replay_queue.sv:116: u_inputs.g_flush[7].u_copy.flush_tag[3]
+          inverted in '~flushed[b]', in the logic of u_issue.g_slice[0].u_replay.read_cancel
+
+Each got a case in ``+test=replay_stress``, written from the specification's Replay queue and Flush
+sections. In ``replay_wake_far`` a multiply waits in replay on a held miss and its users wait in the
+rows above 34 stores held on a second miss, long enough for any stamp they were written with to
+pass. The multiply is rebooked 40 cycles after its fill notice, and the users must issue after its
+result; the case runs twice with the multiply steered to each slice in turn. In
+``replay_flush_presented`` eight stores woken by one fill are presented one per cycle in a single
+slice, with tags one to eight above a flush tag whose bit 3 is clear, and the flush is swept over
+16 cycles of the presentation. On the mutated netlist of cm-1 the run fails with each mutant and
+passes with none::
+
+    mutant 26: BENCH FAIL pipe 4 issued micro-op 0000000000000000 (tag 0x000), which is not waiting
+               to issue
+    mutant 99: BENCH FAIL pipe 2 issued tag 0x018 class 4 accepted 46137 issued -1 in cycle F+7 of the
+               flush in cycle 46159, which cancelled it
+    none:      BENCH PASS
+
+A first version of the wake case, with 80 users and no held rows below them, did not catch mutant
+26, because the later rows booked after the result had been written anyway. The other survivors lie
+outside the new logic: 9 (memory test counter) and 19 (reset value of a flush copy), as in loop-2's
+cm-2, 28 (``~above[b]`` in the slice's lane 2 clash choice) and, in control, 95 (``|due_active`` in
+the issue stage's idle test, 94 in cm-2).
+
 Trial not kept
 --------------
 

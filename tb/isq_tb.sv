@@ -1434,6 +1434,92 @@ module isq_tb;
   // a flush among the users of a missed load, swept over the cycles in
   // which they fail their check, go straight to the replay queues and wait
   // there
+  // users of one multiply wait in both replay queues behind its held miss,
+  // in the rows above 34 stores that wait on a second held miss. The users
+  // wait long enough for any stamp they were written with to have passed.
+  // The multiply is rebooked well after its fill notice, and the users,
+  // which are then the lowest eligible rows, are presented before its result
+  // is written, so each user's entry must take the stamp of the rebooking
+  // broadcast. shift adds a group ahead, which steers the multiply to the
+  // other slice
+  task automatic replay_wake_far(bit shift, output int slice);
+    isq_op hold;
+    isq_op other;
+    isq_op producer;
+    isq_op users[$];
+    wait_quiet(500);
+    if (shift)
+      send(make(CLASS_STORE, 0));
+    hold = make(CLASS_LOAD, 5, 1);
+    hold.set_plan(1, 1, FILL_HELD, 3);
+    other = make(CLASS_LOAD, 11, 2);
+    other.set_plan(1, 1, FILL_HELD, 3);
+    send(hold, other);
+    wait_outcome(hold);
+    wait_outcome(other);
+    wait_cycles(3);
+    producer = make(CLASS_MUL, 6, 5, 2);
+    send(producer);
+    wait_accepted(producer);
+    wait_cycles(8);
+    for (int k = 0; k < 68; k += 4)
+      send(make(CLASS_STORE, 0, 11, 2), make(CLASS_STORE, 0, 11, 2), make(CLASS_STORE, 0, 11, 2),
+           make(CLASS_STORE, 0, 11, 2));
+    for (int k = 0; k < 12; k++)
+      users.push_back(make(CLASS_ALU, 0, 6));
+    for (int k = 0; k < 12; k += 4)
+      send(users[k], users[k+1], users[k+2], users[k+3]);
+    wait_accepted(users[11]);
+    wait_cycles(140);
+    if (producer.issued)
+      fail("bench: a multiply waiting on a held fill issued");
+    model.release_fill(hold, 40);
+    foreach (users[k]) begin
+      wait_issued(users[k], 1000);
+      if (users[k].issue_cycle < producer.issue_cycle + producer.latency)
+        fail($sformatf("%s issued before its multiply's result", users[k].describe()));
+    end
+    slice = producer.pipe / PIPES_PER_SLICE;
+    model.release_fill(other, 3);
+    wait_quiet(1000);
+  endtask
+
+  // a row of stores woken by one fill is presented one entry per cycle, all
+  // younger than a flush whose tag has bit 3 clear and lies within eight of
+  // theirs. The flush is swept over the cycles of the presentation, so that
+  // it meets an entry in the queue's read stage
+  task automatic replay_flush_presented(int offset);
+    isq_op hold;
+    isq_op users[$];
+    logic [ROB_W-1:0] tag;
+    wait_quiet(500);
+    tag = model.next_tag + ROB_W'(2);
+    while (tag[3:0] != 4'h0)
+      tag++;
+    pad_to_tag(tag);
+    hold = make(CLASS_LOAD, 5, 1);
+    hold.set_plan(1, 1, FILL_HELD, 3);
+    send(hold);
+    wait_outcome(hold);
+    wait_cycles(3);
+    for (int k = 0; k < 8; k++)
+      users.push_back(make(CLASS_STORE, 0, 5, 2));
+    send(users[0], users[1], users[2], users[3]);
+    send(users[4], users[5], users[6], users[7]);
+    wait_accepted(users[7]);
+    wait_cycles(12);
+    if (hold.tag != tag || users[7].tag != tag + ROB_W'(8))
+      fail($sformatf("bench: the held load and its stores did not get tags 0x%03h to 0x%03h", tag, tag + ROB_W'(8)));
+    model.release_fill(hold, 3);
+    wait_cycles(offset);
+    model.request_flush_tag(tag);
+    wait_quiet(1000);
+    foreach (users[k])
+      if (!users[k].cancelled && !users[k].issued)
+        fail($sformatf("bench: %s neither issued nor was cancelled by the flush at tag 0x%03h", users[k].describe(),
+                       tag));
+  endtask
+
   task automatic replay_flush_sweep(int offset, bit after_outcome = 0);
     isq_op load;
     isq_op users[$];
@@ -1466,6 +1552,7 @@ module isq_tb;
   endtask
 
   task automatic test_replay_stress();
+    int far_slice[2];
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
     replay_full_queue();
@@ -1488,6 +1575,10 @@ module isq_tb;
     cfg_write_reg(CFG_LATENCY, 32'h5311);
     replay_after_rebooking(4);
     replay_after_rebooking(10);
+    replay_wake_far(0, far_slice[0]);
+    replay_wake_far(1, far_slice[1]);
+    if (far_slice[0] == far_slice[1])
+      fail($sformatf("bench: the far multiply took slice %0d in both runs", far_slice[0]));
     for (int gap = 0; gap <= 12; gap += 4)
       replay_other_source_booked(gap);
     for (int gap = 0; gap < 24; gap++)
@@ -1501,6 +1592,10 @@ module isq_tb;
       replay_flush_sweep(offset);
     for (int offset = 0; offset < 12; offset++)
       replay_flush_sweep(offset, 1);
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h1);
+    for (int offset = 0; offset < 16; offset++)
+      replay_flush_presented(offset);
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
     replay_shortest_fill();
     replay_discarded_load(1, 2, 1);
     replay_discarded_load(0, 2, 1);
