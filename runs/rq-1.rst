@@ -99,7 +99,9 @@ for the flush compare, and an entry written in F+1 for a younger operation is ca
 later. The next free row is searched a cycle ahead. The eligible bit of a new entry is staged with
 its wake fields, and the staged stamp gets its passed bit in the next cycle. The broadcasts are held
 for a cycle: the compare still sets the eligible bit at once, and the entries and the read stage take
-the stamp from the held copy. No cycle of the replay rules moves.
+the stamp from the held copy. The cycles in which an entry becomes eligible and is presented do not
+move. An entry is freed a cycle later after a booking or a flush, which only delays the free-entry
+count.
 
 Result-due pipeline (ce2e722). The readiness event is found a cycle ahead and registered. An event
 due in F+1 of an operation younger than the flush therefore still sets its register, which nothing
