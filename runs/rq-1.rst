@@ -85,8 +85,8 @@ The booked words of the buffer (384 bits) and the replay hold were loaded under 
 decisions, and D1's test of the lane destinations waited for the select of the lanes by ``left``.
 The stamp of each booking record, the sum of the slice's booked row and the latency, reaches the
 scoreboard's stamps, the buffer's candidates and D1 through a chain of five buffers, and it starts
-at ``last_hot``, the slice loop's own register. After global placement the broadcast stamp reached the
-entries' wake fields at -85.2 ps and the query answer their eligible bits at -57.7 ps.
+at ``last_hot``, the slice loop's own register. After global placement the broadcast stamp reached
+the entries' wake fields at -85.2 ps and the query answer their eligible bits at -57.7 ps.
 
 Changes
 -------
@@ -94,14 +94,14 @@ Changes
 Replay queue (1f7880c, 7c7efa9, 47b9dce). The lane answer is registered and acts in the next cycle,
 in which the entry is not chosen. A rewait whose register is broadcast in the answer cycle is
 dropped, and the entry is presented again. Each entry's flush compare is registered, so an entry is
-freed in F+2, and the entry in the read stage is compared with the word just read. Writes no longer wait
-for the flush compare, and an entry written in F+1 for a younger operation is cancelled a cycle
+freed in F+2, and the entry in the read stage is compared with the word just read. Writes no longer
+wait for the flush compare, and an entry written in F+1 for a younger operation is cancelled a cycle
 later. The next free row is searched a cycle ahead. The eligible bit of a new entry is staged with
 its wake fields, and the staged stamp gets its passed bit in the next cycle. The broadcasts are held
-for a cycle: the compare still sets the eligible bit at once, and the entries and the read stage take
-the stamp from the held copy. The cycles in which an entry becomes eligible and is presented do not
-move. An entry is freed a cycle later after a booking or a flush, which only delays the free-entry
-count.
+for a cycle: the compare still sets the eligible bit at once, and the entries and the read stage
+take the stamp from the held copy. The cycles in which an entry becomes eligible and is presented do
+not move. An entry is freed a cycle later after a booking or a flush, which only delays the
+free-entry count.
 
 Result-due pipeline (ce2e722). The readiness event is found a cycle ahead and registered. An event
 due in F+1 of an operation younger than the flush therefore still sets its register, which nothing
@@ -109,8 +109,8 @@ reads before the register is booked again in F+4.
 
 Booking buffer (3679baa, 39fa3ca). The three lanes' words are registered whole and each pipe's word
 is chosen after the register. The replay hold takes the presented entry and updates its fields in
-every cycle, and only its valid bit waits for the answers. D1 tests the lane destinations in the four
-candidates and picks the held ones after the compare.
+every cycle, and only its valid bit waits for the answers. D1 tests the lane destinations in the
+four candidates and picks the held ones after the compare.
 
 The specification (Replay queue, Result-due pipeline, Booking implementation and Flush) states the
 new cycles.
@@ -247,8 +247,8 @@ Trial not kept
 --------------
 
 D1's and the candidates' checks of a booking record were rewritten on the booked row's distance from
-now + 2, with one sum of early values. The unit measured it 65 ps worse on ``d1`` and 117 ps worse on
-``cand`` (dispatch-2), so it was dropped, although the bench passed (bench-6).
+now + 2, with one sum of early values. The unit measured it 65 ps worse on ``d1`` and 117 ps worse
+on ``cand`` (dispatch-2), so it was dropped, although the bench passed (bench-6).
 
 Open
 ----

@@ -71,7 +71,8 @@ set groups {
   isq_replay_queue {entry_rob entry_wake entry_preg entry_eligible entry_valid entry_src2 entry_age
                     written_ fail_ rp_ read_ rotate_start rq_used}
   isq_scoreboard {spec pending preg_ready waiting entry}
-  isq_dispatch {book_uop booked_uop book_from book_spec replay cand d1 early_a early_b left record queue dr_ slack_q room disp_ready_q}
+  isq_dispatch {book_uop booked_uop book_from book_spec replay cand d1 early_a early_b left record
+                queue dr_ slack_q room disp_ready_q}
   isq_result_due {rdy_set stage_ issued_set}
 }
 if {[dict exists $groups $top]} {
