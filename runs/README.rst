@@ -601,3 +601,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 17,359 per replay queue, 34,532 in the dispatch unit
      - n/a
      - ``rq-1.rst``
+   * - place-13
+     - loop-3 and rq-1 merged (e59d5ed), synthesis through detailed placement with the ir-2 grid; functional mode, ideal clocks
+     - -48.0
+     - -8.8
+     - +2.7 SS, -1.3 FF (ideal clocks)
+     - n/a
+     - n/a
+     - 163,783 after synthesis, 180,291 placed
+     - 22,586
+     - ``place-13.rst``
