@@ -611,3 +611,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 163,783 after synthesis, 180,291 placed
      - 22,586
      - ``place-13.rst``
+   * - cts-6
+     - clock tree and global route on place-13 (e59d5ed); functional mode after the tree (placement parasitics) and after global route
+     - -379.9 (-100.2 after the tree)
+     - -200.8
+     - +19.8 SS, +7.0 FF
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``cts-6.rst``
