@@ -621,3 +621,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - not read
      - ``cts-6.rst``
+   * - route-4
+     - detailed route (the router's first pass, twelve threads) and finish on cts-6's global route (cb2a62c); flow constraints with the scan enables free
+     - -477.2
+     - -320.7
+     - +17.2 SS, -0.4 FF
+     - 0
+     - 49,426 router markers
+     - 187,171
+     - not read
+     - ``route-4.rst``
