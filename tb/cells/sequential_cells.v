@@ -126,7 +126,72 @@ module SDFHx1_ASAP7_75t_SL (CLK, D, QN, SE, SI);
   assign #0.010 QN = ~state;
 endmodule
 
+// the lockup latch in every size and threshold that repair can give it
 module DLLx1_ASAP7_75t_L (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx1_ASAP7_75t_R (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx1_ASAP7_75t_SL (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx2_ASAP7_75t_L (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx2_ASAP7_75t_R (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx2_ASAP7_75t_SL (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx3_ASAP7_75t_L (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx3_ASAP7_75t_R (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_latch latch (state, D, ~CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DLLx3_ASAP7_75t_SL (CLK, D, Q);
   input CLK, D;
   output Q;
   wire state;
