@@ -1,8 +1,9 @@
 # outline
-# the aspect ratio is height over width, so 1.2:1 wide.
-export CORE_UTILIZATION = 50
-export CORE_ASPECT_RATIO = 0.8333
-export CORE_MARGIN = 2
+# fixed at RTL freeze. it is the floorplan that 50% utilization, a height of
+# 0.8333 times the width and a 2 um margin gave for the frozen RTL (place-13),
+# so that later netlists keep the outline and its bump sites.
+export DIE_AREA = 0 0 236.184 197.479
+export CORE_AREA = 2.052 2.160 234.144 195.210
 
 # timing is repaired once placement gives wire lengths, so the buffers that
 # ABC adds are dropped here instead of being sized on wire-load estimates.
