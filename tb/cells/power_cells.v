@@ -58,8 +58,89 @@ module SDFHx1_ASAP7_75t_SL (CLK, D, QN, SE, SI);
   assign QN = ~state;
 endmodule
 
-// lockup latch, open while the clock is low
+// lockup latch, open while the clock is low, in every size and threshold
+// that repair can give it
 module DLLx1_ASAP7_75t_L (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx1_ASAP7_75t_R (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx1_ASAP7_75t_SL (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx2_ASAP7_75t_L (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx2_ASAP7_75t_R (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx2_ASAP7_75t_SL (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx3_ASAP7_75t_L (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx3_ASAP7_75t_R (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  reg state;
+  always @(*)
+    if (!CLK)
+      state = D;
+  assign Q = state;
+endmodule
+
+module DLLx3_ASAP7_75t_SL (CLK, D, Q);
   input CLK, D;
   output Q;
   reg state;
