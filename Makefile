@@ -46,7 +46,7 @@ signoff: finish
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) slvt-share SLVT_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) idle-power POWER_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) idle-power POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 model-faults:

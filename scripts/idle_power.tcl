@@ -7,7 +7,15 @@ foreach lib $::env(POWER_LIBERTY) {
 }
 read_sdc constraints/isq_func.sdc
 source flow/rc.tcl
-estimate_parasitics -placement
+
+# extracted parasitics where the flow wrote them, placement estimates before routing
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+  puts "power: parasitics from $::env(POWER_SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "power: parasitics estimated from placement"
+}
 
 # the standard cells are the design less the macros and pads
 proc standard_cell_mw {window} {

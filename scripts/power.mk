@@ -96,11 +96,13 @@ $(POWER_BUILD)/%.vcd:
 	mv $@.tmp $@
 
 # standard-cell power at the typical corner, as power is usually judged,
-# with parasitics estimated from placement
+# with the extracted parasitics of POWER_SPEF or, without it, estimates from
+# placement
+POWER_SPEF ?=
 POWER_TYPICAL_LIBERTY = $(filter-out TC_NLDM_LIB_FILES:,$(shell $(power_orfs) print-TC_NLDM_LIB_FILES)) \
   $(filter %/fakeregfile_64x64.lib,$(POWER_LIBERTY))
 power_analysis = POWER_ODB=$(POWER_ODB) POWER_LIBERTY="$(POWER_TYPICAL_LIBERTY)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-  POWER_BUILD=$(POWER_BUILD) IDLE_VCD=$(1) PEAK_VCD=$(POWER_BUILD)/peak.vcd openroad -no_init -threads $(POWER_THREADS) -exit scripts/idle_power.tcl 2>&1
+  POWER_BUILD=$(POWER_BUILD) POWER_SPEF=$(POWER_SPEF) IDLE_VCD=$(1) PEAK_VCD=$(POWER_BUILD)/peak.vcd openroad -no_init -threads $(POWER_THREADS) -exit scripts/idle_power.tcl 2>&1
 
 idle-power: $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/peak.vcd
 	$(call power_analysis,$(POWER_BUILD)/idle.vcd) | tee $(POWER_BUILD)/idle_power.log; exit $${PIPESTATUS[0]}
