@@ -1948,10 +1948,49 @@ module isq_tb;
     cfg_write_reg(CFG_LATENCY, 32'h5311);
   endtask
 
+  // a deferred write behind a chain of three multiplies and a last operation.
+  // The block is drained from the cycle after the last issue and, behind a
+  // multiply, from the cycle before its write cycle, once its readiness is
+  // set. disp_ready must return the same number of cycles after that point
+  // whichever of the two ends the drain
+  task automatic idle_drain_point(bit due, output int after);
+    isq_op last;
+    longint drained_from;
+    longint fell;
+    longint rose;
+    wait_quiet(500);
+    send(make(CLASS_MUL, 20, 30, 31));
+    for (int k = 0; k < 2; k++)
+      send(make(CLASS_MUL, 20, 20, 31));
+    last = due ? make(CLASS_MUL, 21, 20, 31) : make(CLASS_ALU, 21, 20, 31);
+    send(last);
+    wait_accepted(last);
+    fell = -1;
+    rose = -1;
+    fork
+      cfg_write_reg(CFG_LATENCY, 32'h5811);
+      for (int waited = 0; rose < 0 && waited < 500; waited++) begin
+        @(posedge clk);
+        #0.2;
+        if (!disp_ready && fell < 0)
+          fell = cycle;
+        else if (disp_ready && fell >= 0)
+          rose = cycle;
+      end
+    join
+    drained_from = max_cycle(last.issue_cycle + 1, last.issue_cycle + last.latency - 1);
+    if (fell < 0 || rose < 0 || fell + 8 > drained_from)
+      fail($sformatf("bench: disp_ready did not fall 8 cycles before the drain in cycle %0d behind %s (fell %0d, rose %0d)",
+                     drained_from, last.describe(), fell, rose));
+    after = int'(rose - drained_from);
+  endtask
+
   task automatic test_idle();
     real start_ns;
     real end_ns;
     int worst;
+    int after_issue;
+    int after_result;
     model.mode = TRAFFIC_RANDOM;
     model.miss_pct = 20;
     model.slack = 30;
@@ -1978,6 +2017,15 @@ module isq_tb;
     trial_dependent_group(100, worst, "group after a short idle window");
     $display("idle: worst dispatch to issue after idle %0d cycles", worst);
     idle_result_due();
+    cfg_write_reg(CFG_LATENCY, 32'h5811);
+    idle_drain_point(0, after_issue);
+    idle_drain_point(1, after_result);
+    $display("idle: disp_ready back %0d cycles after the drain behind an issue, %0d behind a result", after_issue,
+             after_result);
+    if (after_result != after_issue)
+      fail($sformatf("disp_ready returned %0d cycles after the drain behind a multiply's result, against %0d behind an ALU operation's issue",
+                     after_result, after_issue));
+    cfg_write_reg(CFG_LATENCY, 32'h5311);
   endtask
 
   // booking and clock-gate corner cases
@@ -2671,6 +2719,50 @@ module isq_tb;
       fail($sformatf("bench: the shared row of the lane clash did not meet calendar row %0d", row));
   endtask
 
+  // two speculative users of a load in one slice's dispatch lanes, accepted
+  // five cycles after it, so that the load's write cycle is the first row of
+  // their window and the origin lies just below it. Both want the row's
+  // speculative slot, and lane 2 must take the next row. The shared row is
+  // moved onto the given calendar row from the offset of the last round
+  task automatic review_near_clash(int row, inout int offset);
+    isq_op load;
+    isq_op first;
+    isq_op second;
+    longint sent;
+    longint shared;
+    bit met;
+    met = 0;
+    for (int round = 0; round < 4 && !met; round++) begin
+      wait_quiet(500);
+      wait_cycles(int'(((row - (cycle + offset - counter_start) % ROWS) % ROWS + ROWS) % ROWS));
+      sent = cycle;
+      load = make(CLASS_LOAD, 25, 31);
+      load.set_plan(0, 2);
+      send(load);
+      wait_accepted(load);
+      wait_cycles(4);
+      first = make(CLASS_ALU, 26, 25, 31);
+      second = make(CLASS_STORE, 0, 25, 31);
+      send(first, second);
+      wait_quiet(500);
+
+      shared = load.issue_cycle + load.latency;
+      offset = int'(shared - sent);
+      met = (shared - counter_start) % ROWS == row;
+      if (first.accept_cycle != load.accept_cycle + 5 || delay_of(load) != LATENCY_LIMIT)
+        fail($sformatf("bench: the users of %s were accepted in cycle %0d, not five cycles after a prompt load",
+                       load.describe(), first.accept_cycle));
+      if (first.issue_cycle != shared)
+        fail($sformatf("lane 1's %s did not issue in the write cycle %0d of %s", first.describe(), shared,
+                       load.describe()));
+      if (second.issue_cycle != shared + 1)
+        fail($sformatf("lane 2's %s did not issue in the row after lane 1's, the first row %0d of their window",
+                       second.describe(), (shared - counter_start) % ROWS));
+    end
+    if (!met)
+      fail($sformatf("bench: the shared first row of the lane clash did not meet calendar row %0d", row));
+  endtask
+
   // two groups of a multiply and an ALU operation book in consecutive
   // cycles of one slice, at ALU latency 6 and multiply latency 5. Lane A's
   // multiply of the second group then writes in the cycle of the first
@@ -2863,6 +2955,7 @@ module isq_tb;
   task automatic test_review();
     int lone_met;
     int clash_offset;
+    int near_offset;
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
     for (int gap = 0; gap <= 10; gap += 2)
@@ -2915,6 +3008,13 @@ module isq_tb;
       for (int row = ROWS - 3; row <= ROWS; row++)
         for (int pair = 0; pair < 2; pair++)
           review_lane_clash(pair, row % ROWS, clash_offset);
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
+    end
+    near_offset = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      for (int row = 0; row < ROWS; row++)
+        review_near_clash(row, near_offset);
       cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
     end
     cfg_write_reg(CFG_LATENCY, 32'h5511);
