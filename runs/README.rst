@@ -611,3 +611,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 163,783 after synthesis, 180,291 placed
      - 22,586
      - ``place-13.rst``
+   * - bench-14
+     - sign-off lock, design, bench on f2f1ae4 with cases for mutants 28 and 95 of cm-2 on 37c8857 (all pass, 7 cycles, 340 per 100 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-7.rst``
