@@ -621,3 +621,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-7.rst``
+   * - cm-3
+     - sign-off coverage and mutants on 43a70b0 (all pass; lines 99.8%, branches 96.6%, mutants 28 of 30 and 20 of 20, survivors 9 and 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-7.rst``

@@ -2,11 +2,11 @@ mutants-7: cases and a proof for the survivors of cm-2
 ======================================================
 
 The mutants check of run cm-2 on commit 37c8857 (a second use of the name after loop-2's cm-2)
-passed with 27 of 30 mutants caught over all modules and 19 of 20 in control logic, and four
-survivors: 9 (memory test row
-count), 19 (reset value of a flush copy's tag), 28 (slice 0's lane clash test) and, in control
-logic, 95 (drain term of the issue side). Two new bench cases catch 28 and 95, a formal check shows
-that 19 changes nothing that a reader of the flush copy sees, and 9 stays open.
+passed with 27 of 30 mutants caught over all modules, one more proved equivalent, and 19 of 20 in
+control logic. Four survived: 9 (memory test row count), 19 (reset value of a flush copy's tag),
+28 (slice 0's lane clash test) and, in control logic, 95 (drain term of the issue side). Two new
+bench cases catch 28 and 95, a formal check shows that 19 changes nothing that a reader of the
+flush copy sees, and 9 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -123,9 +123,11 @@ coupling fault in which a rising write of row 1 clears row 2, the design reporte
 the mutant did not. The mutant visits row 1 before row 2 in the up and the down elements alike,
 so row 2 never holds a 1 when row 1 rises.
 
-The mutant is therefore not equivalent as a memory test and cannot be proved equivalent. It can be
-caught only with a macro model that holds such a fault, and the bench may not reach inside the
-block to give the macro one. It stays open.
+The mutant is therefore not equivalent as a memory test. A proof with the macros cut out, as the
+sign-off's, cannot succeed, and one with the macro model in place would have to cover the whole
+test over 4,096 bits a macro, which was not tried. The mutant can be caught only with a macro
+model that holds such a fault, and the bench may not reach inside the block to give the macro one.
+It stays open.
 
 Checks
 ------
@@ -162,5 +164,41 @@ with the lock check N/A because the work tree has no shared lock beside it::
 The figures for 37c8857 are those of rq-1 and of the runs of cm-2 on its netlist. The idle
 window of the idle run is unchanged (816 to 3,038 ns), since the new case runs after it.
 
-``signoff run signoff/isq.toml --only coverage,mutants -j 2`` (run cm-3) ran on 43a70b0, whose RTL
-and bench are those of f2f1ae4.
+``signoff run signoff/isq.toml --only coverage,mutants -j 2`` (run cm-3) passed on 43a70b0, whose
+RTL and bench are those of f2f1ae4, in 974 s for coverage and 2,234 s for mutants. The draw is that
+of cm-2, since the RTL did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - cm-2 (37c8857)
+     - cm-3 (43a70b0)
+   * - coverage, lines (bar 90%)
+     - not in the kept folder
+     - 99.8%, 1,888 of 1,892
+   * - coverage, branches (bar 90%)
+     - not in the kept folder
+     - 96.6%, 451 of 467
+   * - mutants, all modules (bar 85%)
+     - 27 of 30, 90%, one more proved equivalent
+     - 28 of 30, 93.3%, one more proved equivalent
+   * - mutants, control logic (bar 70%)
+     - 19 of 20, 95%
+     - 20 of 20, 100%
+
+Mutant 28 is now caught by the review run and 95 by the idle run. The survivors are 9 and 19::
+
+    note: survivor 9 (all): rtl/isq_mbist.sv:144: bit 5 of the value after 'if (last_step) begin' inverted
+    note: survivor 19 (all): rtl/isq_flush_copy.sv:26: bit 5 of a constant inverted in 'flush_tag <= '0;'
+
+The sign-off's own proof of 19 compares the whole block and stops at its limit of 20 s of CPU,
+so 19 stays a survivor in its count. The project's proof above is kept beside it.
+
+Not done
+--------
+
+The readers of the flush copies were checked by reading, not by a proof. Mutant 9 has no case and
+no proof. The drain case holds the drain point that the design gives, the cycle after the last
+issue, which the interface specification does not state in cycles; a design that drained in the
+issue cycle would fail it. Gate-level simulation was not run with the new cases.
