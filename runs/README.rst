@@ -621,3 +621,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - not read
      - ``cts-6.rst``
+   * - bench-14
+     - sign-off lock, design, bench on f2f1ae4 with cases for mutants 28 and 95 of cm-2 on 37c8857 (all pass, 7 cycles, 340 per 100 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-7.rst``
+   * - cm-3
+     - sign-off coverage and mutants on 43a70b0 (all pass; lines 99.8%, branches 96.6%, mutants 28 of 30 and 20 of 20, survivors 9 and 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-7.rst``
