@@ -33,6 +33,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) reset-check reset-check-fault
+	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off on a clean build: every stage to GDS, the sign-off
