@@ -641,3 +641,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``mutants-7.rst``
+   * - rq-2
+     - unit timing of the dispatch unit and the booking block with the lanes selected after the register (flow's synthesis, ideal clock, no wires, stated port budgets), size check after ``make synth`` (size-5), coverage and mutants (cm-2, 28 of 30 and 19 of 20); bench passes at 7 cycles and 340 per 100 cycles
+     - dispatch outputs -278.3 to -206.0, lane registers -146.9 to -67.0 with gain-4 buffer trees; dispatch ``replay`` -246.3 open
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 149,278 logic cells (size-5), 32,940 in the dispatch unit
+     - n/a
+     - ``rq-2.rst``
+   * - place-14
+     - rq-2's RTL (not merged) placed with the fixed outline of the freeze; functional mode, ideal clocks
+     - -76.3
+     - -20.8
+     - +1.0 SS, -5.6 FF (ideal clocks)
+     - n/a
+     - n/a
+     - 163,812 after synthesis, 181,100 placed
+     - not read
+     - ``rq-2.rst``
