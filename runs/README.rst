@@ -661,3 +661,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 163,812 after synthesis, 181,100 placed
      - not read
      - ``rq-2.rst``
+   * - ir-3
+     - static IR map of route-4's final database at the peak workload, slow corner, placement parasitics; the hand-off pictures
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``ir-3.rst``
