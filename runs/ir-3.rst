@@ -32,8 +32,8 @@ corner) reads 10.2 mV (1.46%) on VDD and 10.3 mV (1.48%) on VSS.
      - 3%
 
 The worst drop sits at the macro row, as in ir-2, under the middle pair of macros and the replay
-queue's SRAMs. The routed database has the same grid as ir-2's. The lower figures come mostly from
-its own activity window, simulated on the final netlist.
+queue's SRAMs. The routed database has the same grid as ir-2's. Its netlist, placement and activity
+window all differ from ir-2's, and the share of each in the lower figures was not separated.
 
 .. image:: ir-3-VDD.png
    :width: 400
