@@ -775,8 +775,9 @@ The height is the square root of the area divided by 1.2, and the width is 1.2 t
 The plan takes a core of roughly 160 x 133 um (21,280 um\ :sup:`2`), which holds 51,500 cells at
 50%. The flow sizes the core from the synthesized cell area after ABC's buffers are removed, which
 is 18,435 um\ :sup:`2` for 131,216 cells in run place-3 (0.14 um\ :sup:`2` a cell), so the core is
-221.2 x 184.1 um at 50.2%. The outline is fixed at RTL freeze from the measured area and then joins
-the locked limits.
+221.2 x 184.1 um at 50.2%. The outline was fixed at RTL freeze from the netlist of the frozen RTL
+(run place-13), at 50.4% utilization. The die is 236.184 x 197.479 um and the core 232.092 x
+193.050 um (1.202:1), with a 2 um margin, and the bump sites follow from it.
 
 Placement
 ~~~~~~~~~
