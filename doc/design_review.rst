@@ -205,9 +205,10 @@ Review of the architecture
      - minor
      - The bump positions are not locked, and a grid fed over every top strap reads far under the
        limit.
-     - The bump coordinates join the locked limits with the outline at RTL freeze. Until then the
-       grid is fed only at bump points.
-     - IR run.
+     - The grid is fed only at bump points. Since RTL freeze the outline is fixed, and the bump
+       feed points are generated from its M9 straps (``make bumps``). The locked limits do not
+       hold them.
+     - IR runs ir-2 and ir-3, and the sign-off's IR check in whole-2.
 
 Second review of the plan
 -------------------------
