@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function ci-flow early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs"
 
 # sign-off groups that need only the sources
 function:
@@ -19,6 +19,7 @@ model:
 -include scripts/gates.mk
 -include scripts/power.mk
 -include scripts/ir.mk
+-include scripts/formal.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks
@@ -32,6 +33,7 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) reset-check reset-check-fault
+	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off on a clean build: every stage to GDS, the sign-off
@@ -46,7 +48,7 @@ signoff: finish
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) slvt-share SLVT_ODB=$(FINAL_ODB) || status=1; \
-	$(MAKE) idle-power POWER_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) idle-power POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 model-faults:
