@@ -681,3 +681,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``ir-3.rst``
+   * - whole-2
+     - whole sign-off run on route-4's final database (e00f6d2), recorded in ``signoff.csv``; SIGNOFF FAIL, open classes routing, DRC, LVS, slack, slew and throughput
+     - -477.2
+     - not read
+     - -0.4 FF
+     - 0
+     - 71,409 rule violations, 9,701 shorts
+     - 166,940 after synthesis
+     - 24,139
+     - ``whole-2.rst``
