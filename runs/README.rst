@@ -691,3 +691,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 166,940 after synthesis
      - 24,139
      - ``whole-2.rst``
+   * - grid-1
+     - trial, core M5 straps at 10.8 um instead of 5.4 um, frozen RTL, floorplan to global route; functional mode after global route (not merged)
+     - -285.1 (-84.8 after placement)
+     - -139.2
+     - +23.9 SS, +8.9 FF
+     - 0
+     - not routed
+     - not read
+     - not read
+     - ``grid-1.rst``
