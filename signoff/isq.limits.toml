@@ -2,9 +2,12 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; this ceiling is twice that, since
-# synthesis settings alone move the count by half
-cells = 100000
+# the specification estimates about 50,000 cells. trial synthesis with
+# NUM_PREGS at 96, the lowest allowed, gave about 150,000 logic cells, most
+# of them state and the gates that hold it, so that is the planned size.
+# this ceiling is twice it, since synthesis settings alone move the count by
+# half
+cells = 300000
 
 [limits]
 # 3% per rail at 1.25 times the peak workload's power; static drop is linear
@@ -116,3 +119,16 @@ min = 400
 [[goal]]
 figure = "macro_power_mw"
 min = 16.0
+
+# outline fixed at RTL freeze: 1.2:1 at 50% starting utilization gave a die
+# of 236.184 x 197.479 um
+[[goal]]
+figure = "die_area_um2"
+min = 46600
+max = 46650
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21
