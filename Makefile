@@ -20,6 +20,7 @@ model:
 -include scripts/power.mk
 -include scripts/ir.mk
 -include scripts/formal.mk
+-include scripts/images.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks
