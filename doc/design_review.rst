@@ -1,25 +1,30 @@
 Cataract-ISQ design review
 ==========================
 
-The plan of Cataract-ISQ was reviewed before design work by working concrete cases through it and
-recomputing its budgets. The first table answers every finding of the Cataract-ISQ design review
-of the architecture, whose fixes the Cataract-ISQ architecture carries. The second table holds the
-six cases of a second review of the plan, which were worked through by hand; nothing was run for
-them. Their fixes are in the Cataract-ISQ design specification and the Cataract-ISQ interface
-specification.
+This document lists the failing cases found in the plan of Cataract-ISQ, which is the Cataract-ISQ
+design specification together with the Cataract-ISQ interface specification, and in its
+implementation runs. Each row gives the case, the fix and the section that now states it, and the
+test or run that covers it. A finding is closed when that test or run has passed on the current RTL
+or database and its figure meets the limit. A row that no run has settled says open, with what
+would settle it.
 
-A finding stays open until the test or run in its last column has been run and has passed. Bench
-runs are named by their plusargs. In run func-6 (the sign-off function group on the RTL with
-``NUM_PREGS`` at 96, recorded in the runs folder) every bench run passed: ``+test=latency``,
-``+test=peak_workload`` (its throughput figure, 338 per 100 cycles, still misses the
-specification's 400, so O5 stays open), both ``+test=random`` seeds, ``+test=flush``,
-``+test=replay_stress``, ``+test=cfg``, ``+test=resets``, ``+test=mbist``, ``+test=idle`` and
-``+test=review``. The RTL assertions were compiled into every run. The Murphi models pass, and
-removing the O1 fix or the S2 fix makes each model fail. No flow run has yet reached the clock
-tree, so the budget and layout findings (B1, B3 to B9) are not covered yet.
+The findings of the first table came from working concrete cases through the plan and
+recomputing its budgets before design work. The six cases of the second table were also worked
+through by hand, and bench cases for them were written afterwards. The first sign-off bench run
+(func-1) failed on the S3 case of ``+test=review``, which passed after the booking side's fixes
+(func-3). The third table holds findings of the implementation runs.
 
-Review of the architecture
---------------------------
+Bench runs are named by their plusargs. The RTL assertions are compiled into the bench and left
+out of the mutant runs. Every bench run passed in whole-2, the sign-off run on route-4's final
+database with the frozen RTL, both on the RTL and in gate-level simulation of the synthesized and
+the routed netlist. The peak workload reached 340 operations per 100 cycles there against the
+specification's 400, so O5 stays open. The Murphi models check the replay rules and not the RTL.
+Their last run, given in the Cataract-ISQ design specification, Protocol models, found no error,
+and the fault cases that take the O1 or the S2 rule out of either model were each caught. The
+models have not been run since the RTL changes of rq-1.
+
+Findings on the plan
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +41,9 @@ Review of the architecture
        waits in replay for a broadcast that has already passed, so it and its dependents hang.
        An operation sent to replay from dispatch just after its producer's rebooking hangs the
        same way.
-     - A replay entry is written with the register's current scoreboard state and the recent
-       broadcasts, and is eligible at once if the register already has a new stamp.
+     - A replay entry is written with the register's current scoreboard state and the broadcasts
+       of its write cycle, and is eligible at once if the register already has a new stamp
+       (Cataract-ISQ design specification, Replay queue).
      - ``+test=replay_stress``: a fill broadcast before a dependent's failed issue check at load
        latencies 5 and 8, and stores reading a replayed producer dispatched one per cycle around its
        rebooking. Murphi pipeline model: no entry waits for ever.
@@ -46,7 +52,8 @@ Review of the architecture
      - A replayed operation is woken while its other source belongs to a multiply that is booked
        but not written. It then waits on a register that is never broadcast.
      - The replay lane has its own scoreboard read port, ten in all. The rebooking bound is the
-       later of the two stamps, and the entry waits again only on a waiting source.
+       later of the two stamps, and the entry waits again only on a waiting source
+       (Cataract-ISQ design specification, Replay queue).
      - ``+test=replay_stress``: a replayed operation whose other source is a multiply booked but not
        written. Murphi pipeline model.
    * - O3
@@ -56,38 +63,46 @@ Review of the architecture
        entry is unreserved. Destinations sent to replay kept a stale ready state, and a fill never
        set readiness.
      - A miss report marks the load's register waiting. Every operation that enters replay marks
-       its destination waiting. A fill sets the stamp and, in its write cycle, readiness.
-     - RTL assertions in every bench run, above all ``+test=peak_workload`` and ``+test=random``: at
-       most one replay write per slice per cycle, and no D6 failure of a non-speculative operation.
-       Murphi invariant of the same.
+       its destination waiting. A fill sets the stamp and, in time for its write cycle, readiness
+       (Cataract-ISQ design specification, Readiness, speculation and replay).
+     - RTL assertions in ``isq_replay_queue`` and ``isq_issue``, in every bench run and above all
+       ``+test=peak_workload`` and ``+test=random``: at most one replay write per slice per cycle,
+       and no D6 failure of a non-speculative operation. The same invariants in the Murphi
+       pipeline model.
    * - O4
      - serious
      - Three lanes of one slice each need two reads where two rows have two free ports each. The
        replay lane takes the first row and both dispatch lanes the second, six reads on four
        ports. Two speculative lanes can share one slot the same way.
      - Each lane finds up to three candidates in parallel, and a younger lane skips any candidate
-       that would oversubscribe the read ports or the speculative slot. The second review made
-       the read check cumulative (S4).
-     - RTL assertion: at most four reads and one speculative operation per slice and row. Bench
-       read-port check in every run. ``+test=review``: three lanes of one slice with two reads each
-       and a common bound.
+       that would oversubscribe the read ports or the speculative slot. The read check is
+       cumulative (S4). Cataract-ISQ design specification, Booking rules, and Cataract-ISQ
+       interface specification, Requests that meet.
+     - RTL assertions in ``isq_slice``: at most four reads and one speculative operation per row.
+       The bench's read-port check in every run. ``+test=review``: three lanes of one slice with
+       two reads each and a common bound.
    * - O5
      - serious
      - A group with one dependency inside it is split at the dependent, so a later ready operation
        issues in cycle 8, and a stream with one such dependency per group books only 200
        operations per 100 cycles.
      - The booking buffer books the independent operations at once and carries a dependent one
-       cycle, ahead of the next group. ``disp_ready`` falls only when the buffer is full.
+       cycle, ahead of the next group. ``disp_ready`` falls only when the buffer is full
+       (Cataract-ISQ design specification, Booking rules). The RTL's lanes also hold an
+       operation whose producer has not booked, a departure stated in Booking implementation.
      - ``+test=latency`` with the group {a0, a1 = f(a0), load, a3}
-       (``bench_dispatch_to_issue_cycles``, at most 7). ``+test=peak_workload`` with a dependency
-       inside every group (``bench_dispatch_per_100_cycles``, at least 400).
+       (``bench_dispatch_to_issue_cycles``, at most 7), 7 in whole-2. ``+test=peak_workload`` with
+       a dependency inside every group (``bench_dispatch_per_100_cycles``, at least 400). Open at
+       340 in whole-2. Trial RTL with the plan's lane rule reached 346 (lanes-1). A peak figure of
+       400 in a sign-off run would close it.
    * - L1
      - serious
      - With the block idle and the clock gated, a group is accepted. The registered enable saw only
        empty state, so D1 gets no edge and the group is overwritten or issues a cycle late. The
        same happens after every reset.
      - The D0 valid, reset and MBIST start terms come from free-running registers and join the
-       registered enable at the gate.
+       registered enable at the gate (Cataract-ISQ design specification, Clock gating and idle
+       power).
      - ``+test=latency`` after idle periods of 1 to 400 cycles. ``+test=resets``: a group in the
        first cycle after each core reset, held to 7 cycles. ``+test=idle``.
    * - L2
@@ -96,7 +111,8 @@ Review of the architecture
        the shut gate unchanged. An MBIST start from the TAP is never synchronized, because its
        synchronizer is gated.
      - The gate is forced open while the core reset is asserted and for one cycle after. The
-       MBIST start synchronizer is on the free-running branch.
+       MBIST start synchronizer is on the free-running branch (Cataract-ISQ design
+       specification, Clock gating and idle power, and Test).
      - ``+test=resets``: latency and slice writes, 300 idle cycles, a core reset, the reset values
        read back. ``+test=mbist``: a test started from an idle block.
    * - L3
@@ -112,9 +128,11 @@ Review of the architecture
        failure can also meet on the one write port.
      - One replay write per slice per cycle, D6 failures first. An operation enters from dispatch
        only while free entries exceed the speculative bookings held, and otherwise waits in the
-       booking buffer.
+       booking buffer. Cataract-ISQ design specification, Replay queue, and Cataract-ISQ
+       interface specification, Requests that meet.
      - ``+test=replay_stress``: a miss held for 150 cycles with 163 dependents, which fills the
-       replay queues. RTL assertions: no write to a full queue, and one write per cycle.
+       replay queues. RTL assertions in ``isq_replay_queue`` (one write per cycle, none to an
+       occupied row) and ``isq_book`` (entries and speculative bookings within the queue).
    * - L5
      - serious
      - Under the peak workload a latency write never takes effect and ``cfg_ack`` never rises. A
@@ -122,7 +140,8 @@ Review of the architecture
        bookings overwrites rows that valid bits still point to.
      - One drain sequence for latency writes, slice-enable writes and MBIST start, with
        ``disp_ready`` low until the block is empty. A deferred write whose ``cfg_req`` falls
-       first is dropped.
+       first is dropped. Cataract-ISQ design specification, Register port, and Cataract-ISQ
+       interface specification, Register port and Memory BIST.
      - ``+test=cfg``: a LATENCY write under the peak workload, slices disabled in turn with replay
        entries present, a ``cfg_rst_n`` pulse during a deferred write. ``+test=mbist``: a test
        started under traffic. ``+test=random``: register writes in the background.
@@ -131,20 +150,22 @@ Review of the architecture
      - ``disp_ready`` is still high in the cycle ``rst_n`` falls, so a group is accepted at the
        edge that clears D0. ``cfg_ack`` can rise inside a core reset.
      - The asynchronous assertion of the core reset forces ``disp_ready`` low and clears the
-       ``cfg_ack`` synchronizer.
+       ``cfg_ack`` synchronizer. Cataract-ISQ design specification, Clocks and resets, and
+       Cataract-ISQ interface specification, Resets.
      - ``+test=resets``: each reset in mid-traffic. The bench checks that ``disp_ready`` is low from
        the assertion of ``rst_n`` and that ``cfg_ack`` does not rise.
    * - L7
      - minor
      - A fill with a short delay stores a stamp that D3 later reads as far ahead.
-     - Kept stamps carry a passed bit, and a passed stamp bounds nothing.
+     - Kept stamps carry a passed bit, and a passed stamp bounds nothing (Cataract-ISQ design
+       specification, Time base and Booking implementation).
      - ``+test=replay_stress``: fills with delay 3.
    * - L8
      - minor
      - The operation in D6 during the flush cycle leaves the issue port in F+1, before the
        registered flush is compared.
      - Interface rule: the execution pipes and the LSU squash younger operations issued in F and
-       F+1.
+       F+1 (Cataract-ISQ interface specification, Flush).
      - ``+test=flush``: nothing younger than the tag and accepted up to F is on the issue port from
        F+2 on.
    * - B1
@@ -152,66 +173,94 @@ Review of the architecture
      - Free-running input registers at the clock root are about 220 ps early against a port-skew
        limit of 56 ps, and their paths into gated logic would need about 270 ps of hold delay.
      - The free-running branch hangs from a second gate cell of the same type, with its enable
-       held open by logic, so the tree builder balances both branches.
-     - Clock tree run: port skew and hold at the fast corner, and the sign-off clocks check.
+       held open by logic, so the tree builder balances both branches (Cataract-ISQ design
+       specification, Clock gating and idle power).
+     - Port skew and hold are settled. In cts-6 the 808 port registers of ``clk`` lie within -13.4
+       to +21.3 ps of their mean at SS and -8.9 to +14.7 ps at FF (limit 55.6 ps), and hold is met
+       after global route (+19.8 ps at SS, +7.0 ps at FF). The sign-off's clocks check passed in
+       whole-2, whose one hold miss is 0.4 ps at FF on an MBIST address into a macro. Open for
+       setup: the free-running branch arrives about 70 ps after the main branch at the row copies
+       that start most failing paths (cts-6). A tree that balances the branches there would settle
+       it.
    * - B2
      - serious
      - After a flush cancels a producer, its stamp still looks due, so the gate never closes and
        the clock alone costs about 10 mW in the idle window.
      - Results still due are tracked by a valid pipeline of issued operations per pipe, and the
-       LSU reports every outcome and fill.
+       LSU reports every outcome and fill. Cataract-ISQ design specification, Result-due pipeline
+       and Clock gating and idle power, and Cataract-ISQ interface specification, Load completion.
      - ``+test=idle``: a flush that cancels everything in flight before a 2,000-cycle idle window.
-       Idle-power measurement over that window, which alone shows that the gate closes.
+       Idle power over that window (``make idle-power``) tells the gated block from an ungated one,
+       14.1% against 17.01% with both root gates held open (power-2). Settled by whole-2, which
+       reads 9.02% on route-4's netlist with extracted parasitics (limit 15%).
    * - B3
      - serious
      - With scan flip-flops at SS the logic budget is 878 to 914 ps, not 950. A D3 loop with three
        ordered searches needs about 34 levels, which fits only in SLVT, and SLVT flip-flops alone
        would be 22% of cells.
      - LVT flip-flops and clock buffers, a 900 ps logic budget, parallel candidates in the loop,
-       and SLVT only on binding paths, at most 32% of cells.
-     - First placement at SS with scan flip-flops, clock gates, derate and uncertainty in, and
-       the SLVT count.
+       and SLVT only on binding paths, at most 32% of cells (Cataract-ISQ design specification,
+       Timing budget and Booking rules).
+     - place-1, the first placement with scan flip-flops, clock gates, derate and uncertainty in,
+       missed by 796 ps on paths 38 to 48 cells deep. The SLVT share is settled at 15.05% of the
+       cells of route-4's final database (``make slvt-share``). The logic budget is open. The
+       slice loop and the booking buffer miss by 48.0 ps after placement with ideal clocks
+       (place-13), and setup misses by 477.2 ps at SS on route-4's first-pass route (whole-2).
+       Setup met at SS in a sign-off run on a finished route would settle it.
    * - B4
      - serious
      - The locked ceiling of 100,000 cells lets the synthesized netlist hold 150,000, three times
        the estimate.
-     - None. The ceiling is twice the estimate because synthesis settings alone move the count by
-       half. ``NUM_PREGS`` is set after the first synthesis to bring the size near 50,000, and
-       the README gives the placed cell count against 50,000.
-     - First synthesis and placement report the cell count against 50,000.
+     - None in the design. ``NUM_PREGS`` is set after the first synthesis to bring the size
+       nearest 50,000 (Cataract-ISQ design specification, Time base), and it was set to 96, the
+       lowest value allowed (Size and floorplan).
+     - Settled as a miss of the estimate. synth-1 gave 194,931 cells at 128 registers. The frozen
+       RTL synthesizes to 166,940 cells, 149,090 of them logic cells (whole-2), and route-4's final
+       database holds 187,171. Most of the excess is storage (area-1).
    * - B5
      - serious
      - The SRAM Liberty view gives about 5 mW per macro at 900 MHz, and an added macro power can
        only raise it, so the IR check cannot take 2.0 mW per macro.
      - The grid is sized for the power that the check takes from the Liberty view, and no macro
-       power is added. The goal of at least 16 mW of macro power keeps the 2.0 mW floor.
-     - Power and IR run, which reports ``macro_power_mw``.
+       power is added. The goal of at least 16 mW of macro power keeps the 2.0 mW floor
+       (Cataract-ISQ design specification, Power grid).
+     - Settled by whole-2. The sign-off's power check counts 100.1 mW at TT on the peak workload,
+       38.9 mW of it in the macros (goal at least 16 mW), and its IR check passes on that power
+       (B9).
    * - B6
      - minor
      - The flip-flop count is about 13,300, not 11,150.
-     - Size table corrected.
-     - First synthesis.
+     - Size table corrected (Cataract-ISQ design specification, Size and floorplan).
+     - Settled by synth-1, which counted 15,305 flip-flops at 128 registers against the table's
+       13,900 and found the excess of the netlist in logic.
    * - B7
      - minor
      - The macros take 1,873 um\ :sup:`2` by LEF, not 1,834.
-     - Corrected.
-     - Floorplan.
+     - Corrected (Cataract-ISQ design specification, Outline).
+     - Arithmetic from the LEF, which no run measures. The eight macros pass the sign-off's macros
+       check in whole-2.
    * - B8
      - minor
      - Eight macros with their own 10 um channels need 147 um, about the whole core width.
-     - Facing pairs share one channel, and the row is about 125 um.
-     - Floorplan and global-route congestion.
+     - Facing pairs share one channel, and the row is about 125 um (Cataract-ISQ design
+       specification, Placement).
+     - Settled by place-1, whose floorplan check measured the row at 125.1 um wide and 14.0 um
+       above the core edge, and by cts-6, whose global route ended without overflow. The
+       congestion it removed lay in columns over the booking area.
    * - B9
      - minor
      - The bump positions are not locked, and a grid fed over every top strap reads far under the
        limit.
      - The grid is fed only at bump points. Since RTL freeze the outline is fixed, and the bump
        feed points are generated from its M9 straps (``make bumps``). The locked limits do not
-       hold them.
-     - IR runs ir-2 and ir-3, and the sign-off's IR check in whole-2.
+       hold them. Cataract-ISQ design specification, Power grid.
+     - Settled by ir-3 and whole-2 on route-4's final database, fed at the bump points. The
+       project's map at the slow corner reads 1.96% on VDD and 2.03% on VSS at 1.25 times the peak
+       workload's power (ir-3, limit 3%). The sign-off's IR check reads 1.46% and 1.48% at the
+       typical corner (whole-2, limit 2.4%).
 
-Second review of the plan
--------------------------
+Cases worked through the plan
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +278,12 @@ Second review of the plan
        register ready and a consumer issues before its value is written.
      - A discard bit on each outcome and fill notice, set by the LSU for a flushed load. A
        discarded notice only updates the count of expected outcomes and fills for the drain and
-       the clock gate.
+       the clock gate. Cataract-ISQ interface specification, Load completion, and Cataract-ISQ
+       design specification, Readiness, speculation and replay.
      - ``+test=replay_stress``: a flushed load, hit or miss, with its outcome before and after F,
        whose register is given out again at once while its notices arrive with the discard bit.
-       Bench source check in every run. ``+test=flush`` and ``+test=random``.
+       Bench source check in every run. ``+test=flush`` and ``+test=random``. Murphi models
+       (counterexample C3).
    * - S2
      - serious
      - A replayed producer is rebooked while its other source, a load, is still unresolved. Its
@@ -240,9 +291,11 @@ Second review of the plan
        slice and cycle on the one replay write, and one is lost.
      - The rebooking broadcast carries the producer's speculative state with its stamp, and the
        replay entry keeps it, also when it is written already eligible. A rebooked operation is
-       speculative if either source is.
+       speculative if either source is. Cataract-ISQ design specification, Readiness,
+       speculation and replay and Replay queue, and Cataract-ISQ interface specification,
+       Scheduling rules behind the port guarantees.
      - ``+test=replay_stress``: a dependent of an unresolved load rebooked from replay at five
-       offsets. RTL assertions as O3. Murphi pipeline model.
+       offsets. RTL assertions as O3. Both Murphi models, which fail with the rule taken out.
    * - S3
      - serious
      - The core clock stops before an announced fill's write cycle, so its register never becomes
@@ -250,15 +303,20 @@ Second review of the plan
        64 cycles later.
      - The second gate stays open until the write cycle of every announced fill has been
        processed and every calendar reservation, cancelled write buses included, has passed.
+       Cataract-ISQ design specification, Clock gating and idle power, and Cataract-ISQ interface
+       specification, Scheduling rules behind the port guarantees.
      - ``+test=review``: fills with delay 63 whose write cycle passes while the block is idle, with
        consumers 1 to 140 cycles later, and far bookings cancelled by a flush, 150 idle cycles, then
-       70 single operations that must each issue in 7 cycles. Idle-power measurement as B2.
+       70 single operations that must each issue in 7 cycles. It failed in func-1 and passes since
+       func-3. Idle power as B2.
    * - S4
      - serious
      - The pairwise lane check lets three lanes book six register reads on four ports, because
        each pair alone fits.
      - For each candidate, the lane's reads are added to those of all older lanes that chose the
        same row, and the candidate is skipped if the sum exceeds the row's free ports.
+       Cataract-ISQ design specification, Booking rules, and Cataract-ISQ interface
+       specification, Scheduling rules behind the port guarantees.
      - ``+test=review``: three lanes with two reads each and a common bound, with replayed
        operations rebooked to the same bound. Bench read-port check and RTL assertion as O4.
    * - S5
@@ -266,27 +324,31 @@ Second review of the plan
      - A group held by rename while ``disp_ready`` is low during a flush is accepted after F and
        is never cancelled, so operations from the flushed path issue.
      - Rename must withdraw or replace any not-yet-accepted group younger than the flush by F+1,
-       an explicit exception to holding valid until ready.
+       an explicit exception to holding valid until ready (Cataract-ISQ interface specification,
+       Flush).
      - ``+test=flush``, which fails unless a flush met a group stalled on ``disp_ready`` low and the
        model withdrew it. ``+test=random`` does the same at random.
    * - S6
      - serious
      - With both slices disabled, accepted groups can never be booked, the block never drains, and
        the write that enables a slice again never completes.
-     - ``disp_ready`` is held low whenever no slice is enabled.
+     - ``disp_ready`` is held low whenever no slice is enabled. Cataract-ISQ design
+       specification, Register port, and Cataract-ISQ interface specification, Dispatch.
      - ``+test=cfg`` and ``+test=random``: both slices disabled, then enabled again. The bench
        checks that ``disp_ready`` is low and no group is accepted while no slice is enabled.
+
 Findings from the implementation runs
 -------------------------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 5 8 30 30 27
 
-   * - Finding
+   * - ID
      - Severity
      - Failing case
      - Fix
-     - Test or run
+     - Covered by
    * - G1
      - serious
      - The TAP's memory-test request and the register port's request crossed into the core clock
@@ -296,6 +358,9 @@ Findings from the implementation runs
        (gs-1) saw the memory test start 4 ns after the core reset ended, before the first
        ``jtag_tck`` edge, and hold dispatch for good. The RTL bench starts every register at zero
        and cannot see it.
-     - Both request registers clear asynchronously from their domain's reset synchronizer.
-     - Gate-level simulation of every bench run on the synthesized netlist, from three random
-       starts and from all ones (the sign-off ``gatesim`` check).
+     - Both request registers clear asynchronously from their domain's reset synchronizer. This
+       is only in the RTL (``isq_tap`` and ``isq_cfg``). The Cataract-ISQ design specification,
+       Clocks and resets, still gives the synchronizers as the only asynchronous resets.
+     - The sign-off's gate-level simulation of every bench run from three random starts and from
+       all ones. It failed every run in gs-1, passed on the synthesized netlist with the fix from
+       all four starts (gs-3), and passed on the synthesized and the routed netlist in whole-2.
