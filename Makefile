@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function ci-flow early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs views views-check"
 
 # sign-off groups that need only the sources
 function:
@@ -20,6 +20,7 @@ model:
 -include scripts/power.mk
 -include scripts/ir.mk
 -include scripts/formal.mk
+-include scripts/views.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks
