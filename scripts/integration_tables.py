@@ -62,7 +62,7 @@ def pin_table(lef):
         group["along"].append(along)
     rows = []
     for base, group in sorted(groups.items(), key=lambda item: (EDGE_ORDER.index(sorted(item[1]["side"])[0]),
-                                                                min(item[1]["along"]))):
+                                                                min(item[1]["along"]), item[0])):
         bits = group["bits"]
         port = f"``{base}[{max(bits)}:{min(bits)}]``" if bits[0] is not None else f"``{base}``"
         axis = "y" if sorted(group["side"])[0] in ("west", "east") else "x"
@@ -179,7 +179,8 @@ def model_table(libs):
              "setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock to output",
              "falling_edge": "clock to output, falling edge", "combinational": "through"}
     order = list(names)
-    keys = sorted(set().union(*models.values()), key=lambda key: (order.index(key[2]) > 1, key[0], order.index(key[2])))
+    keys = sorted(set().union(*models.values()),
+                  key=lambda key: (order.index(key[2]) > 1, key[0], order.index(key[2]), key[1]))
     rows = []
     for key in keys:
         row = [key[0], f"``{key[1]}``", names[key[2]]]
