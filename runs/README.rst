@@ -701,3 +701,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - not read
      - ``grid-1.rst``
+   * - views-1
+     - hand-off views (abstract, Liberty at SS, TT and FF, netlists, SPEF, mode SDCs) from route-4's final database, built twice; LEF check and its fault case, the sign-off's rebuilt check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``views-1.rst``
