@@ -37,14 +37,17 @@ ci-flow:
 	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
-# the whole sign-off on a clean build: every stage to GDS, the sign-off
-# command, then the project's own checks on the final database. every step
-# runs, and the target fails if any of them failed.
+# the whole sign-off on a clean build: every stage to GDS, the hand-off
+# views that the rebuilt check compares, the sign-off command, then the
+# project's own checks on the final database. every step runs, and the
+# target fails if any of them failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: finish
 	status=0; \
+	$(MAKE) views VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/isq || status=1; \
+	$(MAKE) views-check VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
