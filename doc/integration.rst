@@ -20,8 +20,9 @@ Views
 
 ``make views`` writes the views into ``build/views`` from the final database
 (``VIEWS_ODB``, by default the flow's ``6_final.odb``) and the SPEF beside it. The abstract and
-the three timing models are also committed under ``views/``, and the sign-off proves that they
-equal freshly built ones. Netlists, GDS, SPEF and the mode SDCs are handed over from the build.
+the three timing models are also committed under ``views/`` by ``make views-update``, which also
+writes this document's generated tables, and the sign-off proves that they equal freshly built
+ones. Netlists, GDS, SPEF and the mode SDCs are handed over from the build.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +392,8 @@ with propagated clocks, less the driving cell on the three clock ports. A drivin
 would add its delay to every arc of the model, and with several corners in one session the fast
 model would take the slow corner's clock-to-output. Cells are LVT, RVT and SLVT from the kit's
 NLDM libraries as the flow lists them for each corner. The macros have only a typical view,
-which every model uses under the 10% derate, so arcs through a macro are estimates.
+which every model uses under the 10% derate, so arcs through a macro are estimates. The SDC's
+derates and uncertainty were in force when the models were written.
 
 .. list-table::
    :header-rows: 1
@@ -654,8 +656,8 @@ Cataract-ISQ interface specification, Resets).
      - Leaves
    * - ``rst_n``
      - ``disp_ready`` at once, and ``issue_valid`` low. From the next ``clk`` edge all
-       scheduling state, the LSU and flush input registers, the register file (LATENCY 0x5311,
-       SLICE_ENABLE 2'b11), any deferred write, and the MBIST controller and status.
+       scheduling state, the LSU and flush input registers, the registers LATENCY (0x5311) and
+       SLICE_ENABLE (2'b11), any deferred write, and the MBIST controller and status.
        ``cfg_ack`` is held low from the first ``cfg_clk`` edge until the reset has been released
        in both domains.
      - The TAP, an open MBIST start handshake, the request side of the register port (an open

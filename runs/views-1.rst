@@ -8,7 +8,7 @@ stopped after its first pass), with the flow's SPEF and GDS beside it::
     make views-check views-check-fault VIEWS_ODB=<flow results>/6_final.odb
     signoff run signoff/isq.toml --only rebuilt --out build/signoff/rebuilt
 
-Each OpenROAD session ran at one thread, one step at a time, on a machine shared with other
+The view scripts were those of commit 346a681. Each OpenROAD session ran at one thread, one step at a time, on a machine shared with other
 runs. The first run's LEF and Liberty models were committed under ``views/``. The second run
 rebuilt every view from an empty folder, and the sign-off's rebuilt check compared the two.
 
