@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function ci-flow early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs views views-check"
 
 # sign-off groups that need only the sources
 function:
@@ -21,6 +21,7 @@ model:
 -include scripts/ir.mk
 -include scripts/formal.mk
 -include scripts/images.mk
+-include scripts/views.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks
@@ -37,14 +38,17 @@ ci-flow:
 	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
-# the whole sign-off on a clean build: every stage to GDS, the sign-off
-# command, then the project's own checks on the final database. every step
-# runs, and the target fails if any of them failed.
+# the whole sign-off on a clean build: every stage to GDS, the hand-off
+# views that the rebuilt check compares, the sign-off command, then the
+# project's own checks on the final database. every step runs, and the
+# target fails if any of them failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 signoff: finish
 	status=0; \
+	$(MAKE) views VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/isq || status=1; \
+	$(MAKE) views-check VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) reset-check || status=1; \
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
