@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=mbist",
       "+test=idle",
-      "+test=review"
+      "+test=review",
+      "+test=mbist_fault +sram_stuck=3,45,17,1 +sram_coupling=6,1,2,40,0 +mbist_fail_map=48"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1917,6 +1917,31 @@ module isq_tb;
     tap_expect_idcode();
   endtask
 
+  // memory test on faulty macros, from an idle block
+  // the macro models take their faults from their own plusargs, and
+  // +mbist_fail_map gives the macros that must fail, so a fault that is not
+  // planted fails the run as well as one that is not found
+  task automatic test_mbist_fault();
+    logic [7:0] expected;
+    logic [10:0] status;
+
+    if (!$value$plusargs("mbist_fail_map=%h", expected))
+      expected = 8'h0;
+    if (expected == 8'h0)
+      fail("run mbist_fault needs +mbist_fail_map with at least one macro");
+
+    tap_reset();
+    tap_expect_idcode();
+    wait_cycles(300);
+    mbist_start();
+    mbist_wait(status);
+    $display("mbist: status 0x%03h, fail map %08b, expected %08b", status, status[10:3], expected);
+    if (status !== {expected, 3'b110})
+      fail($sformatf("MBIST on faulty macros ended with busy %b, done %b, fail %b and fail map %08b, missed %08b, extra %08b",
+                     status[0], status[1], status[2], status[10:3], expected & ~status[10:3], status[10:3] & ~expected));
+    cfg_expect(CFG_STATUS, {16'h0, expected, 8'h0C}, 32'hFFFF_FFFE);
+  endtask
+
   // idle window after a flush
 
   // a latency write requested while a multiply chain is booked. The drain
@@ -3096,6 +3121,7 @@ module isq_tb;
       "cfg": test_cfg();
       "resets": test_resets();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "idle": test_idle();
       "review": test_review();
       default: fail($sformatf("unknown run %s", test_name));
