@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function ci-flow early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates"
 
 # sign-off groups that need only the sources
 function:
@@ -20,6 +20,7 @@ model:
 -include scripts/power.mk
 -include scripts/ir.mk
 -include scripts/formal.mk
+-include scripts/mbist.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks
@@ -34,6 +35,7 @@ ci-flow:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) reset-check reset-check-fault
 	$(MAKE) mutant-proofs mutant-proofs-fault
+	$(MAKE) mbist-faults mbist-faults-mutant
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off on a clean build: every stage to GDS, the sign-off

@@ -1,0 +1,90 @@
+SHELL := /bin/bash
+MBIST_BUILD ?= build/mbist
+MBIST_NETLIST ?= build/flow/results/asap7/isq/base/6_final.v
+MBIST_THREADS ?= 4
+MBIST_PERIOD_NS ?= 1.111
+
+.PHONY: mbist-faults mbist-faults-mutant mbist-faults-gates
+
+# fault cases
+# the macro model plants the faults from its plusargs, and +mbist_fail_map
+# names the macros that the test must flag. bench is the run in design.json.
+MBIST_CASES = stuck_pipe0 stuck_pipe5 coupling_slice1 coupling_pipe0 bench
+MBIST_CASE_stuck_pipe0 = +sram_stuck=0,0,0,0 +mbist_fail_map=01
+MBIST_CASE_stuck_pipe5 = +sram_stuck=5,63,63,1 +mbist_fail_map=20
+MBIST_CASE_coupling_slice1 = +sram_coupling=7,1,2,40,0 +mbist_fail_map=80
+MBIST_CASE_coupling_pipe0 = +sram_coupling=0,50,10,7,1 +mbist_fail_map=01
+MBIST_CASE_bench = +sram_stuck=3,45,17,1 +sram_coupling=6,1,2,40,0 +mbist_fail_map=48
+MBIST_CASE_fault_off = +mbist_fail_map=48
+
+# one run of a case, which must end as the fourth argument says (PASS or FAIL)
+define mbist_case
+start=$$SECONDS; \
+$(1) +test=mbist_fault $(MBIST_CASE_$(2)) +period_ns=$(MBIST_PERIOD_NS) > $(3)/$(2).log 2>&1; \
+result=FAIL; grep -q "^BENCH PASS" $(3)/$(2).log && result=PASS; \
+echo "mbist: $(2) $$result in $$((SECONDS - start)) s, expected $(4)"; \
+grep -h "^mbist:\|^BENCH FAIL" $(3)/$(2).log; \
+[ $$result = $(4) ] || status=1
+endef
+
+# bench builds
+# the clock gate's kit cell takes its model from tb/cells, as in the power
+# simulation. the models are compiled without optimization, which builds the
+# netlist in a fraction of the time and costs little on runs this short.
+MBIST_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MBIST_BENCH = rtl/macro/fakeregfile_64x64.sv tb/cells/power_cells.v tb/isq_ref.sv tb/isq_tb.sv
+
+mbist_verilate = rm -rf $(@D); mkdir -p $(@D); \
+  verilator --binary --timing --top-module isq_tb --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-LATCH -Wno-UNOPTFLAT \
+  --build-jobs $(MBIST_THREADS) --verilate-jobs $(MBIST_THREADS) -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 \
+  -Mdir $(@D) -o isq_tb $(1) > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+$(MBIST_BUILD)/rtl/isq_tb: $(MBIST_RTL) $(MBIST_BENCH) design.json
+	$(call mbist_verilate,$(MBIST_RTL) $(MBIST_BENCH))
+
+$(MBIST_BUILD)/row_order/isq_mbist.sv: tests/cases/mbist_row_order.patch rtl/isq_mbist.sv
+	mkdir -p $(@D)
+	patch --quiet --output=- rtl/isq_mbist.sv $< > $@
+
+$(MBIST_BUILD)/row_order/sim/isq_tb: $(MBIST_BUILD)/row_order/isq_mbist.sv $(MBIST_RTL) $(MBIST_BENCH)
+	$(call mbist_verilate,$(patsubst rtl/isq_mbist.sv,$<,$(MBIST_RTL)) $(MBIST_BENCH))
+
+# every case must flag exactly its macros, and the bench's case must fail
+# with its faults left out
+mbist-faults: $(MBIST_BUILD)/rtl/isq_tb
+	status=0; \
+	$(foreach case,$(MBIST_CASES),$(call mbist_case,$<,$(case),$(<D),PASS);) \
+	$(call mbist_case,$<,fault_off,$(<D),FAIL); \
+	grep -q "BENCH FAIL .* fail 0 and fail map 00000000, missed 01001000, extra 00000000" $(<D)/fault_off.log || status=1; \
+	exit $$status
+
+# the memory test with bit 5 of its next row count inverted visits rows 1 and 2
+# in one order in both directions, so it must miss the coupling faults from
+# row 1 to row 2
+mbist-faults-mutant: $(MBIST_BUILD)/row_order/sim/isq_tb
+	status=0; \
+	$(call mbist_case,$<,coupling_slice1,$(<D),FAIL); \
+	$(call mbist_case,$<,bench,$(<D),FAIL); \
+	grep -q "BENCH FAIL .* fail 1 and fail map 00001000, missed 01000000, extra 00000000" $(<D)/bench.log || status=1; \
+	exit $$status
+
+# gate-level runs
+# the final netlist sits behind the wrapper of the power simulation, and the
+# macro model finds its number in the netlist's flattened instance names
+$(MBIST_BUILD)/gates/isq_netlist.v: $(MBIST_NETLIST)
+	mkdir -p $(@D)
+	sed 's/^module isq (/module isq_netlist (/' $< > $@.tmp
+	grep -q '^module isq_netlist (' $@.tmp
+	mv $@.tmp $@
+
+MBIST_GATES = rtl/isq_pkg.sv tb/isq_ref.sv tb/isq_tb.sv tb/gates/power_isq.sv $(MBIST_BUILD)/gates/isq_netlist.v \
+  rtl/macro/fakeregfile_64x64.sv tb/cells/power_cells.v $(POWER_BUILD)/liberty_cells.v
+
+$(MBIST_BUILD)/gates/sim/isq_tb: $(MBIST_GATES)
+	$(call mbist_verilate,$(MBIST_GATES))
+
+mbist-faults-gates: $(MBIST_BUILD)/gates/sim/isq_tb
+	status=0; \
+	$(foreach case,$(MBIST_CASES),$(call mbist_case,$<,$(case),$(<D),PASS);) \
+	exit $$status
