@@ -642,6 +642,34 @@ Test
 The modes are ``func``, ``shift`` (``clk`` and ``cfg_clk`` at 10 ns, ``jtag_tck`` at 20 ns) and
 ``mbist`` (the wrappers' test path selected), each with its own SDC.
 
+The bench runs the memory test on fault-free macros (``+test=mbist``) and on macros with planted
+faults (``+test=mbist_fault``). The project's macro model holds no fault unless a plusarg plants
+one. Each fault lies in one macro, named by its bit in the fail map, which the model finds from its
+instance path (``g_pipe[p]`` or ``g_slice[s]``) in the RTL and in the flat netlists alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Plusarg
+     - Meaning
+   * - ``+sram_stuck=M,R,B,V``
+     - Bit B of row R of macro M reads V whatever is written.
+   * - ``+sram_coupling=M,A,V,B,X``
+     - A write that takes bit B of row A of macro M from 0 to 1 also sets bit B of row V to X.
+   * - ``+mbist_fail_map=H``
+     - The fail map (hexadecimal) that ``+test=mbist_fault`` must read. It is given apart from
+       the faults, so a fault that is not planted fails the run as well as one that is missed.
+
+The fault run starts the test through the TAP on an idle block and must read busy low, done and
+fail high and exactly the expected fail map, in MBIST_STATUS and in STATUS. The run in the bench
+list plants a stuck cell in macro 3 (row 45, bit 17, at 1) and a coupling fault in macro 6 from
+row 1 to row 2 (bit 40, to 0), for a fail map of 0x48. March C- finds that coupling fault only in
+its descending elements, which write row 2 with 1 before row 1 rises and read row 2 before row 1
+is written again. A test that visits row 1 before row 2 in every element misses it. Further cases,
+each fault kind alone on macro 0 and on another macro, run with ``make mbist-faults`` on the RTL and
+``make mbist-faults-gates`` on a final netlist.
+
 Memories
 --------
 
@@ -655,7 +683,7 @@ The macro's Liberty view exists only at the typical corner, so its timing is der
 every corner, and every figure that rests on it is an estimate. Its clock-to-output of 218 ps
 becomes 240 ps. The shipped behavioural model has the wrong ports, so the project keeps its own
 with the LEF's pins. It flags a read and a write of one row in one cycle, which the pipeline never
-issues.
+issues. It can also hold the planted faults of the memory test's bench runs (see `Test`_).
 
 Size and floorplan
 ------------------
