@@ -36,6 +36,7 @@ ci-flow:
 	$(MAKE) reset-check reset-check-fault
 	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) mbist-faults mbist-faults-mutant
+	$(MAKE) mbist-faults-gates MBIST_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off on a clean build: every stage to GDS, the sign-off
@@ -51,6 +52,7 @@ signoff: finish
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) slvt-share SLVT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) idle-power POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) mbist-faults-gates MBIST_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 model-faults:

@@ -70,21 +70,24 @@ mbist-faults-mutant: $(MBIST_BUILD)/row_order/sim/isq_tb
 	exit $$status
 
 # gate-level runs
-# the final netlist sits behind the wrapper of the power simulation, and the
-# macro model finds its number in the netlist's flattened instance names
-$(MBIST_BUILD)/gates/isq_netlist.v: $(MBIST_NETLIST)
+# the netlist sits behind the wrapper of the power simulation, and the macro
+# model finds its number in the netlist's flattened instance names. each
+# netlist builds in its own folder, named after the file.
+MBIST_GATES_BUILD = $(MBIST_BUILD)/gates/$(basename $(notdir $(MBIST_NETLIST)))
+
+$(MBIST_GATES_BUILD)/isq_netlist.v: $(MBIST_NETLIST)
 	mkdir -p $(@D)
-	sed 's/^module isq (/module isq_netlist (/' $< > $@.tmp
+	sed 's/^module isq *(/module isq_netlist (/' $< > $@.tmp
 	grep -q '^module isq_netlist (' $@.tmp
 	mv $@.tmp $@
 
-MBIST_GATES = rtl/isq_pkg.sv tb/isq_ref.sv tb/isq_tb.sv tb/gates/power_isq.sv $(MBIST_BUILD)/gates/isq_netlist.v \
+MBIST_GATES = rtl/isq_pkg.sv tb/isq_ref.sv tb/isq_tb.sv tb/gates/power_isq.sv $(MBIST_GATES_BUILD)/isq_netlist.v \
   rtl/macro/fakeregfile_64x64.sv tb/cells/power_cells.v $(POWER_BUILD)/liberty_cells.v
 
-$(MBIST_BUILD)/gates/sim/isq_tb: $(MBIST_GATES)
+$(MBIST_GATES_BUILD)/sim/isq_tb: $(MBIST_GATES)
 	$(call mbist_verilate,$(MBIST_GATES))
 
-mbist-faults-gates: $(MBIST_BUILD)/gates/sim/isq_tb
+mbist-faults-gates: $(MBIST_GATES_BUILD)/sim/isq_tb
 	status=0; \
 	$(foreach case,$(MBIST_CASES),$(call mbist_case,$<,$(case),$(<D),PASS);) \
 	exit $$status
