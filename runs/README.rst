@@ -701,3 +701,33 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - not read
      - ``grid-1.rst``
+   * - mbist-1
+     - ``make mbist-faults`` and ``make mbist-faults-mutant`` on eab43eb: five MBIST fault cases flag exactly their macros on the RTL, the bench's case fails without its faults, and the coupling cases fail on mutant 9's row order (all as required)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-8.rst``
+   * - func-17
+     - sign-off design, bench, coverage and mutants on eab43eb (all pass; 12 bench runs, 7 cycles, 340 per 100 cycles; lines 99.8%, branches 96.6%, mutants 29 of 30 and 20 of 20, survivor 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-8.rst``
+   * - gs-4
+     - ``make mbist-faults-gates`` on route-4's final netlist and its synthesized netlist: five MBIST fault cases pass on both (225 s and 201 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-8.rst``
