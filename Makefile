@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function ci-flow early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs views views-check"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates views views-check unit-image layout-image"
 
 # sign-off groups that need only the sources
 function:
@@ -22,6 +22,7 @@ model:
 -include scripts/formal.mk
 -include scripts/images.mk
 -include scripts/views.mk
+-include scripts/mbist.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks
@@ -36,6 +37,8 @@ ci-flow:
 	$(MAKE) check-floorplan-fault
 	$(MAKE) reset-check reset-check-fault
 	$(MAKE) mutant-proofs mutant-proofs-fault
+	$(MAKE) mbist-faults mbist-faults-mutant
+	$(MAKE) mbist-faults-gates MBIST_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off on a clean build: every stage to GDS, the hand-off
@@ -54,6 +57,7 @@ signoff: finish
 	$(MAKE) scan-shift SCAN_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) slvt-share SLVT_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) idle-power POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
+	$(MAKE) mbist-faults-gates MBIST_NETLIST=$(FLOW_RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 model-faults:
