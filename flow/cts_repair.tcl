@@ -55,11 +55,35 @@ proc driver {net} {
   return ""
 }
 
+# core M5 straps of VDD outside the macro halos, as x, lower and upper y
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {2 * $dbu}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMin] - $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set core_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] != round(0.12 * $dbu)} {
+      continue
+    }
+    lappend core_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+  }
+}
+
 # macro clock pins onto the register tree
 # each pin gets a leaf buffer of its own beside it, a twin of the nearest
 # leaf driver of its branch on the same trunk net, so that the SRAM is
 # clocked with the registers around it. on a shared leaf (cts-2) the pin's
-# slew at the typical corner was 61.1 ps against 60.
+# slew at the typical corner was 61.1 ps against 60. the buffer is placed
+# on the nearest core M5 strap in the channel. beside the macro, in its
+# halo, the rails are fed from straps up to 8 um away, and these buffers
+# then read the worst cell drop of the IR map (3.2% at 1.25 times the
+# power with straps every 10.8 um, 2.1% on the strap, grid-2).
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root_name
   if {![info exists branches($root_name)]} {
@@ -97,7 +121,28 @@ foreach entry $::sram_clock_pins {
   }
   $iterm connect $leaf
   set site [[lindex [$block getRows] 0] getSite]
-  $buffer setLocation [expr {$pin_x - [$site getWidth] * 4}] [expr {$pin_y - [$site getHeight]}]
+  set buffer_y [expr {$pin_y - [$site getHeight]}]
+  set strap_x ""
+  foreach strap $core_straps {
+    lassign $strap x y_low y_high
+    if {$buffer_y < $y_low || $buffer_y > $y_high} {
+      continue
+    }
+    set in_halo 0
+    foreach macro_box $macro_boxes {
+      lassign $macro_box x_low x_high box_y_low box_y_high
+      if {$x > $x_low && $x < $x_high && $buffer_y > $box_y_low && $buffer_y < $box_y_high} {
+        set in_halo 1
+      }
+    }
+    if {!$in_halo && ($strap_x eq "" || abs($x - $pin_x) < abs($strap_x - $pin_x))} {
+      set strap_x $x
+    }
+  }
+  if {$strap_x eq ""} {
+    utl::error FLW 921 "clock: no core M5 strap beside [[$iterm getInst] getName]"
+  }
+  $buffer setLocation [expr {$strap_x - [[$buffer getMaster] getWidth] / 2}] $buffer_y
   $buffer setPlacementStatus PLACED
   puts [format "clock: %s/%s on %s, twin of %s on %s, %.1f um from the twin" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$buffer getName] [$twin getName] [$trunk getName] [expr {double($best) / $dbu}]]
@@ -142,8 +187,31 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(ISQ_SDC_FILE)
 
+# test controls from the clock root
+# scan_en and test_mode are held constant in every sign-off mode and are
+# left free here only for hold repair. their budget refers to the mean
+# arrival, about 380 ps after the root clock gates that they enable, so the
+# gating check read -277 ps, a path that no mode has (cts-8). their setup is
+# timed from the clock root instead.
+set clk_period [get_property [get_clocks clk] period]
+set_input_delay -clock clk -max [expr {0.4 * $clk_period}] [get_ports {test_mode scan_en}]
+
+# setup on the built tree
+# the tree adds each path's launch and capture latencies and the derate on
+# the branches that they do not share, so the placement's sizing no longer
+# holds. the same bounded repair as after placement runs on propagated
+# clocks, with the threshold-voltage rounds around it.
+repair_design -verbose
+estimate_parasitics -placement
+source $::env(ISQ_FLOW)/cts_vt.tcl
+slvt_setup 27.0
+slvt_rounds cts_before 4 placement
+repair_timing -setup -repair_tns 10 -max_iterations 1000 -verbose
+estimate_parasitics -placement
+slvt_rounds cts_after 2 placement
+
 # hold at both corners
-# setup is left as it is. paths whose setup already fails get no hold buffer.
+# paths whose setup still fails get no hold buffer.
 set cells_before [llength [$block getInsts]]
 repair_timing_helper -hold
 set ::hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]

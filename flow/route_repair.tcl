@@ -1,0 +1,43 @@
+# repair on global route parasitics
+# the routed wires move slew, setup and hold against the tree stage's
+# placement estimate (cts-6 lost 280 ps there), so the design is repaired
+# again on the global route, as the stock incremental repair would, in three
+# steps with the moved cells legalized and their nets routed after each.
+# the stock step stays skipped, since it runs setup and hold in one call
+# without the threshold-voltage rounds.
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+
+# slew and capacitance
+set cells_before [llength [$block getInsts]]
+repair_design -verbose
+puts "route_repair: [expr {[llength [$block getInsts]] - $cells_before}] cells from repair_design"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+
+# setup
+source $::env(ISQ_FLOW)/cts_vt.tcl
+slvt_setup 27.0
+slvt_rounds grt_before 4 global_routing
+
+# the repair after the tree spent most of its 1,000 moves on the slice loop
+# for a few ps (close-2), so global route allows it 300.
+repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
+estimate_parasitics -global_routing
+slvt_rounds grt_after 2 global_routing
+
+# hold
+set cells_before [llength [$block getInsts]]
+repair_timing_helper -hold
+puts "route_repair: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# the guides were written before this hook
+write_guides $::env(RESULTS_DIR)/route.guide
+source $::env(ISQ_FLOW)/route_report.tcl
