@@ -358,9 +358,8 @@ Findings from the implementation runs
        (gs-1) saw the memory test start 4 ns after the core reset ended, before the first
        ``jtag_tck`` edge, and hold dispatch for good. The RTL bench starts every register at zero
        and cannot see it.
-     - Both request registers clear asynchronously from their domain's reset synchronizer. This
-       is only in the RTL (``isq_tap`` and ``isq_cfg``). The Cataract-ISQ design specification,
-       Clocks and resets, still gives the synchronizers as the only asynchronous resets.
+     - Both request registers clear asynchronously from their domain's reset synchronizer
+       (``isq_tap`` and ``isq_cfg``). Cataract-ISQ design specification, Clocks and resets.
      - The sign-off's gate-level simulation of every bench run from three random starts and from
        all ones. It failed every run in gs-1, passed on the synthesized netlist with the fix from
        all four starts (gs-3), and passed on the synthesized and the routed netlist in whole-2.

@@ -9,7 +9,7 @@ each cycle. It books them in advance, as in "Cuzco: Time-Based Instruction Sched
 at issue that the booking still holds.
 
 The block is built flat in ASAP7 at 900 MHz as one level with top module ``isq``. It holds about
-50,000 standard cells and eight fakeregfile_64x64 SRAM macros. The ports, registers and the rules
+150,000 logic cells and eight fakeregfile_64x64 SRAM macros. The ports, registers and the rules
 that rename, the LSU and the ROB must follow are given in the Cataract-ISQ interface
 specification. The review findings and the tests that cover them are in the Cataract-ISQ design
 review.
@@ -26,9 +26,9 @@ it. A passed stamp bounds nothing. A stamp ahead of the counter lies at most 64 
 7 bits tell it apart from a recent past cycle, and the readiness vector and the passed bit cover a
 stamp that has fallen further behind.
 
-The sizing parameter is ``NUM_PREGS``, the number of physical registers tracked. It is 128 until
-the first synthesis sets it, within 96 to 160, to bring the cell count nearest 50,000. Register
-fields are 8 bits wide at every setting, and ROB tags are 9 bits.
+The sizing parameter is ``NUM_PREGS``, the number of physical registers tracked, within 96 to 160.
+It is 96, the lowest value, which brings the cell count nearest the first estimate of 50,000 (see
+Size and floorplan). Register fields are 8 bits wide at every setting, and ROB tags are 9 bits.
 
 Micro-op and pipes
 ------------------
@@ -514,8 +514,10 @@ Clocks and resets
      - the TAP
 
 Each domain has its own active-low reset (``rst_n``, ``cfg_rst_n``, ``jtag_trst_n``), asserted
-asynchronously and released through a two-flop synchronizer. These synchronizers hold the only
-asynchronous resets in the design. Every other flip-flop uses a synchronous reset from its domain's
+asynchronously and released through a two-flop synchronizer. Besides these synchronizers, only
+two registers clear asynchronously: the register port's request (``port_req_q``) and the TAP's
+memory-test request (``mbist_start_req``). Their clocks can be stopped while the core leaves reset,
+and they would otherwise keep a power-up value (Cataract-ISQ design review, G1). Every other flip-flop uses a synchronous reset from its domain's
 synchronizer where its value matters, because the ASAP7 scan flip-flops have no reset pin.
 Registers that are always loaded before they are read carry no reset. The core reset synchronizer
 is clocked by the free-running branch, so that ``rst`` launches from the same tree level as the
@@ -721,7 +723,13 @@ The estimate is above the planned 50,000 cells, so the first synthesis sets ``NU
 its range to come nearest 50,000.
 
 The first synthesis came out near 195,000 cells at ``NUM_PREGS`` = 128, and ``NUM_PREGS`` is set to
-96, the lowest value allowed. Every unit except the control logic is above its share of the
+96, the lowest value allowed. The first estimate of 50,000 cells was wrong for this function, and the
+planned size is about 150,000 logic cells (149,090 by the sign-off's count and 163,783 in
+synthesis's own count, run place-13). The sign-off's ceiling is twice that, 300,000,
+since synthesis settings alone move the count by half. Most of the excess is storage, as below:
+the kit has no flip-flop with an enable, so every held bit costs a gate beside its flip-flop, and
+the plan's state (1,728 tag bits per slice, 64-bit operations in the booking buffer, 31 bits in each
+of 128 replay entries) sets a floor well above the first estimate. Every unit except the control logic is above its share of the
 estimate. The table gives each unit synthesized alone (Yosys with ABC in area mode onto ASAP7 RVT
 cells at the slow corner, before placement buffering, run area-1).
 
@@ -871,9 +879,18 @@ outline at RTL freeze, and until then the grid is fed only at bump points.
 
 The M8 and M9 straps are 2.0 um wide, the largest width the kit's rules allow, at a pitch of 6 um
 per pair with the 1.0 um spacing that wide straps need, so each 16 um bump pad covers two or three
-straps of its rail. The row straps on M5 are 0.12 um wide at 5.4 um. Each macro has M5 straps of
+straps of its rail. The row straps on M5 are 0.12 um wide at 10.8 um. Each macro has M5 straps of
 its own, three pairs of 0.216 um at 2.7 um, joined to its M4 pins and to every M8 strap above it,
 and the row straps end at the macro's 2 um halo.
+
+The grid is sized to the drop budget with a margin. The project's map at 1.25 times the peak
+workload's power must stay at or below 2.5% on every pin, a sixth under the 3% limit, and the
+sign-off's figure at the workload's own power at or below 2.0% against its 2.4%. The margin covers
+the clock buffers that move from run to run. Every row strap and its stacks from M2 and to M8 take
+horizontal tracks on M2 to M7, and at 5.4 um they formed columns of congestion over the booking area
+that detoured its nets (run cts-6). At 10.8 um the columns are gone (grid-1), and the map reads
+2.35% and 2.11% (grid-2) once the leaf buffers that clock the macros sit on a row strap. Beside a
+macro, in its halo, a rail is fed from straps up to 8 um away, and a BUFx12 there read 3.2%.
 
 The specification's limit is 3% per rail at 1.25 times the peak workload's power. Static drop is
 linear in current, and the current is proportional to power at a fixed supply, so the drop at 1.25
@@ -914,13 +931,32 @@ SS) has a clock-to-output of about 85 ps at 40 ps clock slew and 4 fF, and a set
    * - Logic, 957 / 1.05
      - 911
 
-This leaves about 900 ps of logic. A two-input NAND (LVT, SS) takes 22 to 39 ps at 20 to 40 ps
+The clock tree has an insertion delay of about 500 ps at SS, with a BUFx12 tree of six to eight
+levels behind each of the two root gates (runs cts-6 and cts-8). The two branches share only the
+clock input's buffers, about 100 ps, so a path from a register of the free-running branch to one of
+the main branch pays the derate on about 400 ps of clock at each end, 2 x 5% x 400 = 40 ps, where a
+path inside one branch shares all but its last levels and pays about 10 ps as in the table. The
+tree's skew budget follows from the slack that the binding paths can give up. The means of the two
+branches must lie within 10 ps of each other at SS, registers that exchange data in the slice loop
+and the booking buffer within 20 ps, and the port registers within 5% of the period of their mean
+(56 ps). A path between the branches then has 957 - 30 - 20 = 907 ps, or 864 ps of logic. The row
+copies launch most of the slice loop's paths from the free-running branch, because they follow the
+free-running cycle counter, so the slice loop is timed with that smaller figure.
+
+This leaves about 900 ps of logic inside a branch. A two-input NAND (LVT, SS) takes 22 to 39 ps at 20 to 40 ps
 input slew and 3 to 6 fF, and with wire about 26 ps on average, so a cycle holds about 35 levels
-of two-input gates. Logic is RVT and LVT. SLVT is used on the D3 loop and other binding paths, and
-the specification's limit holds SLVT to at most 32% of cells. Before timing repair at placement,
-the flow moves the combinational cells of every failing path to SLVT, worst path first, in up to
-eight rounds and up to 27% of cells, which leaves room for the clock tree and hold buffers
-(19.7% at place-8).
+of two-input gates.
+
+Threshold voltages follow a plan. Flip-flops, latches, clock gates and clock buffers are LVT, and
+synthesis maps logic to LVT and RVT. SLVT goes only where setup fails: the combinational cells of
+a failing path and the flip-flops at its two ends, worst path first, in rounds before and after
+each setup repair. The rounds run after placement, after the tree and after global route, each on
+that stage's own parasitics, so that a path that only fails once the clock is propagated or the
+wires are routed still gets SLVT. Repair may take SLVT up to 27% of cells. The specification's limit
+is 32%, and the five points between them (about 9,000 cells) are kept for the cells that repair
+and the routed ECO add or resize afterwards, since those may also come out SLVT. Placement leaves
+15.1% of cells SLVT (grid-1) and the final database of route-4 15.05%, so the loop is held by its
+logic depth and wires, not by the cap.
 
 The paths planned to bind are the D3 search and calendar update with its bypass, the ten 128:1
 scoreboard reads, the D6 check from the SRAM output (240 ps with derate) through the readiness
