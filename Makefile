@@ -3,7 +3,7 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/isq.toml
 JOBS ?= 8
 
-.PHONY: test function ci-flow early check-floorplan model signoff help
+.PHONY: test function rtl-checks ci-flow ci-layout ci-netlist early check-floorplan model signoff help
 
 help:
 	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates views views-check unit-image layout-image"
@@ -25,20 +25,30 @@ model:
 -include scripts/mbist.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
-# placement with its checks
+# placement with its checks. synthesis and global placement take most of the
+# time, so the checks that need only the RTL run beside synthesis, and those
+# on the synthesized netlist beside placement.
 test:
-	$(MAKE) -j2 function ci-flow
+	$(MAKE) -j3 function rtl-checks ci-flow
+
+rtl-checks:
+	$(MAKE) mutant-proofs mutant-proofs-fault
+	$(MAKE) mbist-faults mbist-faults-mutant
 
 ci-flow:
+	$(MAKE) synth
+	$(MAKE) -j2 ci-layout ci-netlist
+
+ci-netlist:
+	$(MAKE) reset-check reset-check-fault
+	$(MAKE) mbist-faults-gates MBIST_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
+
+ci-layout:
 	$(MAKE) ci-place
 	$(MAKE) ci-checks-fault
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
-	$(MAKE) reset-check reset-check-fault
-	$(MAKE) mutant-proofs mutant-proofs-fault
-	$(MAKE) mbist-faults mbist-faults-mutant
-	$(MAKE) mbist-faults-gates MBIST_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off on a clean build: every stage to GDS, the hand-off
