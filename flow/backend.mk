@@ -34,21 +34,27 @@ $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY
 	rm -f $(FLOW_STAMPS)/global_route-*
 	touch $@
 
-# detailed routing starts only without global route overflow and with enough
-# free memory and swap. at 175,000 cells the router's first pass peaked at
-# 45.1 GB and its second at 47.2 GB (route-3). the router runs alone on the
-# machine, so it takes twelve threads.
-ROUTE_MEMORY_GB ?= 56
-ROUTE_CORES ?= 12
+# detailed routing starts only from a global route without overflow, with
+# setup after its repair nearly met, and with the memory free. the router's
+# memory grows with its threads: its first pass peaked at 47.8 GB with
+# twelve threads (route-4), more than the machine's 47 GB without swap, so
+# it runs with eight and alone.
+ROUTE_MEMORY_GB ?= 40
+ROUTE_CORES ?= 8
+ROUTE_SETUP_FLOOR_PS ?= -30
 
 $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \
 	if [ "$$overflow" != "0" ]; then \
 	  echo "route: global route overflow '$$overflow', see $(FLOW_REPORTS)/5_global_route_congestion.rpt"; exit 1; \
 	fi
-	@available=$$(awk '$$1 == "MemAvailable:" || $$1 == "SwapFree:" {sum += $$2} END {print int(sum / 1048576)}' /proc/meminfo); \
+	@wns=$$(awk '$$1 == "slow" {print $$2}' $(FLOW_REPORTS)/5_global_route_timing.rpt); \
+	if ! awk -v wns="$$wns" -v floor=$(ROUTE_SETUP_FLOOR_PS) 'BEGIN {exit !(wns != "" && wns + 0 >= floor + 0)}'; then \
+	  echo "route: setup after global route '$$wns' ps at SS, below $(ROUTE_SETUP_FLOOR_PS) ps"; exit 1; \
+	fi
+	@available=$$(awk '$$1 == "MemAvailable:" {print int($$2 / 1048576)}' /proc/meminfo); \
 	if [ $$available -lt $(ROUTE_MEMORY_GB) ]; then \
-	  echo "route: $$available GB of memory and swap available, detailed routing needs $(ROUTE_MEMORY_GB) GB"; exit 1; \
+	  echo "route: $$available GB of memory available, detailed routing needs $(ROUTE_MEMORY_GB) GB"; exit 1; \
 	fi
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
 	$(BACKEND_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

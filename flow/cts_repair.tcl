@@ -187,14 +187,16 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(ISQ_SDC_FILE)
 
-# test controls from the clock root
-# scan_en and test_mode are held constant in every sign-off mode and are
-# left free here only for hold repair. their budget refers to the mean
-# arrival, about 380 ps after the root clock gates that they enable, so the
-# gating check read -277 ps, a path that no mode has (cts-8). their setup is
-# timed from the clock root instead.
-set clk_period [get_property [get_clocks clk] period]
-set_input_delay -clock clk -max [expr {0.4 * $clk_period}] [get_ports {test_mode scan_en}]
+# test controls
+# scan_en and test_mode are held constant by case analysis in every sign-off
+# mode and are left free here only so that shift paths get hold repair.
+# their budget refers to the mean arrival, about 380 ps after the root clock
+# gates that they enable, so the gating check read -277 ps and the first
+# repair after the tree spent its rounds on it (cts-8). no mode has a setup
+# path from them, so only their hold is timed once the tree is built. a
+# second input delay cannot replace the first, since the port's delay has a
+# reference pin.
+set_false_path -setup -from [get_ports {test_mode scan_en}]
 
 # setup on the built tree
 # the tree adds each path's launch and capture latencies and the derate on
@@ -206,7 +208,8 @@ estimate_parasitics -placement
 source $::env(ISQ_FLOW)/cts_vt.tcl
 slvt_setup 27.0
 slvt_rounds cts_before 4 placement
-repair_timing -setup -repair_tns 10 -max_iterations 1000 -verbose
+# after 300 moves the repair gained 7 ps more in its next 700 (close-2)
+repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
 estimate_parasitics -placement
 slvt_rounds cts_after 2 placement
 

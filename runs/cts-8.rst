@@ -67,5 +67,9 @@ budget taken from the mean arrival, while the root clock gates that they enable 
                 -277.4   slack (VIOLATED)
 
 No sign-off mode has this path, since every mode holds both ports by case analysis, but the
-repair's threshold-voltage rounds worked on it. After the tree, the flow now times these two
-ports from the clock root.
+repair's threshold-voltage rounds worked on it. A second input delay from the clock root cannot
+replace the first, because the port's delay has a reference pin: set without one, it dropped the
+minimum delay, and the hold repair of the next run (close-2, stopped) met -192.6 ps on the scan
+enables of 17,000 flip-flops. After the tree, the flow now sets the setup paths from these two
+ports false and keeps their hold, which read +14.5 ps at the worst scan enable and left the
+slice loop (-127.8 ps) as the worst setup path on the same database.
