@@ -142,11 +142,16 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(ISQ_SDC_FILE)
 
+# scan chains by clock leaf
+source $::env(ISQ_FLOW)/cts_scan_order.tcl
+
 # hold at both corners
 # setup is left as it is. paths whose setup already fails get no hold buffer.
 set cells_before [llength [$block getInsts]]
 repair_timing_helper -hold
 set ::hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set ::scan_hold_buffers [scan_input_buffers]
+puts "hold: $::hold_buffers buffers, $::scan_hold_buffers of them on scan inputs"
 
 detailed_placement
 check_placement -verbose

@@ -123,5 +123,8 @@ report_line $timing_report [format "pins failing %d slew, %d capacitance" \
 if {[info exists ::hold_buffers]} {
   report_line $timing_report "hold buffers $::hold_buffers"
 }
+if {[info exists ::scan_hold_buffers]} {
+  report_line $timing_report "hold buffers on scan inputs $::scan_hold_buffers"
+}
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $timing_report
 report_checks -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -format end >> $timing_report

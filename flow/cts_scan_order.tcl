@@ -1,0 +1,580 @@
+source $::env(ISQ_FLOW)/scan_util.tcl
+
+# driver comes from cts_repair.tcl, which sources this file after the tree is built
+set ::scan_order_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set chain_count 8
+
+proc hold_summary {} {
+  format "%d hold endpoints, worst %.1f ps" [sta::endpoint_violation_count min] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# next chain elements after a net, through buffers and inverters
+# each element comes with the pin on the net that leads to it, so that the
+# scan output's own buffer can be moved with the chain's end.
+proc chain_targets {net} {
+  set found {}
+  set queue {}
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      lappend found [list port $port $port]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend queue [list $iterm $iterm]
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry iterm first
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDF* $master]} {
+      lappend found [list flop $inst $first]
+    } elseif {$pin eq "D" && [string match DLL* $master]} {
+      lappend found [list latch $inst $first]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      foreach port [$output getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+          lappend found [list port $port $first]
+        }
+      }
+      foreach next [$output getITerms] {
+        if {[$next isInputSignal]} {
+          lappend queue [list $next $first]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# chain in shift order: head net, elements, and the pin that leads to scan_out
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set head ""
+  set elements {}
+  while {1} {
+    set targets [chain_targets $net]
+    if {[llength $targets] != 1} {
+      utl::error FLW 930 "scan: chain $chain has [llength $targets] loads on net [$net getName]"
+    }
+    lassign [lindex $targets 0] kind object entry
+    if {$kind eq "port"} {
+      if {[$object getName] ne "scan_out\[$chain\]"} {
+        utl::error FLW 931 "scan: chain $chain ends at [$object getName]"
+      }
+      return [list $head $elements $entry]
+    }
+    if {$head eq ""} {
+      set head [[$object findITerm [expr {$kind eq "flop" ? "SI" : "D"}]] getNet]
+    }
+    lappend elements $object
+    set net [output_net $object [expr {$kind eq "flop" ? "QN" : "Q"}]]
+  }
+}
+
+proc is_latch {inst} {
+  string match DLL* [[$inst getMaster] getName]
+}
+
+proc point {object} {
+  if {[string match *dbBTerm $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[string match *dbITerm $object]} {
+    set object [$object getInst]
+  }
+  return [$object getLocation]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# clock tree above a leaf net, root first, through buffers, inverters and clock gates
+proc clock_path {leaf} {
+  set nets [list $leaf]
+  set net $leaf
+  while {[llength $nets] < 64} {
+    set source [driver $net]
+    if {$source eq ""} {
+      break
+    }
+    set inputs {}
+    foreach iterm [[$source getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {ENA SE} && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+    set nets [linsert $nets 0 $net]
+  }
+  return $nets
+}
+
+# earliest and latest arrival of the clock's rising edge at a pin, in ps, by corner
+proc clock_window {pin} {
+  set window {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex $transition $side] {
+        lassign $key clock corner edge
+        if {$edge ne "rise"} {
+          continue
+        }
+        set time [sta::time_sta_ui $time]
+        if {[dict exists $window $corner]} {
+          lassign [dict get $window $corner] early late
+          set time [list [expr {min($early, $time)}] [expr {max($late, $time)}]]
+        } else {
+          set time [list $time $time]
+        }
+        dict set window $corner $time
+      }
+    }
+  }
+  return $window
+}
+
+# hold skew of a step from one leaf to another beyond what a scan path absorbs
+# the skew is the late arrival at the capturing leaf less the early one at
+# the launching leaf, with the spread at their last common net given back,
+# as the timer does. a scan path absorbs about 25 ps at the slow corner and
+# 5 ps at the fast one: clock to output less hold time, uncertainty and the
+# 10 ps repair margin.
+proc hold_excess {from to} {
+  if {$from eq $to} {
+    return 0.0
+  }
+  set common ""
+  foreach a $::scan_clock_paths($from) b $::scan_clock_paths($to) {
+    if {$a ne $b} {
+      break
+    }
+    set common $a
+  }
+  set excess 0.0
+  dict for {corner window} $::scan_windows($to) {
+    if {![dict exists $::scan_windows($from) $corner]} {
+      continue
+    }
+    set skew [expr {[lindex $window 1] - [lindex [dict get $::scan_windows($from) $corner] 0]}]
+    if {$common ne "" && [info exists ::scan_windows($common)] && [dict exists $::scan_windows($common) $corner]} {
+      lassign [dict get $::scan_windows($common) $corner] early late
+      set skew [expr {$skew - ($late - $early)}]
+    }
+    set room [expr {$corner eq "fast" ? 5.0 : 25.0}]
+    set excess [expr {max($excess, $skew - $room)}]
+  }
+  return $excess
+}
+
+# cost of a step from one point to the next
+# each ps of hold excess weighs as much as 6 um of wire, so that the path
+# steps between leaves that share most of their tree, at the price of a
+# longer chain.
+proc step_cost {from to} {
+  set cost [distance $from $to]
+  if {[lindex $from 2] ne "" && [lindex $to 2] ne ""} {
+    set cost [expr {$cost + 6.0 * $::scan_order_dbu * [hold_excess [lindex $from 2] [lindex $to 2]]}]
+  }
+  return $cost
+}
+
+# cheap path from start to end through every point
+# nearest neighbour first, then 2-opt with both ends held. the cost is not
+# symmetric, so a reversal also counts the change along the reversed steps.
+proc short_path {start end points} {
+  set nodes [concat [list $start] $points [list $end]]
+  set count [llength $points]
+  set costs {}
+  foreach from $nodes {
+    set row {}
+    foreach to $nodes {
+      lappend row [step_cost $from $to]
+    }
+    lappend costs $row
+  }
+
+  set left {}
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend left $index
+  }
+  set path {0}
+  set current 0
+  while {[llength $left]} {
+    set best ""
+    foreach index $left {
+      set cost [lindex $costs $current $index]
+      if {$best eq "" || $cost < $best} {
+        set best $cost
+        set nearest $index
+      }
+    }
+    lappend path $nearest
+    set current $nearest
+    set left [lsearch -all -inline -integer -not -exact $left $nearest]
+  }
+  lappend path [expr {$count + 1}]
+
+  for {set pass 0} {$pass < 30} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $count} {incr i} {
+      set reversal [reversal_costs $costs $path]
+      for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
+        set before [lindex $path [expr {$i - 1}]]
+        set first [lindex $path $i]
+        set last [lindex $path $j]
+        set after [lindex $path [expr {$j + 1}]]
+        set change [expr {[lindex $costs $before $last] + [lindex $costs $first $after] \
+          - [lindex $costs $before $first] - [lindex $costs $last $after] \
+          + [lindex $reversal $j] - [lindex $reversal $i]}]
+        if {$change < -1e-6} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          set reversal [reversal_costs $costs $path]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lmap index [lrange $path 1 end-1] {expr {$index - 1}}]
+}
+
+# running sum of what reversing each step would add
+proc reversal_costs {costs path} {
+  set sums {0.0}
+  set sum 0.0
+  for {set k 0} {$k < [llength $path] - 1} {incr k} {
+    set a [lindex $path $k]
+    set b [lindex $path [expr {$k + 1}]]
+    set sum [expr {$sum + [lindex $costs $b $a] - [lindex $costs $a $b]}]
+    lappend sums $sum
+  }
+  return $sums
+}
+
+# one stretch of a chain between its ends or a lockup latch
+# units are single flip-flops or synchronizer pairs, grouped by the clock
+# leaf net of their first flip-flop. the leaf that clocks the lockup latch is
+# visited last, so that the flip-flop ahead of the latch shares its clock.
+proc order_stretch {units start end last_leaf} {
+  set groups {}
+  foreach unit $units {
+    dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
+  }
+  set leaves {}
+  set points {}
+  set held ""
+  dict for {leaf members} $groups {
+    if {$leaf eq $last_leaf} {
+      set held $leaf
+      continue
+    }
+    set x 0
+    set y 0
+    foreach unit $members {
+      lassign [point [lindex $unit 0]] ux uy
+      incr x $ux
+      incr y $uy
+    }
+    lappend leaves $leaf
+    lappend points [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}] $leaf]
+  }
+  set path_end $end
+  if {$held ne ""} {
+    set path_end [list {*}[point [lindex [dict get $groups $held] 0 0]] $held]
+  }
+  set sequence {}
+  foreach index [short_path $start $path_end $points] {
+    lappend sequence [lindex $leaves $index]
+  }
+  if {$held ne ""} {
+    lappend sequence $held
+  }
+
+  # within a leaf, nearest neighbour from the previous flip-flop
+  set flops {}
+  set current $start
+  foreach leaf $sequence {
+    set members [dict get $groups $leaf]
+    while {[llength $members]} {
+      set best ""
+      for {set index 0} {$index < [llength $members]} {incr index} {
+        set length [distance $current [point [lindex $members $index 0]]]
+        if {$best eq "" || $length < $best} {
+          set best $length
+          set nearest $index
+        }
+      }
+      set unit [lindex $members $nearest]
+      set members [lreplace $members $nearest $nearest]
+      lappend flops {*}$unit
+      set current [point [lindex $unit end]]
+    }
+  }
+  return $flops
+}
+
+# steps between leaves whose skew needs hold repair
+proc hold_steps {elements} {
+  set count 0
+  set previous ""
+  foreach inst $elements {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && [hold_excess $previous $leaf] > 0} {
+      incr count
+    }
+    set previous $leaf
+  }
+  return $count
+}
+
+proc chain_length {start elements end} {
+  set length 0
+  set current $start
+  foreach inst $elements {
+    set length [expr {$length + [distance $current [point $inst]]}]
+    set current [point $inst]
+  }
+  expr {$length + [distance $current $end]}
+}
+
+# a buffer or inverter left without loads, and those ahead of it
+proc remove_unloaded_buffers {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return 0
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      return 0
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr ::scan_order_removed
+    set net $input
+  }
+}
+
+# hold buffers ahead of a scan input, alone or in a string of them
+# repair_timing names its hold buffers holdN.
+proc scan_input_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set queue [list $inst]
+    set found 0
+    while {[llength $queue] && !$found} {
+      set queue [lassign $queue buffer]
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set found 1
+        } elseif {[string match hold* [$load getName]]} {
+          lappend queue $load
+        }
+      }
+    }
+    incr count $found
+  }
+  return $count
+}
+
+puts "scan: before reorder, [hold_summary]"
+
+# chains as stitched
+set flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set chains($chain) [trace_chain $chain]
+  foreach inst [lindex $chains($chain) 1] {
+    if {![is_latch $inst]} {
+      lappend flops $inst
+    }
+  }
+}
+
+# clock windows of the leaves and the nets above them
+# a leaf's window is read at one of its flip-flops, the others at their
+# drivers. they are read before the scan inputs come off, while the timing
+# is up to date.
+set probes {}
+foreach inst $flops {
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![info exists ::scan_clock_paths($leaf)]} {
+    set ::scan_clock_paths($leaf) [clock_path $leaf]
+    dict set probes "[string map {\\ {}} [$inst getName]]/CLK" $leaf
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $probes $name]} {
+    set ::scan_windows([dict get $probes $name]) [clock_window $pin]
+  }
+}
+foreach leaf [array names ::scan_clock_paths] {
+  foreach net [lrange $::scan_clock_paths($leaf) 0 end-1] {
+    if {[info exists ::scan_windows($net)]} {
+      continue
+    }
+    set source [driver $net]
+    set pin ""
+    if {$source ne ""} {
+      set pin [sta::find_pin "[string map {\\ {}} [[$source getInst] getName]]/[[$source getMTerm] getName]"]
+    }
+    set ::scan_windows($net) [expr {$pin eq "" || $pin eq "NULL" ? {} : [clock_window $pin]}]
+  }
+  if {![info exists ::scan_windows($leaf)]} {
+    set ::scan_windows($leaf) {}
+  }
+}
+puts "scan: [array size ::scan_clock_paths] clock leaves, [array size ::scan_windows] clock nets read"
+
+# scan inputs off
+# synchronizers are found with every scan input off, as at stitching,
+# because feeds stops at the first pin of the second stage that it meets.
+set old_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach inst [lindex $chains($chain) 1] {
+    set iterm [$inst findITerm [expr {[is_latch $inst] ? "D" : "SI"}]]
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+set pairs [synchronizer_pairs $flops]
+set seconds [dict values $pairs]
+puts "scan: [llength $flops] flip-flops in $chain_count chains, [dict size $pairs] synchronizers"
+
+# new order by clock leaf
+set old_wire 0
+set new_wire 0
+set old_hold 0
+set new_hold 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign $chains($chain) head elements tail
+  set source [driver $head]
+  if {$source eq ""} {
+    set source [lindex [$head getBTerms] 0]
+  }
+  set start [point $source]
+  set end [point $tail]
+  set order {}
+  set units {}
+  set stretch_start $start
+  foreach inst [concat $elements [list ""]] {
+    if {$inst ne "" && ![is_latch $inst]} {
+      if {$inst in $seconds} {
+        continue
+      }
+      if {[dict exists $pairs $inst]} {
+        set second [dict get $pairs $inst]
+        if {[lsearch -exact $elements $second] != [lsearch -exact $elements $inst] + 1} {
+          utl::error FLW 932 "scan: synchronizer [$inst getName] is not followed by [$second getName] in chain $chain"
+        }
+        lappend units [list $inst $second]
+      } else {
+        lappend units [list $inst]
+      }
+      continue
+    }
+    if {$inst eq ""} {
+      lappend order {*}[order_stretch $units $stretch_start $end ""]
+      break
+    }
+    lappend order {*}[order_stretch $units $stretch_start [point $inst] [[$inst findITerm CLK] getNet]] $inst
+    set stretch_start [point $inst]
+    set units {}
+  }
+  if {[lsort $order] ne [lsort $elements]} {
+    utl::error FLW 933 "scan: chain $chain lost or gained elements in the reorder"
+  }
+  incr old_wire [chain_length $start $elements $end]
+  incr new_wire [chain_length $start $order $end]
+  incr old_hold [hold_steps $elements]
+  incr new_hold [hold_steps $order]
+  set chains($chain) [list $head $order $tail]
+}
+
+# chains joined again in the new order
+# buffers that fed only a scan input are removed.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign $chains($chain) previous order tail
+  foreach inst $order {
+    if {[is_latch $inst]} {
+      [$inst findITerm D] connect $previous
+      set previous [output_net $inst Q]
+    } else {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+  }
+  if {[$tail getNet] ne $previous} {
+    lappend old_nets [[$tail getNet] getName]
+    $tail disconnect
+    $tail connect $previous
+  }
+}
+set ::scan_order_removed 0
+foreach name [lsort -unique $old_nets] {
+  remove_unloaded_buffers $name
+}
+
+# check the new chains
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [trace_chain $chain] head elements
+  if {$elements ne [lindex $chains($chain) 1]} {
+    utl::error FLW 934 "scan: chain $chain does not follow its new order"
+  }
+  set last [lindex $elements end]
+  if {[dict exists $pairs $last]} {
+    utl::error FLW 935 "scan: chain $chain ends on synchronizer [$last getName]"
+  }
+  set leaves {}
+  set runs 0
+  set previous ""
+  foreach inst $elements {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous} {
+      incr runs
+      set previous $leaf
+    }
+    dict set leaves $leaf 1
+  }
+  puts "scan: chain $chain has [llength $elements] elements on [dict size $leaves] clock leaves in $runs runs, ends at [$last getName]"
+}
+puts "scan: $old_hold steps with hold skew to repair before reorder, $new_hold after"
+puts [format "scan: chain wire %.0f um before reorder, %.0f um after, %d buffers removed" \
+  [expr {double($old_wire) / $::scan_order_dbu}] [expr {double($new_wire) / $::scan_order_dbu}] $::scan_order_removed]
+
+estimate_parasitics -placement
+puts "scan: after reorder, [hold_summary]"
