@@ -61,12 +61,14 @@ $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
 	touch $@
 
 # functional-mode timing of any stage's database, read beside the flow's own
-# reports, which use the flow's constraints with the scan enables free
+# reports, which use the flow's constraints with the scan enables free. the
+# shift mode is timed with FUNC_SDC=constraints/isq_shift.sdc.
 FUNC_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
 FUNC_OUT ?= build/func-timing
+FUNC_SDC ?= constraints/isq_func.sdc
 
 .PHONY: func-timing
 func-timing:
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/func_timing.tcl RUN_LOG_NAME_STEM=func_timing \
-	  FUNC_ODB=$(abspath $(FUNC_ODB)) FUNC_OUT=$(abspath $(FUNC_OUT))
+	  FUNC_ODB=$(abspath $(FUNC_ODB)) FUNC_OUT=$(abspath $(FUNC_OUT)) FUNC_SDC=$(FUNC_SDC)
 	cat $(FUNC_OUT)/summary.txt

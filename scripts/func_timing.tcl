@@ -1,6 +1,7 @@
 # functional-mode timing of a flow database, on global route parasitics when
 # the database has a global route and on placement estimates otherwise.
 # run through the flow: make func-timing FUNC_ODB=... FUNC_OUT=...
+# FUNC_SDC=constraints/isq_shift.sdc times the shift mode instead.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(FUNC_ODB)
@@ -10,7 +11,8 @@ source $::env(LAYER_PARASITICS_FILE)
 # follow the tree's mean arrival
 set tree [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 set ::clock_tree_built $tree
-read_sdc constraints/isq_func.sdc
+read_sdc $::env(FUNC_SDC)
+set mode [regsub {^isq_(.*)\.sdc$} [file tail $::env(FUNC_SDC)] {\1}]
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
@@ -31,7 +33,7 @@ proc ps {seconds} {
 }
 
 # slack by corner
-puts $summary "functional mode, $parasitics parasitics, [expr {$tree ? {propagated} : {ideal}}] clocks, [file tail $::env(FUNC_ODB)]"
+puts $summary "$mode mode, $parasitics parasitics, [expr {$tree ? {propagated} : {ideal}}] clocks, [file tail $::env(FUNC_ODB)]"
 puts $summary [format "%-6s %10s %12s %10s %12s" corner "setup wns" "setup tns" "hold wns" "hold tns"]
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
