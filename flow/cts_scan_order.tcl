@@ -10,49 +10,53 @@ proc hold_summary {} {
 }
 
 # next chain elements after a net, through buffers and inverters
-# each element comes with the pin on the net that leads to it, so that the
-# scan output's own buffer can be moved with the chain's end.
 proc chain_targets {net} {
   set found {}
-  set queue {}
-  foreach port [$net getBTerms] {
-    if {[string match scan_out* [$port getName]]} {
-      lappend found [list port $port $port]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach port [$net getBTerms] {
+      if {[string match scan_out* [$port getName]]} {
+        lappend found [list port $port]
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend queue [list $iterm $iterm]
-    }
-  }
-  while {[llength $queue]} {
-    set queue [lassign $queue entry]
-    lassign $entry iterm first
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" && [string match SDF* $master]} {
-      lappend found [list flop $inst $first]
-    } elseif {$pin eq "D" && [string match DLL* $master]} {
-      lappend found [list latch $inst $first]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      foreach port [$output getBTerms] {
-        if {[string match scan_out* [$port getName]]} {
-          lappend found [list port $port $first]
-        }
-      }
-      foreach next [$output getITerms] {
-        if {[$next isInputSignal]} {
-          lappend queue [list $next $first]
-        }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDF* $master]} {
+        lappend found [list flop $inst]
+      } elseif {$pin eq "D" && [string match DLL* $master]} {
+        lappend found [list latch $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
   }
   return $found
+}
+
+# first pin of the buffers that serve a scan output alone
+# the chain's end is moved by this pin. buffers further up also drive
+# functional loads, so they stay on the old end.
+proc scan_out_entry {port} {
+  set entry $port
+  set net [$port getNet]
+  while {1} {
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    set source [driver $net]
+    if {$sinks != 1 || $source eq "" || ![regexp {^(BUF|INV|HB)} [[[$source getInst] getMaster] getName]]} {
+      return $entry
+    }
+    set entry [[$source getInst] findITerm A]
+    set net [$entry getNet]
+  }
 }
 
 # chain in shift order: head net, elements, and the pin that leads to scan_out
@@ -66,12 +70,12 @@ proc trace_chain {chain} {
     if {[llength $targets] != 1} {
       utl::error FLW 930 "scan: chain $chain has [llength $targets] loads on net [$net getName]"
     }
-    lassign [lindex $targets 0] kind object entry
+    lassign [lindex $targets 0] kind object
     if {$kind eq "port"} {
       if {[$object getName] ne "scan_out\[$chain\]"} {
         utl::error FLW 931 "scan: chain $chain ends at [$object getName]"
       }
-      return [list $head $elements $entry]
+      return [list $head $elements [scan_out_entry $object]]
     }
     if {$head eq ""} {
       set head [[$object findITerm [expr {$kind eq "flop" ? "SI" : "D"}]] getNet]
@@ -149,6 +153,18 @@ proc clock_window {pin} {
   return $window
 }
 
+# number of clock nets two leaves share from the root
+proc shared_depth {from to} {
+  set depth 0
+  foreach a $::scan_clock_paths($from) b $::scan_clock_paths($to) {
+    if {$a ne $b} {
+      break
+    }
+    incr depth
+  }
+  return $depth
+}
+
 # hold skew of a step from one leaf to another beyond what a scan path absorbs
 # the skew is the late arrival at the capturing leaf less the early one at
 # the launching leaf, with the spread at their last common net given back,
@@ -159,13 +175,7 @@ proc hold_excess {from to} {
   if {$from eq $to} {
     return 0.0
   }
-  set common ""
-  foreach a $::scan_clock_paths($from) b $::scan_clock_paths($to) {
-    if {$a ne $b} {
-      break
-    }
-    set common $a
-  }
+  set common [lindex $::scan_clock_paths($from) [shared_depth $from $to]-1]
   set excess 0.0
   dict for {corner window} $::scan_windows($to) {
     if {![dict exists $::scan_windows($from) $corner]} {
@@ -271,19 +281,29 @@ proc reversal_costs {costs path} {
 
 # one stretch of a chain between its ends or a lockup latch
 # units are single flip-flops or synchronizer pairs, grouped by the clock
-# leaf net of their first flip-flop. the leaf that clocks the lockup latch is
-# visited last, so that the flip-flop ahead of the latch shares its clock.
-proc order_stretch {units start end last_leaf} {
+# leaf net of their first flip-flop. ahead of a lockup latch, the leaf that
+# clocks the latch is visited last, or else the leaf that shares the most of
+# its tree, so that the flip-flop ahead of the latch keeps its clock branch.
+proc order_stretch {units start end latch_leaf} {
   set groups {}
   foreach unit $units {
     dict lappend groups [[[lindex $unit 0] findITerm CLK] getNet] $unit
   }
+  set held ""
+  if {$latch_leaf ne ""} {
+    foreach leaf [dict keys $groups] {
+      set rank [list [shared_depth $leaf $latch_leaf] [distance [point [lindex [dict get $groups $leaf] 0 0]] $end]]
+      if {$held eq "" || [lindex $rank 0] > [lindex $best 0] ||
+          ([lindex $rank 0] == [lindex $best 0] && [lindex $rank 1] < [lindex $best 1])} {
+        set held $leaf
+        set best $rank
+      }
+    }
+  }
   set leaves {}
   set points {}
-  set held ""
   dict for {leaf members} $groups {
-    if {$leaf eq $last_leaf} {
-      set held $leaf
+    if {$leaf eq $held} {
       continue
     }
     set x 0
@@ -425,15 +445,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # clock windows of the leaves and the nets above them
-# a leaf's window is read at one of its flip-flops, the others at their
+# a leaf's window is read at one of its registers, the others at their
 # drivers. they are read before the scan inputs come off, while the timing
 # is up to date.
 set probes {}
-foreach inst $flops {
-  set leaf [[$inst findITerm CLK] getNet]
-  if {![info exists ::scan_clock_paths($leaf)]} {
-    set ::scan_clock_paths($leaf) [clock_path $leaf]
-    dict set probes "[string map {\\ {}} [$inst getName]]/CLK" $leaf
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach inst [lindex $chains($chain) 1] {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![info exists ::scan_clock_paths($leaf)]} {
+      set ::scan_clock_paths($leaf) [clock_path $leaf]
+      dict set probes "[string map {\\ {}} [$inst getName]]/CLK" $leaf
+    }
   }
 }
 foreach pin [all_registers -clock_pins] {
@@ -571,6 +593,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     dict set leaves $leaf 1
   }
   puts "scan: chain $chain has [llength $elements] elements on [dict size $leaves] clock leaves in $runs runs, ends at [$last getName]"
+  foreach inst $elements {
+    if {[is_latch $inst]} {
+      puts "scan: chain $chain enters [$inst getName] on [[[$inst findITerm CLK] getNet] getName] from [$previous_inst getName] on [[[$previous_inst findITerm CLK] getNet] getName]"
+    }
+    set previous_inst $inst
+  }
 }
 puts "scan: $old_hold steps with hold skew to repair before reorder, $new_hold after"
 puts [format "scan: chain wire %.0f um before reorder, %.0f um after, %d buffers removed" \
