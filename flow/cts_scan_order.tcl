@@ -375,6 +375,34 @@ proc chain_length {start elements end} {
   expr {$length + [distance $current $end]}
 }
 
+# net that feeds the next scan input from a flip-flop
+# a flip-flop output with little setup slack feeds it from a buffer that
+# placement repair put on its less critical loads, or else from a buffer of
+# its own beside the flip-flop, so that the chain's wire stays off the
+# critical path.
+proc scan_source {inst} {
+  set net [output_net $inst QN]
+  if {![dict exists $::scan_critical $inst]} {
+    return $net
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match place* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+      incr ::scan_shared
+      return [[$load findITerm Y] getNet]
+    }
+  }
+  set block [ord::get_db_block]
+  set name scan_buffer_[incr ::scan_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$buffer findITerm A] connect $net
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # a buffer or inverter left without loads, and those ahead of it
 proc remove_unloaded_buffers {name} {
   set block [ord::get_db_block]
@@ -482,6 +510,24 @@ foreach leaf [array names ::scan_clock_paths] {
 }
 puts "scan: [array size ::scan_clock_paths] clock leaves, [array size ::scan_windows] clock nets read"
 
+# flip-flop outputs with under 50 ps of setup slack
+# placement repair had kept the scan load off many of them, and a trial
+# without these buffers lost 35 ps of functional setup on the slice loop.
+set outputs {}
+foreach inst $flops {
+  dict set outputs "[string map {\\ {}} [$inst getName]]/QN" $inst
+}
+set ::scan_critical {}
+foreach pin [get_pins -hierarchical */QN] {
+  set name [get_full_name $pin]
+  if {[dict exists $outputs $name]} {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < 50.0} {
+      dict set ::scan_critical [dict get $outputs $name] 1
+    }
+  }
+}
+
 # scan inputs off
 # synchronizers are found with every scan input off, as at stitching,
 # because feeds stops at the first pin of the second stage that it meets.
@@ -549,6 +595,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # chains joined again in the new order
 # buffers that fed only a scan input are removed.
+set ::scan_buffers 0
+set ::scan_shared 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign $chains($chain) previous order tail
   foreach inst $order {
@@ -557,7 +605,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set previous [output_net $inst Q]
     } else {
       [$inst findITerm SI] connect $previous
-      set previous [output_net $inst QN]
+      set previous [scan_source $inst]
     }
   }
   if {[$tail getNet] ne $previous} {
@@ -603,6 +651,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "scan: $old_hold steps with hold skew to repair before reorder, $new_hold after"
 puts [format "scan: chain wire %.0f um before reorder, %.0f um after, %d buffers removed" \
   [expr {double($old_wire) / $::scan_order_dbu}] [expr {double($new_wire) / $::scan_order_dbu}] $::scan_order_removed]
+puts "scan: [dict size $::scan_critical] outputs under 50 ps of setup slack, $::scan_shared fed from a repair buffer, $::scan_buffers from a buffer added"
 
 estimate_parasitics -placement
 puts "scan: after reorder, [hold_summary]"
