@@ -392,15 +392,39 @@ proc scan_source {inst} {
       return [[$load findITerm Y] getNet]
     }
   }
+  incr ::scan_buffers
+  return [scan_buffer $net [$inst getLocation]]
+}
+
+proc scan_buffer {net location} {
   set block [ord::get_db_block]
-  set name scan_buffer_[incr ::scan_buffers]
+  set name scan_buffer_[incr ::scan_buffer_count]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
   [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_Y]
   [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}[$inst getLocation]
+  $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   return $output
+}
+
+# repeaters on a long step
+# a flip-flop output drives one fold, and steps of 110 um and more broke the
+# 320 ps slew limit, so a step gets a buffer every 50 um along its line.
+proc scan_feed {net from to} {
+  if {$from eq ""} {
+    return $net
+  }
+  lassign [point $from] from_x from_y
+  lassign [point $to] to_x to_y
+  set count [expr {[distance [list $from_x $from_y] [list $to_x $to_y]] / (50 * $::scan_order_dbu)}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $index / ($count + 1)}]
+    set net [scan_buffer $net [list $x $y]]
+    incr ::scan_repeaters
+  }
+  return $net
 }
 
 # a buffer or inverter left without loads, and those ahead of it
@@ -597,9 +621,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # buffers that fed only a scan input are removed.
 set ::scan_buffers 0
 set ::scan_shared 0
+set ::scan_repeaters 0
+set ::scan_buffer_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign $chains($chain) previous order tail
+  set previous_inst ""
   foreach inst $order {
+    set previous [scan_feed $previous $previous_inst $inst]
     if {[is_latch $inst]} {
       [$inst findITerm D] connect $previous
       set previous [output_net $inst Q]
@@ -607,11 +635,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$inst findITerm SI] connect $previous
       set previous [scan_source $inst]
     }
+    set previous_inst $inst
   }
   if {[$tail getNet] ne $previous} {
     lappend old_nets [[$tail getNet] getName]
     $tail disconnect
-    $tail connect $previous
+    $tail connect [scan_feed $previous $previous_inst $tail]
   }
 }
 set ::scan_order_removed 0
@@ -652,6 +681,7 @@ puts "scan: $old_hold steps with hold skew to repair before reorder, $new_hold a
 puts [format "scan: chain wire %.0f um before reorder, %.0f um after, %d buffers removed" \
   [expr {double($old_wire) / $::scan_order_dbu}] [expr {double($new_wire) / $::scan_order_dbu}] $::scan_order_removed]
 puts "scan: [dict size $::scan_critical] outputs under 50 ps of setup slack, $::scan_shared fed from a repair buffer, $::scan_buffers from a buffer added"
+puts "scan: $::scan_repeaters repeaters on steps over 50 um"
 
 estimate_parasitics -placement
 puts "scan: after reorder, [hold_summary]"
