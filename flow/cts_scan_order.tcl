@@ -647,6 +647,7 @@ set ::scan_order_removed 0
 foreach name [lsort -unique $old_nets] {
   remove_unloaded_buffers $name
 }
+global_connect
 
 # check the new chains
 for {set chain 0} {$chain < $chain_count} {incr chain} {
