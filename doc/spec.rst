@@ -625,10 +625,12 @@ Test
    * - Scan
      - Eight chains, balanced within one flip-flop, stitched by placement in an OpenDB script
        after global placement. The ``cfg_clk`` flip-flops close one chain behind a lockup latch.
-       The TAP flip-flops (on ``jtag_tck``, with the negative-edge ``jtag_tdo`` register), the
-       reset synchronizers and the free gate's enable register are not scanned, and no chain ends
-       on the first stage of a synchronizer. ``scan_en`` drives the test enable of both clock
-       gates, and ``test_mode`` forces them open.
+       Once the clock tree is built, each chain is reordered before hold repair so that the
+       flip-flops of one clock leaf follow each other, with the chain's flip-flops, ports and
+       latch kept. The TAP flip-flops (on ``jtag_tck``, with the negative-edge ``jtag_tdo``
+       register), the reset synchronizers and the free gate's enable register are not scanned,
+       and no chain ends on the first stage of a synchronizer. ``scan_en`` drives the test enable
+       of both clock gates, and ``test_mode`` forces them open.
    * - TAP
      - IEEE 1149.1 with IDCODE, BYPASS, MBIST start and MBIST status, on ``jtag_tck``.
    * - MBIST
