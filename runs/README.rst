@@ -701,3 +701,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - not read
      - ``grid-1.rst``
+   * - cts-7
+     - clock tree on place-13 with the scan chains reordered by clock leaf before hold repair (590c48e); 410 hold buffers against cts-6's 3,095; functional mode after the tree (placement parasitics)
+     - -100.2
+     - -39.0
+     - +25.9 SS, +6.2 FF
+     - n/a
+     - not routed
+     - not read
+     - not read
+     - ``cts-7.rst``
