@@ -213,11 +213,19 @@ repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
 estimate_parasitics -placement
 slvt_rounds cts_after 2 placement
 
+# scan chains by clock leaf
+# after the setup repair. with an earlier version of the reorder ahead of
+# it, repair_design crashed (close-3, first start).
+source $::env(ISQ_FLOW)/cts_scan_order.tcl
+estimate_parasitics -placement
+
 # hold at both corners
 # paths whose setup still fails get no hold buffer.
 set cells_before [llength [$block getInsts]]
 repair_timing_helper -hold
 set ::hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+set ::scan_hold_buffers [scan_input_buffers]
+puts "hold: $::hold_buffers buffers, $::scan_hold_buffers of them on scan inputs"
 
 detailed_placement
 check_placement -verbose
