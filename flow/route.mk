@@ -1,7 +1,13 @@
 # global route
 # congestion does not stop the router, so that overflow and its places are
 # reported. detailed routing then refuses to start.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the worst tenth of the nets by slack are routed first, and the layer
+# assignment weighs resistance. with the stock settings setup lost 134 ps
+# between the tree stage and the start of the repair after global route,
+# with these 15 ps (close-3 against close-4).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -critical_nets_percentage 10
+export ENABLE_RESISTANCE_AWARE = 1
 
 # the stock repair after global route is replaced by the hook below.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -12,7 +18,11 @@ export POST_GLOBAL_ROUTE_TCL = $(ISQ_FLOW)/route_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(ISQ_FLOW)/route_drc.tcl
 
 # detailed route
-# each antenna repair round reruns the router, so antennas are left to the
-# sign-off's check. the router runs its passes until no violation is left,
-# the stock limit of 64.
+# each antenna repair round reruns the router, which takes over an hour a pass
+# at this size, so antennas are left to the sign-off's check. the first full
+# pass stops after the router's first pass so that the routed database exists
+# within a session, with its markers counted by the routing check. the
+# router counts its passes from 0: an end iteration of 1 ran two passes,
+# 55 and over 70 minutes at twelve threads (route-4).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION ?= 0
