@@ -18,20 +18,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 
 # setup
-# repair_timing runs straight after a fresh estimate, as in the stock flow.
-# with the threshold-voltage rounds ahead of it, it stopped at once with
-# EST-0104 (inconsistent parasitics state, close-3), so the rounds follow
-# it here, inside an incremental global route.
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
-global_route -start_incremental
-source $::env(ISQ_FLOW)/cts_vt.tcl
-slvt_setup 27.0
-if {[catch {slvt_rounds grt 4 global_routing} message]} {
-  puts "route_repair: threshold-voltage rounds stopped: $message"
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-estimate_parasitics -global_routing
 
 # hold
 set cells_before [llength [$block getInsts]]
@@ -42,6 +30,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+
+# threshold-voltage rounds
+# last, since any repair_timing after them stopped with EST-0104
+# (inconsistent parasitics state): the setup repair when they ran ahead of
+# it, the hold repair when they ran between (close-3). the swaps keep every
+# footprint, so no cell moves and the routes stand.
+source $::env(ISQ_FLOW)/cts_vt.tcl
+slvt_setup 27.0
+slvt_rounds grt 4 global_routing
 
 # the guides were written before this hook
 write_guides $::env(RESULTS_DIR)/route.guide
