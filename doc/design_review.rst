@@ -179,9 +179,9 @@ Findings on the plan
        to +21.3 ps of their mean at SS and -8.9 to +14.7 ps at FF (limit 55.6 ps), and hold is met
        after global route (+19.8 ps at SS, +7.0 ps at FF). The sign-off's clocks check passed in
        whole-2, whose one hold miss is 0.4 ps at FF on an MBIST address into a macro. Open for
-       setup: the free-running branch arrives about 70 ps after the main branch at the row copies
-       that start most failing paths (cts-6). A tree that balances the branches there would settle
-       it.
+       setup: the two branches agree in their mean arrival within 7 ps (cts-8), but a path from
+       the free-running branch to the main branch pays about 40 ps of derate on the clock paths
+       they do not share, which the timing budget now carries (see R2).
    * - B2
      - serious
      - After a flush cancels a producer, its stamp still looks due, so the gate never closes and
@@ -363,3 +363,97 @@ Findings from the implementation runs
      - The sign-off's gate-level simulation of every bench run from three random starts and from
        all ones. It failed every run in gs-1, passed on the synthesized netlist with the fix from
        all four starts (gs-3), and passed on the synthesized and the routed netlist in whole-2.
+
+Findings from the closure records
+---------------------------------
+
+These findings were read from the committed records of the first full pass (place-13, cts-6,
+route-4, whole-2), before any closure run. Each row names the run that settles it or says open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - No setup repair after the tree or after global route, and no slew repair after global route,
+       so every later stage kept the placement's sizing: cts-6 lost 52 ps to the tree and 280 ps to
+       global route, and whole-2 read 332 pins over the slew limit.
+     - Setup is repaired after the tree on propagated clocks, with the port budgets read against
+       the tree, and slew, setup and hold after global route on its parasitics (``flow/cts_repair.tcl``,
+       ``flow/route_repair.tcl``).
+     - close-3 and close-4: the tree stage takes the loop from -118.6 to -98.4 ps, and global
+       route and its repair end at -115.2 ps (from -232.2 ps with the stock global route settings).
+       Open: the loop is not met.
+   * - R2
+     - serious
+     - 558 of 649 failing paths after the tree launch on the free-running branch and capture on
+       the main branch (cts-6).
+     - The branches agree in their means within 7 ps, and the loss is the 5% derate on about 400 ps
+       of unshared clock path at each end (cts-8). The row copies must follow the free-running
+       counter, so they stay on that branch. The skew budget and the 40 ps of derate between the
+       branches are in the Cataract-ISQ design specification, Timing budget. Larger clusters cut
+       the buffers from 1,879 to 704 but not the insertion delay (cts-8).
+     - Open. A pair of clock gates per region below a common tree would cut the unshared path,
+       and no run has tried it.
+   * - R3
+     - moderate
+     - Hold repair after the tree added 3,095 buffers, and 9,757 of the 12,224 at a 20 ps margin
+       went to scan inputs (cts-2), because chains stitched at placement cross far-apart clock
+       leaves.
+     - The chains are reordered by clock leaf after the tree and before its hold repair
+       (``flow/cts_scan_order.tcl``).
+     - cts-7: 410 hold buffers against 3,095, 220 of them on scan inputs, and scan shift passes;
+       close-3: 543 and 245 on grid-1's placement.
+   * - R4
+     - serious
+     - The core M5 straps at 5.4 um and their via stacks formed columns of horizontal congestion
+       over the booking area that cost the loop up to 280 ps (cts-6), while the drop stood at
+       1.46% and 1.48% against 2.4% (whole-2).
+     - Core straps at 10.8 um (grid-1: congested edges 302 to 33), with the leaf buffers that clock
+       the macros placed on a strap, which read 3.2% beside the macros (grid-2). The margin is in
+       the Cataract-ISQ design specification, Power grid.
+     - grid-2: 2.35% and 2.11% at 1.25 times the power on the same cells and activity.
+       close-3: 2.36% and 2.11% on cells and 1.96% and 2.03% on macro pins with the tree stage's
+       own buffer placement. The sign-off's figure on this grid waits for a final database.
+   * - R5
+     - moderate
+     - ``PLACE_DENSITY`` was chosen by the placement's WNS alone, and three quarters of the
+       router's markers are M2 and M3 pin access (route-4).
+     - A picture of the registers by unit (``make unit-image``) shows both slices in the west
+       half, against the plan's west and east halves, and the north-east corner empty (units-1).
+     - Open. Density, padding and region guides have not been judged at global route or at the
+       router's first pass.
+   * - R6
+     - serious
+     - Detailed routing never finished: its first pass took 47.8 GB at twelve threads with swap.
+     - ``make route`` runs the router's passes to the end at eight threads, and starts only with no
+       overflow, setup at SS of -30 ps or better after global route, and 40 GB free.
+     - Open. No route has met the setup floor, so the router has not run since route-4.
+   * - R7
+     - moderate
+     - SLVT stood at 15.05% against a 32% limit while the loop missed.
+     - A threshold-voltage plan in the Cataract-ISQ design specification, Timing budget: SLVT
+       rounds at placement, after the tree and after global route, up to 27% of cells, five points
+       kept for later repair and ECO.
+     - close-4: 17.8% of cells after global route. Open: the loop still misses with SLVT on it.
+   * - R8
+     - serious
+     - Every memory-test run used fault-free macro models, so no run showed MBIST finding and
+       locating a fault, and mutant 9 (row order) survived.
+     - The macro model takes a stuck cell and a coupling fault by plusarg, and the bench's
+       ``+test=mbist_fault`` run expects exactly the faulty macros in the fail map through the TAP.
+       Cataract-ISQ design specification, Test.
+     - mutants-8: mutant 9 killed, the fault cases pass on the RTL, on the synthesized netlist and
+       on route-4's final netlist (gs-4), and fail as required without their faults.
+   * - R9
+     - serious
+     - The booking buffer's queue head and the slice loop both bind (-48.0 and -45.4 ps in
+       place-13), and one placement moves the loop by about 35 ps.
+     - Loop changes are judged by the loop's paths and TNS at global route after repair.
+     - Open. No loop RTL change was made in the closure runs so far.

@@ -751,3 +751,53 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - not read
      - ``cts-7.rst``
+   * - grid-2
+     - IR maps of grid-1's tree database with the core M5 straps at 5.4, 7.2, 8.1 and 10.8 um, and at 10.8 um with the macro clock buffers on a strap (2.35% and 2.11% at 1.25 times the power)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grid-2.rst``
+   * - cts-8
+     - tree trials on grid-1's placement (stock, clusters of 30 within 60 um, with BUFx16f and BUFx24), each branch's arrival at every register, no repair
+     - -127.8 (stock), -161.6, -167.0
+     - -56.4, -76.0, -78.9
+     - -43.5, -69.3, -70.3 before repair
+     - n/a
+     - not routed
+     - not read
+     - not read
+     - ``cts-8.rst``
+   * - units-1
+     - picture of the registers by unit on grid-1's placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``units-1.rst``
+   * - close-3
+     - closure flow on grid-1's placement: setup repair after the tree, scan reorder, 543 hold buffers; global route with stock settings stopped in its hold repair (EST-0104); IR map of the tree database
+     - -98.4 after the tree (functional), -129.1 after global route and repair (flow constraints)
+     - -40.9 after the tree
+     - +26.6 SS, +9.4 FF after the tree
+     - 0
+     - not routed
+     - about 185,000
+     - not read
+     - ``close-3.rst``
+   * - close-4
+     - close-3's tree with global route routing the worst tenth of nets first and weighing layer resistance; stopped in its hold repair (EST-0104)
+     - -112.9 at the start of the repair, -115.2 after it and the SLVT rounds (flow constraints)
+     - -64.6
+     - not read
+     - 0
+     - not routed
+     - 185,083
+     - not read
+     - ``close-3.rst``
