@@ -387,8 +387,9 @@ route-4, whole-2), before any closure run. Each row names the run that settles i
      - Setup is repaired after the tree on propagated clocks, with the port budgets read against
        the tree, and slew, setup and hold after global route on its parasitics (``flow/cts_repair.tcl``,
        ``flow/route_repair.tcl``).
-     - close-3 and close-4: the tree stage takes the loop from -118.6 to -98.4 ps, and global
-       route and its repair end at -115.2 ps (from -232.2 ps with the stock global route settings).
+     - close-3 to close-5: the tree stage takes the loop from -118.6 to -98.4 ps, and global route
+       and its repair end at -114.6 ps (close-5), against -232.2 ps before repair with the stock
+       global route settings (close-3).
        Open: the loop is not met.
    * - R2
      - serious
@@ -434,7 +435,8 @@ route-4, whole-2), before any closure run. Each row names the run that settles i
      - Detailed routing never finished: its first pass took 47.8 GB at twelve threads with swap.
      - ``make route`` runs the router's passes to the end at eight threads, and starts only with no
        overflow, setup at SS of -30 ps or better after global route, and 40 GB free.
-     - Open. No route has met the setup floor, so the router has not run since route-4.
+     - Open. No route has met the setup floor, so the router has not run since route-4; on close-5
+       ``make route`` refused at -114.6 ps, as it should.
    * - R7
      - moderate
      - SLVT stood at 15.05% against a 32% limit while the loop missed.

@@ -801,3 +801,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 185,083
      - not read
      - ``close-3.rst``
+   * - close-5
+     - close-4 with the threshold-voltage rounds last after global route; complete, ``make route`` refuses at the setup floor
+     - -114.6 (flow constraints, after global route and repair)
+     - -40.4
+     - +23.8 SS, +8.0 FF
+     - 0
+     - not routed
+     - 185,115
+     - not read
+     - ``close-3.rst``

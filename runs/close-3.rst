@@ -18,6 +18,7 @@ were needed, and the record keeps each one, since each found a fault of the flow
   threshold-voltage rounds, the setup repair the first time and the hold repair the second.
 - close-4: close-3's tree database, global route with ``-critical_nets_percentage 10`` and
   ``-resistance_aware``, otherwise as close-3's second global route, which it repeats.
+- close-5: as close-4, with the threshold-voltage rounds moved after the hold repair.
 
 Tree stage (close-3)
 --------------------
@@ -82,7 +83,22 @@ critical-net order, but that was not checked.
 close-5
 -------
 
-CLOSE5
+close-5 repeats close-4 from the same tree database with the committed order of the repair after
+global route: ``repair_design``, the setup repair, the hold repair, and the threshold-voltage
+rounds last. It ran through (global route stage 51 min 21 s, 8.5 GB), and ``make route`` then
+refused, as it should::
+
+    corner  setup wns    setup tns   hold wns     hold tns
+    slow       -114.6     -40390.1       23.8          0.0
+    fast        223.2          0.0        8.0          0.0
+    endpoints failing 590 setup, 0 hold
+    pins failing 5 slew, 0 capacitance
+
+    route: setup after global route '-114.6' ps at SS, below -30 ps
+
+The setup repair ended at -124.0 ps as in close-4, the hold repair added 32 buffers, and the
+rounds moved 648 cells and more to SLVT (17.6% after the first round). Five pins stay over the
+slew limit.
 
 IR map
 ------
@@ -106,7 +122,6 @@ clock buffers now placed on a strap by the tree stage itself.
 Not run or not checked
 ----------------------
 
-Detailed routing: no global route met the -30 ps floor of ``make route``. The sign-off's own IR
-figure was not read on this grid, since it needs a final database. Hold after global route was not read, since both
-global routes of close-3 and close-4 stopped before writing their database. The scan shift
+Detailed routing: no global route met the -30 ps floor of ``make route`` (close-5: -114.6 ps). The sign-off's own IR
+figure was not read on this grid, since it needs a final database. Hold after global route was read on close-5 only. The scan shift
 simulation was not run on these databases (cts-7 ran it on its own).
