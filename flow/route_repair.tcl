@@ -18,8 +18,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 
 # setup
+# one pin swap took the worst slack from -86.0 to -193.7 ps and one cloned
+# gate from -149.1 to -207.6 ps, on nets whose global routes the repair
+# updates in place, and the repair ended at -125.9 ps (close-5). neither
+# move is used here.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 10 -max_iterations 300 -verbose
+repair_timing -setup -repair_tns 10 -max_iterations 300 -skip_pin_swap -skip_gate_cloning -verbose
 
 # hold
 set cells_before [llength [$block getInsts]]
