@@ -8,9 +8,11 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/isq/base
 # stage keys
 FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/backend_config.mk $(sort $(wildcard flow/cts.mk flow/cts_*.tcl))
 FLOW_ROUTE_INPUTS = $(FLOW_CTS_INPUTS) $(sort $(wildcard flow/route.mk flow/route_*.tcl))
-FLOW_FINISH_INPUTS = $(FLOW_ROUTE_INPUTS) $(sort $(wildcard flow/finish.mk flow/finish_*.tcl))
+FLOW_DROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) $(sort $(wildcard flow/droute.mk flow/droute_*.tcl))
+FLOW_FINISH_INPUTS = $(FLOW_DROUTE_INPUTS) $(sort $(wildcard flow/finish.mk flow/finish_*.tcl))
 FLOW_CTS_KEY := $(call flow_key,$(FLOW_CTS_INPUTS))
 FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_ROUTE_INPUTS))
+FLOW_DROUTE_KEY := $(call flow_key,$(FLOW_DROUTE_INPUTS))
 FLOW_FINISH_KEY := $(call flow_key,$(FLOW_FINISH_INPUTS))
 
 .PHONY: cts global-route route finish
@@ -19,7 +21,7 @@ cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
 
 global-route: $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 
-route: $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+route: $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY)
 
 finish: $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY)
 
@@ -43,7 +45,7 @@ ROUTE_MEMORY_GB ?= 40
 ROUTE_CORES ?= 8
 ROUTE_SETUP_FLOOR_PS ?= -30
 
-$(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
+$(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \
 	if [ "$$overflow" != "0" ]; then \
 	  echo "route: global route overflow '$$overflow', see $(FLOW_REPORTS)/5_global_route_congestion.rpt"; exit 1; \
@@ -61,7 +63,7 @@ $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE
 	rm -f $(FLOW_STAMPS)/route-*
 	touch $@
 
-$(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): $(FLOW_STAMPS)/route-$(FLOW_ROUTE_KEY)
+$(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY)
 	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	rm -f $(FLOW_STAMPS)/finish-*
 	touch $@

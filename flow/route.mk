@@ -15,14 +15,3 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # hooks
 export PRE_GLOBAL_ROUTE_TCL = $(ISQ_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ISQ_FLOW)/route_repair.tcl
-export POST_DETAIL_ROUTE_TCL = $(ISQ_FLOW)/route_drc.tcl
-
-# detailed route
-# each antenna repair round reruns the router, which takes over an hour a pass
-# at this size, so antennas are left to the sign-off's check. the first full
-# pass stops after the router's first pass so that the routed database exists
-# within a session, with its markers counted by the routing check. the
-# router counts its passes from 0: an end iteration of 1 ran two passes,
-# 55 and over 70 minutes at twelve threads (route-4).
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-export DETAILED_ROUTE_END_ITERATION ?= 0
