@@ -861,9 +861,10 @@ module isq_dispatch
   view_t [SLICES-1:0] a_view;
   view_t [SLICES-1:0] b_view;
   view_t [SLICES-1:0][QUEUE_DEPTH-1:0] queue_view;
-  view_t [SLICES-1:0][QUEUE_DEPTH-1:0] front;
-  logic [SLICES-1:0][QUEUE_DEPTH-1:0] front_exists;
+  view_t [SLICES-1:0] refill_0;
+  view_t [SLICES-1:0] refill_1;
   logic [SLICES-1:0][QUEUE_W:0] available;
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0][LANES-1:0] queue_write;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -874,21 +875,33 @@ module isq_dispatch
       end
       available[s] = queue_count[s] + (room ? arriving_count[s] : '0);
 
-      // the buffer behind the lanes in age order: the live entries from the
-      // head, then the arrivals. The room test keeps the two within the
-      // queue's depth
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        front[s][k] = '0;
-        front_exists[s][k] = available[s] > (QUEUE_W + 1)'(k);
-        for (int q = 0; q < QUEUE_DEPTH; q++) begin
-          if (queue_count[s] > (QUEUE_W + 1)'(k) && queue_head[s] + QUEUE_W'(k) == QUEUE_W'(q)) begin
-            front[s][k] = front[s][k] | queue_view[s][q];
-          end
-        end
+      // arrivals behind the live entries
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
         for (int i = 0; i < LANES; i++) begin
-          if (room && arriving[s][i] && queue_count[s] <= (QUEUE_W + 1)'(k)
-              && {1'b0, arriving_rank[i]} + queue_count[s] == (QUEUE_W + 1)'(k)) begin
-            front[s][k] = front[s][k] | d2_view[i];
+          queue_write[s][q][i] = room & arriving[s][i]
+                               & (queue_head[s] + queue_count[s][QUEUE_W-1:0] + arriving_rank[i] == QUEUE_W'(q));
+        end
+      end
+
+      // refills from the queue head, then from the arrivals
+      refill_0[s] = '0;
+      refill_1[s] = '0;
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        if (queue_count[s] != '0 && queue_head[s] == QUEUE_W'(q)) begin
+          refill_0[s] = refill_0[s] | queue_view[s][q];
+        end
+        if (queue_count[s] > (QUEUE_W + 1)'(1) && queue_head[s] + QUEUE_W'(1) == QUEUE_W'(q)) begin
+          refill_1[s] = refill_1[s] | queue_view[s][q];
+        end
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (room && arriving[s][i]) begin
+          if (queue_count[s] == '0 && arriving_rank[i] == 2'd0) begin
+            refill_0[s] = refill_0[s] | d2_view[i];
+          end
+          if ((queue_count[s] == '0 && arriving_rank[i] == 2'd1)
+              || (queue_count[s] == (QUEUE_W + 1)'(1) && arriving_rank[i] == 2'd0)) begin
+            refill_1[s] = refill_1[s] | d2_view[i];
           end
         end
       end
@@ -896,27 +909,14 @@ module isq_dispatch
   end
 
   // next lane candidates
-  logic [SLICES-1:0] a_search;
-  logic [SLICES-1:0] b_search;
-  logic [SLICES-1:0] a_replay;
-  logic [SLICES-1:0] b_replay;
-  logic [RECORDS-1:0] lane_leaving;
-  logic [SLICES-1:0][QUEUE_DEPTH-1:0] front_bookable;
-  logic [SLICES-1:0] a_trade;
-  logic [SLICES-1:0] b_trade;
-  view_t [SLICES-1:0] a_taken;
-  view_t [SLICES-1:0] b_taken;
-  view_t [SLICES-1:0][QUEUE_DEPTH-1:0] order;
-  bounds_t [SLICES-1:0] a_next_bound;
-  bounds_t [SLICES-1:0] b_next_bound;
+  bounds_t [SLICES-1:0] a_stay_bound;
+  bounds_t [SLICES-1:0] b_stay_bound;
   bounds_t [SLICES-1:0] refill_0_bound;
   bounds_t [SLICES-1:0] refill_1_bound;
-  logic [SLICES-1:0][1:0][RECORDS-1:0] a_next_match;
-  logic [SLICES-1:0][1:0][RECORDS-1:0] b_next_match;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] a_stay_match;
+  logic [SLICES-1:0][1:0][RECORDS-1:0] b_stay_match;
   logic [SLICES-1:0][1:0][RECORDS-1:0] refill_0_match;
   logic [SLICES-1:0][1:0][RECORDS-1:0] refill_1_match;
-  logic [SLICES-1:0][LAT_W-1:0] a_next_lat;
-  logic [SLICES-1:0][LAT_W-1:0] b_next_lat;
   logic [SLICES-1:0][LAT_W-1:0] refill_0_lat;
   logic [SLICES-1:0][LAT_W-1:0] refill_1_lat;
 
@@ -932,173 +932,28 @@ module isq_dispatch
     return match;
   endfunction
 
-  // an operation can book next cycle when each pending source names a lane
-  // that searches or goes to replay now. The guess is wrong only when that
-  // lane finds no row, and the operation then waits a cycle in its lane.
-  // A cancelled operation counts as bookable, so that it drains
-  function automatic logic bookable_next(input entry_t e);
-    logic [1:0][RECORDS-1:0] match;
-    logic result;
-    match = next_match(e.uop);
-    result = 1'b1;
-    for (int j = 0; j < 2; j++) begin
-      result = result & (~e.src[j].pending | ((match[j] & lane_leaving) != '0));
-    end
-    return ~e.valid | result;
-  endfunction
-
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      lane_leaving[2*s] = a_view[s].entry.valid & (a_search[s] | a_replay[s]);
-      lane_leaving[2*s+1] = b_view[s].entry.valid & (b_search[s] | b_replay[s]);
-    end
-  end
-
-  // the bookable operations of the buffer move ahead of the others. The
-  // first two are picked so that their pipes differ where the buffer
-  // allows, since lane B cannot book on lane A's pipe; the rest keep their
-  // age order. A lane whose operation cannot book next cycle cannot leave
-  // now either, so it trades places with the first bookable operation
-  // behind it and returns to the buffer after the bookable ones. None of
-  // this waits for the bookings of the cycle
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      logic a_stuck;
-      logic b_stuck;
-      logic b_rises;
-      logic [2:0] bookable_count;
-      logic [1:0] traded;
-      logic [QUEUE_DEPTH-1:0] other_pipe;
-      logic [QUEUE_DEPTH-1:0] first;
-      logic [QUEUE_DEPTH-1:0] second;
-      logic [QUEUE_DEPTH-1:0] apart;
-      logic [QUEUE_DEPTH-1:0][2:0] place;
-
-      bookable_count = '0;
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        front_bookable[s][k] = front_exists[s][k] & bookable_next(front[s][k].entry);
-        bookable_count = bookable_count + {2'b00, front_bookable[s][k]};
-      end
-
-      a_stuck = a_view[s].entry.valid & ~bookable_next(a_view[s].entry);
-      b_stuck = b_view[s].entry.valid & ~bookable_next(b_view[s].entry);
-      a_trade[s] = a_stuck & (bookable_count != '0);
-      b_trade[s] = b_stuck & (bookable_count > {2'b00, a_trade[s]});
-      traded = {1'b0, a_trade[s]} + {1'b0, b_trade[s]};
-
-      // a bookable lane B that stays while lane A leaves moves up to lane A,
-      // and the first pick then joins it
-      b_rises = lane_leaving[2*s] & b_view[s].entry.valid & ~b_stuck & ~lane_leaving[2*s+1];
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        other_pipe[k] = front_bookable[s][k] & ~(b_rises & (front[s][k].entry.pipe == b_view[s].entry.pipe));
-      end
-      first = '0;
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        logic taken_before;
-        taken_before = 1'b0;
-        for (int m = 0; m < k; m++) begin
-          taken_before = taken_before | ((other_pipe != '0) ? other_pipe[m] : front_bookable[s][m]);
-        end
-        first[k] = ((other_pipe != '0) ? other_pipe[k] : front_bookable[s][k]) & ~taken_before;
-      end
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        logic same;
-        same = 1'b0;
-        for (int m = 0; m < QUEUE_DEPTH; m++) begin
-          same = same | (first[m] & (front[s][m].entry.pipe == front[s][k].entry.pipe));
-        end
-        apart[k] = front_bookable[s][k] & ~first[k] & ~same;
-      end
-      second = '0;
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        logic taken_before;
-        taken_before = 1'b0;
-        for (int m = 0; m < k; m++) begin
-          taken_before = taken_before | ((apart != '0) ? apart[m] : (front_bookable[s][m] & ~first[m]));
-        end
-        second[k] = ((apart != '0) ? apart[k] : (front_bookable[s][k] & ~first[k])) & ~taken_before;
-      end
-
-      // place of each operation after the trades; the traded lanes come
-      // right after the bookable operations that stay behind
-      a_taken[s] = '0;
-      b_taken[s] = '0;
-      for (int k = 0; k < QUEUE_DEPTH; k++) begin
-        logic [2:0] rest_ahead;
-        logic [2:0] other_ahead;
-        logic [2:0] rank;
-        rest_ahead = '0;
-        other_ahead = '0;
-        for (int m = 0; m < k; m++) begin
-          rest_ahead = rest_ahead + {2'b00, front_bookable[s][m] & ~first[m] & ~second[m]};
-          other_ahead = other_ahead + {2'b00, front_exists[s][m] & ~front_bookable[s][m]};
-        end
-        rank = first[k] ? 3'd0 : second[k] ? 3'd1 : 3'd2 + rest_ahead;
-        place[k] = front_bookable[s][k] ? rank - {1'b0, traded} : bookable_count + other_ahead;
-        if (first[k] && a_trade[s]) begin
-          a_taken[s] = front[s][k];
-        end
-        if (b_trade[s] && (a_trade[s] ? second[k] : first[k])) begin
-          b_taken[s] = front[s][k];
-        end
-      end
-
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        order[s][j] = '0;
-        for (int k = 0; k < QUEUE_DEPTH; k++) begin
-          if (front_exists[s][k] && place[k] == 3'(j)
-              && !(front_bookable[s][k] && place[k] >= 3'(QUEUE_DEPTH))) begin
-            order[s][j] = order[s][j] | front[s][k];
-          end
-        end
-        if (a_trade[s] && 3'(j) == bookable_count - {1'b0, traded}) begin
-          order[s][j] = order[s][j] | a_view[s];
-        end
-        if (b_trade[s] && 3'(j) == bookable_count - {1'b0, traded} + {2'b00, a_trade[s]}) begin
-          order[s][j] = order[s][j] | b_view[s];
-        end
-      end
+      a_stay_bound[s] = view_bounds(a_view[s]);
+      b_stay_bound[s] = view_bounds(b_view[s]);
+      refill_0_bound[s] = view_bounds(refill_0[s]);
+      refill_1_bound[s] = view_bounds(refill_1[s]);
+      a_stay_match[s] = next_match(lane_a[s].uop);
+      b_stay_match[s] = next_match(lane_b[s].uop);
+      refill_0_match[s] = next_match(refill_0[s].entry.uop);
+      refill_1_match[s] = next_match(refill_1[s].entry.uop);
+      refill_0_lat[s] = latency_of(refill_0[s].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
+      refill_1_lat[s] = latency_of(refill_1[s].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
     end
   end
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      if (a_trade[s]) begin
-        a_next_bound[s] = view_bounds(a_taken[s]);
-        a_next_match[s] = next_match(a_taken[s].entry.uop);
-        a_next_lat[s] = latency_of(a_taken[s].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
-      end else begin
-        a_next_bound[s] = view_bounds(a_view[s]);
-        a_next_match[s] = next_match(lane_a[s].uop);
-        a_next_lat[s] = a_lat[s];
-      end
-      if (b_trade[s]) begin
-        b_next_bound[s] = view_bounds(b_taken[s]);
-        b_next_match[s] = next_match(b_taken[s].entry.uop);
-        b_next_lat[s] = latency_of(b_taken[s].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
-      end else begin
-        b_next_bound[s] = view_bounds(b_view[s]);
-        b_next_match[s] = next_match(lane_b[s].uop);
-        b_next_lat[s] = b_lat[s];
-      end
-      refill_0_bound[s] = view_bounds(order[s][0]);
-      refill_1_bound[s] = view_bounds(order[s][1]);
-      refill_0_match[s] = next_match(order[s][0].entry.uop);
-      refill_1_match[s] = next_match(order[s][1].entry.uop);
-      refill_0_lat[s] = latency_of(order[s][0].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
-      refill_1_lat[s] = latency_of(order[s][1].entry.uop.op_class, lat_alu, lat_branch, lat_mul, lat_load);
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      cand_next[s][CAND_A] = '{entry: a_trade[s] ? a_taken[s].entry : a_view[s].entry, lat: a_next_lat[s],
-                               bound: a_next_bound[s], match: a_next_match[s]};
-      cand_next[s][CAND_B] = '{entry: b_trade[s] ? b_taken[s].entry : b_view[s].entry, lat: b_next_lat[s],
-                               bound: b_next_bound[s], match: b_next_match[s]};
-      cand_next[s][CAND_R0] = '{entry: order[s][0].entry, lat: refill_0_lat[s], bound: refill_0_bound[s],
+      cand_next[s][CAND_A] = '{entry: a_view[s].entry, lat: a_lat[s], bound: a_stay_bound[s], match: a_stay_match[s]};
+      cand_next[s][CAND_B] = '{entry: b_view[s].entry, lat: b_lat[s], bound: b_stay_bound[s], match: b_stay_match[s]};
+      cand_next[s][CAND_R0] = '{entry: refill_0[s].entry, lat: refill_0_lat[s], bound: refill_0_bound[s],
                                 match: refill_0_match[s]};
-      cand_next[s][CAND_R1] = '{entry: order[s][1].entry, lat: refill_1_lat[s], bound: refill_1_bound[s],
+      cand_next[s][CAND_R1] = '{entry: refill_1[s].entry, lat: refill_1_lat[s], bound: refill_1_bound[s],
                                 match: refill_1_match[s]};
     end
   end
@@ -1208,7 +1063,11 @@ module isq_dispatch
   end
 
   // booking lanes
+  logic [SLICES-1:0] a_search;
+  logic [SLICES-1:0] b_search;
   logic [SLICES-1:0] r_search;
+  logic [SLICES-1:0] a_replay;
+  logic [SLICES-1:0] b_replay;
   logic [SLICES-1:0] a_spec;
   logic [SLICES-1:0] b_spec;
   logic [SLICES-1:0][2:0] a_pipe_hot;
@@ -1377,7 +1236,8 @@ module isq_dispatch
   end
 
   // room for the group in D1 once it reaches D2: a group puts at most two
-  // operations in each slice when both are enabled
+  // operations in each slice when both are enabled; lane B's booking is
+  // left out of the count because it settles at the end of the loop
   logic [2:0] d0_count;
   logic [SLICES-1:0][2:0] d0_share;
 
@@ -1406,7 +1266,7 @@ module isq_dispatch
         after = ({2'b00, available[s]} > (QUEUE_W + 3)'(c)) ? {2'b00, available[s]} - (QUEUE_W + 3)'(c) : '0;
         fits[c] = after + incoming <= (QUEUE_W + 3)'(QUEUE_DEPTH);
       end
-      case ({a_leaves[s], b_leaves[s]})
+      case ({a_leaves[s], ~b_view[s].entry.valid | b_replay[s]})
         2'b00: room_next = room_next & fits[0];
         2'b11: room_next = room_next & fits[2];
         default: room_next = room_next & fits[1];
@@ -1449,13 +1309,11 @@ module isq_dispatch
         queue_count[s] <= count_next[s];
         for (int q = 0; q < QUEUE_DEPTH; q++) begin
           entry_t written;
-          written = queue_view[s][q].entry;
-          for (int k = 0; k < QUEUE_DEPTH; k++) begin
-            if (front_exists[s][k] && queue_head[s] + QUEUE_W'(k) == QUEUE_W'(q)) begin
-              written = order[s][k].entry;
-            end
+          written = '0;
+          for (int i = 0; i < LANES; i++) begin
+            written = written | ({$bits(entry_t){queue_write[s][q][i]}} & d2_view[i].entry);
           end
-          queue[s][q] <= written;
+          queue[s][q] <= (queue_write[s][q] != '0) ? written : queue_view[s][q].entry;
         end
 
         // replay hold
