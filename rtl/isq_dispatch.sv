@@ -766,7 +766,7 @@ module isq_dispatch
         j = partner[i];
         sl = option_slice[c][i];
         shares = d1_lane_valid[j] & (d1_late[j] == d1_late[i]);
-        partner_older = d1_lane_valid[j] & ((d1_late[j] == d1_late[i]) ? (int'(j) < i) : d1_late[i]);
+        partner_older = d1_lane_valid[j] & (int'(j) < i);
         fallback = d1_late[i] ? {1'b0, toggle} : alu_default(carried_pipes[sl][1:0], recent_pipes[sl][1:0], toggle);
         option_pipe[c][i] = pipe_in_pair(d1_kind[i], d1_kind[j], shares, int'(j) > i, fallback);
         conflict = conflict | (d1_lane_valid[i] & shares & (d1_kind[i] == d1_kind[j]) & (d1_kind[i] != 2'd0));
@@ -839,10 +839,7 @@ module isq_dispatch
   logic [SLICES-1:0][2:0] arriving_count;
 
   // ranks are counted before the flush compare, so a cancelled operation
-  // arrives as a hole. In each slice the late operations of the group
-  // arrive behind the others, which never puts an operation ahead of its
-  // producer, since an operation that is not late has no producer in the
-  // group
+  // arrives as a hole
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       d2_view[i] = view_of(d1[i], hits_of(d1[i]), flush_valid, flush_tag);
@@ -852,19 +849,10 @@ module isq_dispatch
       arriving_count[s] = '0;
       for (int i = 0; i < LANES; i++) begin
         arriving[s][i] = d1[i].valid & (d1[i].slice == 1'(s));
-        arriving_count[s] = arriving_count[s] + {2'b00, arriving[s][i]};
-      end
-      for (int i = 0; i < LANES; i++) begin
-        logic [1:0] ahead;
-        ahead = '0;
-        for (int k = 0; k < LANES; k++) begin
-          if (arriving[s][k] && ((d1[k].late == d1[i].late) ? (k < i) : d1[i].late)) begin
-            ahead = ahead + 2'd1;
-          end
-        end
         if (arriving[s][i]) begin
-          arriving_rank[i] = ahead;
+          arriving_rank[i] = arriving_count[s][1:0];
         end
+        arriving_count[s] = arriving_count[s] + {2'b00, arriving[s][i]};
       end
     end
   end
