@@ -811,3 +811,33 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 185,115
      - not read
      - ``close-3.rst``
+   * - book-main
+     - unit timing of the booking block on main's RTL (dcd082c; flow's synthesis, ideal clock, no wires), the reference of lanes-2 and lanes-3
+     - +136.5 on the loop; -445.0 with gain-4 buffer trees
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 125,238 in the booking block
+     - n/a
+     - ``lanes-2.rst``
+   * - lanes-2
+     - trial RTL (2229e39, not kept): bookable operations from the whole booking buffer, lane B's booking counted in the room; bench 354 per 100 cycles at 7 cycles, review run fails (run lanes-2-bench); unit timing book-lanes-2
+     - -49.6 on the loop; -715.8 on the loop and -836.1 at ``disp_ready_q`` with gain-4 buffer trees
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 135,064 in the booking block
+     - n/a
+     - ``lanes-2.rst``
+   * - lanes-3
+     - trial RTL (ffcd275, not kept): late operations arrive behind an independent partner in their slice; bench 340 per 100 cycles at 7 cycles, MBIST run fails on the model's quiet test (run lanes-3-bench); unit timing book-lanes-3
+     - +160.6 on the loop; -393.7 on the loop and -415.6 at ``last_bus`` with gain-4 buffer trees
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 124,238 in the booking block
+     - n/a
+     - ``lanes-3.rst``
