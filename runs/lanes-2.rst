@@ -9,10 +9,11 @@ Lane cycles on main
 -------------------
 
 An instrumented copy of main's RTL (dcd082c, build folder only) classified every lane cycle of the
-peak window, a direct Verilator run of ``+test=peak_workload``. Such a run gives the same figure as
-the sign-off's bench run. A waiting operation is one with a source whose producer has not booked.
-"Behind it" counts the live queue entries and the arrivals of the cycle. An arrival reaches a lane
-one cycle later at the earliest, so that class bounds what a better choice of lanes could fill.
+peak window in a direct Verilator run of ``+test=peak_workload`` (run probe-main). Such a run gives
+the same figure as the sign-off's bench run. A waiting operation is one with a source whose producer
+has not booked. "Behind it" counts the live queue entries and the arrivals of the cycle. An arrival
+reaches a lane one cycle later at the earliest, so that class bounds what a better choice of lanes
+could fill.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,8 @@ one cycle later at the earliest, so that class bounds what a better choice of la
 
 Most waiting lanes on main are late operations that reached a lane in the cycle in which their
 producer books. In 4.2% of lane cycles lane B held a late operation while lane A of the same slice
-held its producer, and in 4.5% a late operation sat in a lane while its producer booked in the other
-slice. ``disp_ready`` was low in 371 of the 2,500 cycles. Against lanes-1's trial the share that a
+held its producer, and in 4.5% a late operation sat in a lane while its producer sat in a lane of
+the other slice. ``disp_ready`` was low in 371 of the 2,500 cycles. Against lanes-1's trial the share that a
 better lane choice could reach is large again, because main takes its lanes in age order.
 
 Change
@@ -64,13 +65,12 @@ Results
 The bench (``signoff run signoff/isq.toml --only bench``, run lanes-2-bench) passed 11 of its 12
 runs. The review run failed::
 
-    BENCH FAIL bench: lane 1's tag 0x1b9 class 4 accepted 38034 issued 38116 did not issue in the
-    write cycle 38115 of the far load
+    BENCH FAIL bench: lane 1's tag 0x1b9 class 4 accepted 38034 issued 38116 did not issue in the write cycle 38115 of the far load
     figures: bench_dispatch_to_issue_cycles=7 bench_dispatch_per_100_cycles=354
 
 The unit figures come from ``flow/unit/run.sh`` on main (book-main) and on the trial
 (book-lanes-2), timed as in loop-2 and rq-2. The lane-cycle shares of the trial come from the same
-instrumented run as main's.
+instrumentation on the trial's RTL (run probe-lanes-2).
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +118,14 @@ instrumented run as main's.
      - 125,238
      - 135,064
 
-The trial books 3.5% more lane cycles and dispatches 14 more operations per 100 cycles. Most of
-the gain needs both parts. Without the room change the trial gave 345, and the room change alone
-on main gave 334, because in age order the extra arrivals only put more late operations into the
-lanes. The pipe pick raised 347 to 354, yet bookable lanes that did not book grew from 1.0% to
-3.1% of lane cycles. Lane B behind lane A's pipe took 291 of them against 72 on main, mostly two
-ALU operations steered to one pipe. The passed operations book
-further from their bound, which shows in the count of late issues.
+The trial books 3.5 points more of the lane cycles and dispatches 14 more operations per 100 cycles.
+Most of the gain needs both parts. In direct runs of the peak case on copies in the build folder
+(runs probe-variants), the trial without the room change gave 345. The room change alone on main
+gave 334, and its waiting lanes with a bookable operation behind them rose from 9.8% to 11.6%. The
+pipe pick raised 347 to 354, yet bookable lanes that did not book grew from 1.0% to 3.1% of lane
+cycles. Lane B behind lane A's pipe took 291 of them against 72 on main, mostly two ALU operations
+steered to one pipe. The operations that issued more than 4 cycles after their bound rose from 212
+to 1,481, which was not analysed further.
 
 The loop loses 186 ps with ABC's buffers and 271 ps with buffer trees. With buffer trees the worst
 path starts at ``left``, whose select now also feeds the bookable test of every place behind the
@@ -153,14 +154,14 @@ to main's age order. This was reasoned from the case and the failure and was not
 the plan's rule. The failing run stays in the bench and is listed here as a miss.
 
 A variant that only let bookable operations pass late ones, and passed nothing waiting on an earlier
-group, kept the review run but reached 343. Its idle run then failed, with the drained status
-reading 0 after the model went quiet::
+group, kept the review run but reached 343 (probe-variants). Its idle run then failed in a direct
+run, with the drained status reading 0 after the model went quiet::
 
     ERROR cycle 703: register 0x2 reads 0x00000000, expected 0x00000001 under mask 0xffffffff
 
-After the flush of that run, slice 1 stayed active and the scoreboard's pending flag stayed set
-for about 50 cycles after the booking buffer had emptied, with no load, miss or speculative
-booking outstanding. The model's quiet test does not wait for that state. This is the same kind of weakness
+After the flush of that run, slice 1 stayed active and the scoreboard's pending flag stayed set for
+about 50 cycles after the booking buffer had emptied, with no load, miss or speculative booking
+outstanding. The model's quiet test does not wait for that state. This is the same kind of weakness
 of the testbench's model that lanes-1 met in the MBIST run, and any change of timing can meet it.
 
 Not run

@@ -4,7 +4,7 @@ lanes-3: a late operation behind an independent partner (not kept)
 On main most waiting lanes of the peak workload hold a late operation that reached a lane in the
 cycle in which its producer books (lanes-2). Lane B held such an operation behind its own producer
 in lane A of the same slice in 4.2% of lane cycles, and a late operation waited in a lane while its
-producer booked in the other slice in 4.5%. This trial asks whether the steering in D1 can place
+producer sat in a lane of the other slice in 4.5%. This trial asks whether the steering in D1 can place
 late operations so that they reach a lane one cycle after their producer, with an independent
 operation beside them.
 
@@ -15,7 +15,7 @@ The steering splits each group into two pairs, one per slice. An option is good 
 operations of a booking cycle need one pipe and each late operation has, in its slice, either two
 operations carried from older groups ahead of it or one carried operation and an older partner. It
 takes the first good option, else the first without a pipe conflict. An instrumented copy of main's
-RTL counted the groups of four in the peak window by the option taken:
+RTL counted the groups of four in the peak window by the option taken (run probe-main):
 
 .. list-table::
    :header-rows: 1
@@ -103,10 +103,11 @@ The bench (run lanes-3-bench) passed 11 of its 12 runs. The MBIST run failed::
      - 125,238
      - 124,238
 
-The unit figures come from book-main and book-lanes-3 and the lane-cycle shares from instrumented
-direct runs, as in lanes-2. The change adds a few compares to the arrival ranks, so the gain of 51
-ps on the loop and the 1,000 fewer cells lie within the spread of ABC's mapping of the booking
-block, where unchanged logic has moved by about 100 ps from run to run (rq-2). The trial gains
+The unit figures come from book-main and book-lanes-3, and the lane-cycle shares from instrumented
+direct runs as in lanes-2 (probe-main, probe-lanes-3). The change adds a few compares to the
+arrival ranks, so the gain of 51 ps on the loop and the 1,000 fewer cells lie within the spread of
+ABC's mapping of the booking block, where unchanged logic has moved by about 100 ps from run to run
+(rq-2). The trial gains
 nothing on the peak workload, and it is not a candidate for merging.
 
 The MBIST run failed on the testbench's model, not on the block. At the end of its traffic the last
@@ -119,7 +120,8 @@ run stays in the bench and is listed here as a miss.
 Other steering trials
 ---------------------
 
-Each of these was a direct run of the peak case on an instrumented copy of main's RTL, not kept:
+Each of these was a direct run of the peak case on an instrumented copy of main's RTL (runs
+probe-variants), not kept:
 
 .. list-table::
    :header-rows: 1
