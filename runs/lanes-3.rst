@@ -4,8 +4,8 @@ lanes-3: a late operation behind an independent partner (not kept)
 On main most waiting lanes of the peak workload hold a late operation that reached a lane in the
 cycle in which its producer books (lanes-2). Lane B held such an operation behind its own producer
 in lane A of the same slice in 4.2% of lane cycles, and a late operation waited in a lane while its
-producer sat in a lane of the other slice in 4.5%. This trial asks whether the steering in D1 can place
-late operations so that they reach a lane one cycle after their producer, with an independent
+producer sat in a lane of the other slice in 4.5%. This trial asks whether the steering in D1 can
+place late operations so that they reach a lane one cycle after their producer, with an independent
 operation beside them.
 
 Cause
@@ -37,10 +37,10 @@ RTL counted the groups of four in the peak window by the option taken (run probe
      - 2
      - 59
 
-Most groups with one late operation find no good option. Their late operation is ``op1``, which
-depends on ``op0``. Its only older partner is ``op0``, its own producer, so in a slice with one
-carried operation the rule can only be met by pairing it with its producer. When the other slice
-carries an operation too, its two independent operations then count as crowded.
+Most groups with one late operation find no good option. In the peak workload that operation is the
+second of the group and depends on the first. Its only older partner is the first, its own producer,
+so in a slice with one carried operation the rule can only be met by pairing it with its producer.
+When the other slice carries an operation too, its two independent operations then count as crowded.
 
 Change
 ------
@@ -104,18 +104,17 @@ The bench (run lanes-3-bench) passed 11 of its 12 runs. The MBIST run failed::
      - 124,238
 
 The unit figures come from book-main and book-lanes-3, and the lane-cycle shares from instrumented
-direct runs as in lanes-2 (probe-main, probe-lanes-3). The change adds a few compares to the
-arrival ranks, so the gain of 51 ps on the loop and the 1,000 fewer cells lie within the spread of
-ABC's mapping of the booking block, where unchanged logic has moved by about 100 ps from run to run
-(rq-2). The trial gains
-nothing on the peak workload, and it is not a candidate for merging.
+direct runs as in lanes-2 (probe-main, probe-lanes-3). The change adds a few compares to the arrival
+ranks, so the gain of 51 ps on the loop and the 1,000 fewer cells lie within the spread of ABC's
+mapping of the booking block, where unchanged logic has moved by about 100 ps from run to run
+(rq-2). The trial gains nothing on the peak workload, and it is not a candidate for merging.
 
 The MBIST run failed on the testbench's model, not on the block. At the end of its traffic the last
 busy term of the block was the scoreboard's pending flag, held for 14 cycles after the last fill
-notice until the notice's write cycle, and 21 cycles after every other term had cleared. The
-model's quiet test waits until the last fill notice is sent, not until its write cycle, and the
-drained status was read before the flag fell. lanes-1 met the same weakness in the same run. The
-run stays in the bench and is listed here as a miss.
+notice until the notice's write cycle, and 21 cycles after every other term had cleared. The model's
+quiet test waits until the last fill notice is sent, not until its write cycle, and the drained
+status was read before the flag fell. lanes-1 met the same weakness in the same run. The run stays
+in the bench and is listed here as a miss.
 
 Other steering trials
 ---------------------
@@ -153,19 +152,19 @@ Reaching 400
 ------------
 
 The four dispatch lanes book at most four operations per cycle, which is exactly what the peak
-workload offers. A lane cycle that does not book is lost for good, and ``disp_ready`` falls only
-as a consequence. The best choice of lanes found so far books 88.6% of lane cycles (lanes-2), and
-the losses that remain (a late operation beside its producer, lane B behind lane A's pipe, a slice
-drained after a stall) move between classes but do not vanish under the selection trials of
-lanes-1, lanes-2 and this record. A deeper queue would only delay the stall. The goal therefore
-needs more booking capacity per cycle than the offered load, which is a change of the plan's
-booking rules and needs its review before any RTL. The proposal follows.
+workload offers. A lane cycle that does not book is lost for good, and ``disp_ready`` falls only as
+a consequence. The best choice of lanes found so far books 88.6% of lane cycles (lanes-2), and the
+losses that remain (a late operation beside its producer, lane B behind lane A's pipe, a slice
+drained after a stall) move between classes but do not vanish under the selection trials of lanes-1,
+lanes-2 and this record. A deeper queue would only delay the stall. The goal therefore needs more
+booking capacity per cycle than the offered load, which is a change of the plan's booking rules and
+needs its review before any RTL. The proposal follows.
 
 The replay lane of a slice takes a bookable operation from the booking buffer when its hold is
 empty. On main's peak window the replay hold was empty in 2,248 and 2,349 of the 2,500 cycles of
 slices 0 and 1, and in 768 and 802 of those cycles the queue held an operation whose producers had
-all booked. That bounds the extra bookings at 63 per 100 cycles, about the 60 missing, but the
-real gain needs a trial. The change touches the following:
+all booked. That bounds the extra bookings at 63 per 100 cycles, about the 60 missing, but the real
+gain needs a trial. The change touches the following:
 
 - The replay lane keeps its place first in age order and its pipe rule, which keeps it off the
   pipes that the dispatch lanes hold. A dispatch operation in the hold takes the hold's bounds from
