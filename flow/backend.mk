@@ -9,19 +9,23 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/isq/base
 FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/backend_config.mk $(sort $(wildcard flow/cts.mk flow/cts_*.tcl))
 FLOW_ROUTE_INPUTS = $(FLOW_CTS_INPUTS) $(sort $(wildcard flow/route.mk flow/route_*.tcl))
 FLOW_DROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) $(sort $(wildcard flow/droute.mk flow/droute_*.tcl))
-FLOW_FINISH_INPUTS = $(FLOW_DROUTE_INPUTS) $(sort $(wildcard flow/finish.mk flow/finish_*.tcl))
+FLOW_ECO_INPUTS = $(FLOW_DROUTE_INPUTS) flow/eco.tcl
+FLOW_FINISH_INPUTS = $(FLOW_ECO_INPUTS) $(sort $(wildcard flow/finish.mk flow/finish_*.tcl))
 FLOW_CTS_KEY := $(call flow_key,$(FLOW_CTS_INPUTS))
 FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_ROUTE_INPUTS))
 FLOW_DROUTE_KEY := $(call flow_key,$(FLOW_DROUTE_INPUTS))
+FLOW_ECO_KEY := $(call flow_key,$(FLOW_ECO_INPUTS))
 FLOW_FINISH_KEY := $(call flow_key,$(FLOW_FINISH_INPUTS))
 
-.PHONY: cts global-route route finish
+.PHONY: cts global-route route eco finish
 
 cts: $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY)
 
 global-route: $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 
 route: $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY)
+
+eco: $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY)
 
 finish: $(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY)
 
@@ -37,13 +41,16 @@ $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY
 	touch $@
 
 # detailed routing starts only from a global route without overflow, with
-# setup after its repair nearly met, and with the memory free. the router's
+# setup after its repair within the reach of the router and the ECO, and
+# with the memory free. on this kit the router's setup came out 20 to 45 ps
+# better than global route's estimate, so a floor of -60 ps leaves the ECO
+# stage a few tens of picoseconds. the router's
 # memory grows with its threads: its first pass peaked at 47.8 GB with
 # twelve threads (route-4), more than the machine's 47 GB without swap, so
 # it runs with eight and alone.
 ROUTE_MEMORY_GB ?= 40
 ROUTE_CORES ?= 8
-ROUTE_SETUP_FLOOR_PS ?= -30
+ROUTE_SETUP_FLOOR_PS ?= -60
 
 $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \
@@ -63,8 +70,19 @@ $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUT
 	rm -f $(FLOW_STAMPS)/route-*
 	touch $@
 
-$(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY)
-	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# the timing ECO repairs setup and hold on the extracted routed database and
+# routes the changed nets again (flow/eco.tcl). it writes the finish stage's
+# first database, so the finish starts after the fill step.
+ECO_SETUP_MOVES ?= 300
+
+$(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY): $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY)
+	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
+	rm -f $(FLOW_STAMPS)/eco-*
+	touch $@
+
+$(FLOW_STAMPS)/finish-$(FLOW_FINISH_KEY): $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY)
+	$(BACKEND_ORFS) do-6_final.sdc do-6_report do-gds
 	rm -f $(FLOW_STAMPS)/finish-*
 	touch $@
 
