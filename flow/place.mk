@@ -1,8 +1,9 @@
 # the placer spreads cells to this density over the 50% core. at 0.60 the
 # booking loop's nets crossed the spread calendars through up to ten repair
 # buffers; 0.68 took 64 ps off the worst path after detailed placement
-# (place-7 against place-8).
-export PLACE_DENSITY = 0.68
+# (place-7 against place-8), and 0.76 another 34 ps and 19 ns of TNS
+# (place-15).
+export PLACE_DENSITY = 0.76
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # hooks

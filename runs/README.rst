@@ -841,3 +841,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 124,238 in the booking block
      - n/a
      - ``lanes-3.rst``
+   * - place-15
+     - seven placements of the frozen netlist on grid-1's floorplan: density 0.68 or 0.76, routability mode on or off, net weight maximum 1.9, 8 or 10.5
+     - -84.8 (grid-1) to -16.4 (``nd76``: 0.76, routability off) after detailed placement
+     - -29.9 to -0.2
+     - not timed
+     - n/a
+     - not routed
+     - about 178,000 to 181,000
+     - 25,416 to 27,691 in global placement
+     - ``place-15.rst``
+   * - close-6
+     - tree and global route with repair on ``nort``, ``d76`` and ``nd76``; no cloning after the tree, no cloning or pin swaps after global route
+     - -58.7, -55.4, -129.2 after global route and repair (-62.8, -70.2, -40.1 after the tree)
+     - -15.5, -16.0, -28.9
+     - +18.5, +26.1, +22.2 SS; +6.0, +8.9, +8.3 FF
+     - 0
+     - not routed
+     - about 183,000
+     - not read
+     - ``close-6.rst``

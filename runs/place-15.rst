@@ -99,4 +99,5 @@ The picture colours the registers of ``nd76`` by unit (``make unit-image``). Aga
 slices, the booking buffer and the scoreboard are each more compact, and the north-east corner is
 still empty. The floorplan of the units is unchanged.
 
-Not judged here: global route and its repair of each trial, which close-6 to close-8 record.
+Global route and its repair of ``nort``, ``d76`` and ``nd76`` are in close-6, where the gain at
+placement carries through the tree and global route.
