@@ -389,8 +389,10 @@ route-4, whole-2), before any closure run. Each row names the run that settles i
        ``flow/route_repair.tcl``).
      - close-3 to close-5: the tree stage takes the loop from -118.6 to -98.4 ps, and global route
        and its repair end at -114.6 ps (close-5), against -232.2 ps before repair with the stock
-       global route settings (close-3).
-       Open: the loop is not met.
+       global route settings (close-3). Single pin swaps and cloned gates undid the repairs
+       (-86.0 to -193.7 ps in one move), so the tree's repair clones no gate and global route's
+       neither clones nor swaps pins; the repair after global route then gains 26 to 35 ps
+       (close-6). Open: the loop is not met.
    * - R2
      - serious
      - 558 of 649 failing paths after the tree launch on the free-running branch and capture on
@@ -428,15 +430,22 @@ route-4, whole-2), before any closure run. Each row names the run that settles i
        router's markers are M2 and M3 pin access (route-4).
      - A picture of the registers by unit (``make unit-image``) shows both slices in the west
        half, against the plan's west and east halves, and the north-east corner empty (units-1).
-     - Open. Density, padding and region guides have not been judged at global route or at the
-       router's first pass.
+     - place-15 and close-6: the routability mode's inflation spread the loop, and a density of
+       0.76 without it reached -16.4 ps after placement against -84.8 ps. At global route the
+       three best placements read -58.7, -55.4 and -129.2 ps after repair, the last from one
+       net rerouted long after the hold buffers. Density 0.76 with the routability mode is
+       committed (d76, -55.4 ps) and routed in route-5. Padding and region guides are not
+       tried.
    * - R6
      - serious
      - Detailed routing never finished: its first pass took 47.8 GB at twelve threads with swap.
      - ``make route`` runs the router's passes to the end at eight threads, and starts only with no
        overflow, setup at SS of -30 ps or better after global route, and 40 GB free.
-     - Open. No route has met the setup floor, so the router has not run since route-4; on close-5
-       ``make route`` refused at -114.6 ps, as it should.
+     - Open. On close-5 ``make route`` refused at -114.6 ps, as it should. The floor is now -60 ps,
+       since the router gains 20 to 45 ps on this kit and a timing ECO stage follows
+       (``flow/eco.tcl``). On d76 (-55.4 ps) the router's first pass ran out of the machine's
+       47 GB at 70% three times, with the same memory at eight threads as at twelve (route-5).
+       A global route on M2 to M6 only is the next trial (route-6).
    * - R7
      - moderate
      - SLVT stood at 15.05% against a 32% limit while the loop missed.

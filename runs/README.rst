@@ -861,3 +861,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - about 183,000
      - not read
      - ``close-6.rst``
+   * - route-5
+     - detailed routing of d76 at eight threads, three attempts; each stopped by the kernel at 70% of the router's first pass (48.9 GB), with the same memory as route-4 at twelve threads
+     - -55.4 at global route (close-6)
+     - not read
+     - not read
+     - 0 at global route
+     - 34,661 violations at 60% of the first pass
+     - about 183,000
+     - not read
+     - ``route-5.rst``
