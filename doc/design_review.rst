@@ -445,7 +445,7 @@ route-4, whole-2), before any closure run. Each row names the run that settles i
        since the router gains 20 to 45 ps on this kit and a timing ECO stage follows
        (``flow/eco.tcl``). On d76 (-55.4 ps) the router's first pass ran out of the machine's
        47 GB at 70% three times, with the same memory at eight threads as at twelve (route-5).
-       A global route on M2 to M6 only is the next trial (route-6).
+       A global route on M2 to M6 left the router's memory unchanged (route-6).
    * - R7
      - moderate
      - SLVT stood at 15.05% against a 32% limit while the loop missed.

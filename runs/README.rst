@@ -871,3 +871,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - about 183,000
      - not read
      - ``route-5.rst``
+   * - route-6
+     - d76's tree with global route on M2 to M6 (trial, not merged) and the router as a memory test, stopped at 50% of its first pass with route-5's memory
+     - -201.9 after global route and repair (one net rerouted long after the hold buffers)
+     - -90.9
+     - +24.8 SS, +6.5 FF
+     - 0
+     - not routed
+     - about 183,000
+     - not read
+     - ``route-6.rst``

@@ -96,7 +96,8 @@ the capture register's at 406.5 ps, with 25.0 ps of reconvergence credit.
 
 ``nd76`` was best until its last step. The hold buffers' incremental route gave one net of the
 booking buffer a long route (an AND2x2 driving 30 fF, 174.6 ps on one stage), which took the
-worst slack from -54.6 to -129.2 ps after the fresh estimate, with no repair after it. ``d76``,
+worst slack from -54.6 to -129.2 ps after the fresh estimate, with no repair after it. route-6
+met the same on a crowded global route. ``d76``,
 the best finished global route, went on to detailed routing (route-5).
 
 Not run: the functional and shift modes on these databases (the figures are the flow's, with the
