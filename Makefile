@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function rtl-checks ci-flow ci-layout ci-netlist early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates views views-check unit-image layout-image"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route eco finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates views views-check unit-image layout-image"
 
 # sign-off groups that need only the sources
 function:
