@@ -4,3 +4,4 @@
 # up to the stock limit of 64.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(ISQ_FLOW)/droute_drc.tcl
+export PRE_DETAIL_ROUTE_TCL = $(ISQ_FLOW)/droute_gcells.tcl

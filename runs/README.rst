@@ -881,3 +881,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - about 183,000
      - not read
      - ``route-6.rst``
+   * - route-7
+     - detailed routing of d76 with 1.14 um router gcells at eight threads; 0 violations after nine passes, peak 33.2 GB
+     - -55.4 at global route (close-6); routed timing not read
+     - not read
+     - not read
+     - 0 at global route
+     - 0 router violations; sign-off DRC not run
+     - about 183,000
+     - not read
+     - ``route-7.rst``
