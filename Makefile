@@ -56,11 +56,12 @@ ci-layout:
 # project's own checks on the final database. every step runs, and the
 # target fails if any of them failed.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_CORES ?= 12
 
 signoff: finish
 	status=0; \
 	$(MAKE) views VIEWS_ODB=$(FINAL_ODB) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/isq || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/isq || status=1; \
 	$(MAKE) views-check VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) reset-check || status=1; \

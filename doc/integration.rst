@@ -105,13 +105,13 @@ edge has no pins.
      - 256
      - north
      - M5
-     - x 0.732 to 51.612
+     - x 0.732 to 50.364
    * - ``disp_lane_valid[3:0]``
      - input
      - 4
      - north
      - M5
-     - x 1.308 to 4.380
+     - x 1.980 to 10.044
    * - ``disp_valid``
      - input
      - 1
@@ -123,193 +123,193 @@ edge has no pins.
      - 1
      - north
      - M5
-     - x 150.204
+     - x 131.868
    * - ``issue_uop[383:0]``
      - output
      - 384
      - south
      - M5
-     - x 62.940 to 165.948
+     - x 64.188 to 165.084
    * - ``issue_valid[5:0]``
      - output
      - 6
      - south
      - M5
-     - x 113.052 to 151.644
-   * - ``jtag_tdo``
-     - output
-     - 1
-     - west
-     - M4
-     - y 49.404
+     - x 91.740 to 138.108
    * - ``cfg_rdata[31:0]``
      - output
      - 32
      - west
      - M4
-     - y 49.500 to 69.660
-   * - ``jtag_tdi``
-     - input
-     - 1
-     - west
-     - M4
-     - y 50.652
-   * - ``jtag_tms``
-     - input
-     - 1
-     - west
-     - M4
-     - y 50.748
-   * - ``jtag_tck``
-     - input
-     - 1
-     - west
-     - M4
-     - y 50.844
-   * - ``cfg_addr[3:0]``
-     - input
-     - 4
-     - west
-     - M4
-     - y 50.940 to 59.100
-   * - ``cfg_wdata[31:0]``
-     - input
-     - 32
-     - west
-     - M4
-     - y 51.036 to 147.804
+     - y 49.404 to 67.548
    * - ``scan_in[7:0]``
      - input
      - 8
      - west
      - M4
-     - y 52.188 to 147.900
+     - y 50.748 to 147.900
    * - ``scan_out[7:0]``
      - output
      - 8
      - west
      - M4
-     - y 52.380 to 148.092
+     - y 50.940 to 148.092
    * - ``jtag_trst_n``
      - input
      - 1
      - west
      - M4
-     - y 52.476
-   * - ``cfg_write``
-     - input
-     - 1
-     - west
-     - M4
-     - y 59.676
+     - y 59.580
    * - ``lsu_done_preg[15:0]``
      - input
      - 16
      - west
      - M4
-     - y 60.252 to 63.612
-   * - ``cfg_clk``
-     - input
-     - 1
-     - west
-     - M4
-     - y 60.348
-   * - ``cfg_req``
-     - input
-     - 1
-     - west
-     - M4
-     - y 60.444
-   * - ``lsu_done_miss[1:0]``
-     - input
-     - 2
-     - west
-     - M4
-     - y 61.596 to 63.804
-   * - ``lsu_done_valid[1:0]``
-     - input
-     - 2
-     - west
-     - M4
-     - y 61.692 to 62.556
+     - y 59.676 to 63.324
    * - ``lsu_done_discard[1:0]``
      - input
      - 2
      - west
      - M4
-     - y 61.884 to 62.940
+     - y 60.444 to 61.980
+   * - ``lsu_done_miss[1:0]``
+     - input
+     - 2
+     - west
+     - M4
+     - y 60.732 to 61.692
+   * - ``lsu_done_valid[1:0]``
+     - input
+     - 2
+     - west
+     - M4
+     - y 60.924 to 63.036
    * - ``test_mode``
      - input
      - 1
      - west
      - M4
-     - y 62.364
-   * - ``cfg_ack``
-     - output
+     - y 61.596
+   * - ``jtag_tms``
+     - input
      - 1
      - west
      - M4
      - y 62.652
-   * - ``cfg_rst_n``
+   * - ``jtag_tdi``
      - input
      - 1
      - west
      - M4
-     - y 62.844
-   * - ``lsu_fill_preg[7:0]``
-     - input
-     - 8
-     - west
-     - M4
-     - y 63.708 to 68.316
-   * - ``rst_n``
-     - input
+     - y 63.132
+   * - ``jtag_tdo``
+     - output
      - 1
      - west
      - M4
-     - y 64.092
-   * - ``lsu_fill_valid``
+     - y 63.228
+   * - ``jtag_tck``
      - input
      - 1
      - west
      - M4
      - y 64.668
+   * - ``lsu_fill_preg[7:0]``
+     - input
+     - 8
+     - west
+     - M4
+     - y 65.052 to 69.276
+   * - ``lsu_fill_valid``
+     - input
+     - 1
+     - west
+     - M4
+     - y 65.532
+   * - ``rst_n``
+     - input
+     - 1
+     - west
+     - M4
+     - y 65.916
+   * - ``cfg_req``
+     - input
+     - 1
+     - west
+     - M4
+     - y 66.588
+   * - ``cfg_ack``
+     - output
+     - 1
+     - west
+     - M4
+     - y 66.780
+   * - ``cfg_addr[3:0]``
+     - input
+     - 4
+     - west
+     - M4
+     - y 67.164 to 68.028
    * - ``lsu_fill_discard``
      - input
      - 1
      - west
      - M4
-     - y 64.956
+     - y 67.260
+   * - ``cfg_rst_n``
+     - input
+     - 1
+     - west
+     - M4
+     - y 67.356
+   * - ``cfg_wdata[31:0]``
+     - input
+     - 32
+     - west
+     - M4
+     - y 67.452 to 147.804
+   * - ``cfg_write``
+     - input
+     - 1
+     - west
+     - M4
+     - y 68.604
+   * - ``cfg_clk``
+     - input
+     - 1
+     - west
+     - M4
+     - y 71.292
    * - ``lsu_fill_delay[5:0]``
      - input
      - 6
      - west
      - M4
-     - y 92.316 to 94.140
+     - y 93.276 to 95.964
    * - ``clk``
      - input
      - 1
      - west
      - M4
      - y 97.788
+   * - ``rob_flush_tag[8:0]``
+     - input
+     - 9
+     - west
+     - M4
+     - y 145.212 to 146.364
    * - ``rob_flush_valid``
      - input
      - 1
      - west
      - M4
-     - y 145.500
+     - y 145.404
    * - ``scan_en``
      - input
      - 1
      - west
      - M4
      - y 145.596
-   * - ``rob_flush_tag[8:0]``
-     - input
-     - 9
-     - west
-     - M4
-     - y 145.692 to 146.556
 
 .. end generated: pins
 
@@ -438,165 +438,165 @@ The worst arcs of each interface in the models are given below in ps, with outpu
    * - ``cfg_clk``
      - ``cfg_clk``
      - clock insertion, latest
-     - 58.5
-     - 41.3
-     - 32.3
+     - 59.6
+     - 42.3
+     - 33.2
    * - ``cfg_clk``
      - ``cfg_clk``
      - clock insertion, earliest
-     - 47.7
-     - 36.0
-     - 29.4
+     - 48.7
+     - 36.8
+     - 30.1
    * - ``clk``
      - ``clk``
      - clock insertion, latest
-     - 503.5
-     - 378.5
-     - 310.1
+     - 470.8
+     - 340.2
+     - 276.8
    * - ``clk``
      - ``clk``
      - clock insertion, earliest
-     - 395.5
-     - 297.2
-     - 241.9
+     - 352.0
+     - 263.8
+     - 213.9
    * - ``jtag_tck``
      - ``jtag_tck``
      - clock insertion, latest
-     - 67.9
-     - 49.9
-     - 40.2
+     - 67.0
+     - 48.9
+     - 39.3
    * - ``jtag_tck``
      - ``jtag_tck``
      - clock insertion, earliest
-     - 55.3
-     - 42.5
-     - 35.3
+     - 54.0
+     - 40.8
+     - 33.3
    * - TAP
      - ``jtag_tck``
      - setup
-     - 145.2
-     - 93.3
-     - 64.8
+     - 138.8
+     - 89.2
+     - 61.3
    * - TAP
      - ``jtag_tck``
      - hold
-     - -14.7
-     - -4.8
-     - 0.6
+     - -13.8
+     - -3.5
+     - 2.2
    * - TAP
      - ``jtag_tck``
      - clock to output, falling edge
-     - 195.7
-     - 136.8
-     - 104.7
+     - 194.0
+     - 135.0
+     - 102.7
    * - dispatch
      - ``clk``
      - setup
-     - 67.4
-     - 43.6
-     - 59.2
+     - 67.0
+     - 44.5
+     - 51.1
    * - dispatch
      - ``clk``
      - hold
-     - 307.3
-     - 241.6
-     - 206.2
+     - 263.9
+     - 203.1
+     - 171.7
    * - dispatch
      - ``clk``
      - clock to output
-     - 739.4
-     - 560.8
-     - 458.1
+     - 652.6
+     - 475.0
+     - 378.2
    * - dispatch
      - ``rst_n``
      - through
-     - 255.7
-     - 182.9
-     - 144.8
+     - 327.3
+     - 246.1
+     - 196.3
    * - flush
      - ``clk``
      - setup
-     - -7.0
-     - -5.7
-     - -5.7
+     - 26.0
+     - 38.2
+     - 48.7
    * - flush
      - ``clk``
      - hold
-     - 299.9
-     - 230.3
-     - 190.0
+     - 241.5
+     - 184.0
+     - 155.2
    * - issue
      - ``clk``
      - clock to output
-     - 835.4
-     - 611.7
-     - 483.1
+     - 811.7
+     - 585.7
+     - 460.8
    * - load completion
      - ``clk``
      - setup
-     - 110.7
-     - 95.5
-     - 81.3
+     - 26.9
+     - 17.4
+     - 9.1
    * - load completion
      - ``clk``
      - hold
-     - 238.1
-     - 185.7
-     - 160.1
-   * - register port
-     - ``cfg_clk``
-     - setup
-     - 318.5
-     - 208.1
-     - 150.7
-   * - register port
-     - ``cfg_clk``
-     - hold
-     - -13.0
-     - -3.2
-     - 3.0
-   * - register port
-     - ``cfg_clk``
-     - clock to output
-     - 267.7
-     - 186.5
-     - 141.0
-   * - resets
-     - ``cfg_clk``
-     - setup
-     - 68.2
-     - 41.7
-     - 25.6
-   * - resets
-     - ``clk``
-     - setup
-     - -265.9
-     - -207.1
-     - -170.9
-   * - scan
-     - ``clk``
-     - setup
-     - -220.7
-     - -178.0
-     - -147.1
-   * - scan
-     - ``clk``
-     - hold
-     - 332.2
-     - 256.4
-     - 215.9
-   * - scan
-     - ``cfg_clk``
-     - clock to output
+     - 216.2
      - 164.2
-     - 116.7
-     - 89.3
+     - 141.0
+   * - register port
+     - ``cfg_clk``
+     - setup
+     - 308.1
+     - 203.4
+     - 147.9
+   * - register port
+     - ``cfg_clk``
+     - hold
+     - -18.1
+     - -6.5
+     - 0.8
+   * - register port
+     - ``cfg_clk``
+     - clock to output
+     - 290.8
+     - 202.7
+     - 152.0
+   * - resets
+     - ``cfg_clk``
+     - setup
+     - 4.9
+     - -0.9
+     - -3.6
+   * - resets
+     - ``clk``
+     - setup
+     - -101.8
+     - -86.8
+     - -77.2
+   * - scan
+     - ``clk``
+     - setup
+     - -159.7
+     - -111.0
+     - -82.8
+   * - scan
+     - ``clk``
+     - hold
+     - 319.8
+     - 243.5
+     - 201.6
+   * - scan
+     - ``cfg_clk``
+     - clock to output
+     - 182.1
+     - 128.9
+     - 98.2
    * - scan
      - ``clk``
      - clock to output
-     - 719.3
-     - 539.7
-     - 439.3
+     - 809.7
+     - 577.2
+     - 448.3
 
 .. end generated: models
 

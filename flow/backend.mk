@@ -14,8 +14,11 @@ FLOW_FINISH_INPUTS = $(FLOW_ECO_INPUTS) $(sort $(wildcard flow/finish.mk flow/fi
 FLOW_CTS_KEY := $(call flow_key,$(FLOW_CTS_INPUTS))
 FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_ROUTE_INPUTS))
 FLOW_DROUTE_KEY := $(call flow_key,$(FLOW_DROUTE_INPUTS))
-FLOW_ECO_KEY := $(call flow_key,$(FLOW_ECO_INPUTS))
-FLOW_FINISH_KEY := $(call flow_key,$(FLOW_FINISH_INPUTS))
+# ECO = 0 leaves the timing ECO out and takes the routed database as it is
+# (the stock fill step), for a run that wants the router's own result.
+ECO ?= 1
+FLOW_ECO_KEY := $(call flow_key,$(FLOW_ECO_INPUTS))-eco$(ECO)
+FLOW_FINISH_KEY := $(call flow_key,$(FLOW_FINISH_INPUTS))-eco$(ECO)
 
 .PHONY: cts global-route route eco finish
 
@@ -70,14 +73,26 @@ $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUT
 	rm -f $(FLOW_STAMPS)/route-*
 	touch $@
 
-# the timing ECO repairs setup and hold on the extracted routed database and
-# routes the changed nets again (flow/eco.tcl). it writes the finish stage's
-# first database, so the finish starts after the fill step.
-ECO_SETUP_MOVES ?= 300
+# the timing ECO swaps threshold voltages on the extracted routed database
+# (flow/eco.tcl): to SLVT on failing setup paths and at drivers over the
+# slew limit, within the threshold-voltage plan's share of the cells, and
+# one step slower on failing hold paths where setup keeps its margin. it
+# writes the finish stage's first database, so the finish starts after the
+# fill step.
+ECO_SLVT_PCT ?= 27.0
+ECO_ROUNDS ?= 4
+ECO_HOLD_MARGIN_PS ?= 5
+ECO_HOLD_SETUP_MARGIN_PS ?= 40
 
 $(FLOW_STAMPS)/eco-$(FLOW_ECO_KEY): $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY)
+	rm -f $(FLOW_REPORTS)/5_eco.rpt
+ifeq ($(ECO),1)
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETUP_MOVES=$(ECO_SETUP_MOVES)
+	  ECO_SLVT_PCT=$(ECO_SLVT_PCT) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+	  ECO_HOLD_SETUP_MARGIN_PS=$(ECO_HOLD_SETUP_MARGIN_PS)
+else
+	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc
+endif
 	rm -f $(FLOW_STAMPS)/eco-*
 	touch $@
 

@@ -1,11 +1,18 @@
-# timing ECO on the routed database
-# setup and hold are repaired on extracted parasitics, only the nets whose
-# pins were added, resized or moved lose their wires, and the router runs
-# again on those. the result is the finish stage's input, 6_1_fill.odb.
+# timing ECO on the routed database, by threshold-voltage swaps only
+# the router of this OpenROAD build routes every net again when it is given
+# a routed database with a few nets to mend: on this die its first pass
+# then held 2.7 million violations and 40.6 GB at half way (route-8). so
+# the ECO changes no footprint and no connection: cells are swapped to
+# their twins of another threshold voltage, which have the same pins and
+# outline, and the wiring stays as routed. on failing setup paths, and at
+# drivers over the slew limit, cells go to SLVT within the plan's share;
+# on failing hold paths a cell with setup margin goes one step slower.
+# the result is the finish stage's input, 6_1_fill.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 set report $::env(REPORTS_DIR)/5_eco.rpt
 file delete $report
 
@@ -39,77 +46,176 @@ proc eco_extract {name} {
   }
 }
 
-# extracted slack before
-# the global route's estimate goes in first, so that the repair re-estimates
-# the nets that it changes from their routes, and the extracted parasitics
-# then replace it on every net.
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(ISQ_FLOW)/route_layers.tcl
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
+# a cell that may change its threshold voltage: a core logic cell or
+# flip-flop, not a clock buffer, clock gate, latch or tie cell
+proc eco_swappable {inst} {
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set master [$inst getMaster]
+  set name [$master getName]
+  return [expr {[$master isCore] && [regexp {_ASAP7_75t_(R|L|SL)$} $name]
+    && ![regexp {^(ICG|DHL|DLL|TIE)} $name] && ![string match clkbuf* [$inst getName]]
+    && ![string match delaybuf* [$inst getName]]}]
+}
+
+proc eco_twin {inst flavor} {
+  set name [[$inst getMaster] getName]
+  return [$::db findMaster [regsub {_(R|L|SL)$} $name _$flavor]]
+}
+
+proc eco_count_slvt {} {
+  set cells 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}} {
+      incr cells
+      incr slvt [string match *_SL [$master getName]]
+    }
+  }
+  return [list $cells $slvt]
+}
+
+# the drivers of pins over their slew limit, from the timer's report
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    set name [lindex $line 0]
+    if {[llength $line] >= 4 && [string is double -strict [lindex $line end]]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [$pin net]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set iter [$net pin_iterator]
+      while {[$iter has_next]} {
+        set other [$iter next]
+        if {[$other is_driver] && ![$other is_top_level_port]} {
+          lappend pins $other
+        }
+      }
+      $iter finish
+    }
+  }
+  return $pins
+}
+
+# the parasitics stay on the nets across a swap, but they are read again
+# after each round so that the pins' capacitances are the new cells'.
+proc eco_reread {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  }
+}
+
 eco_extract 5_eco_before
 eco_slack $report before
 
-# cells as routed
-set routed [dict create]
-foreach inst [$block getInsts] {
-  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# repair
-# buffers are kept, since a removed buffer leaves a net whose old wires
-# would have to be found from its neighbours. pin swaps and cloned gates
-# are left out as after global route.
-repair_design
-repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_SETUP_MOVES) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 5 -skip_buffer_removal -verbose
-detailed_placement
-
-# nets to route again
-set nets [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $routed $name]
-      && [dict get $routed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
+# setup and slew: to SLVT within the threshold-voltage plan's share
+lassign [eco_count_slvt] cells slvt
+set slvt_cap [expr {int($::env(ECO_SLVT_PCT) * $cells / 100.0)}]
+for {set round 1} {$round <= $::env(ECO_ROUNDS) && $slvt < $slvt_cap} {incr round} {
+  set swapped 0
+  set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 2 \
+    -slack_max 0 -sort_by_slack]
+  set candidates {}
+  foreach path_end $failing {
+    foreach pin [[$path_end path] pins] {
+      lappend candidates [sta::sta_to_db_inst [$pin instance]]
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach pin [eco_slew_pins] {
+    lappend candidates [sta::sta_to_db_inst [$pin instance]]
+  }
+  foreach inst $candidates {
+    if {$slvt >= $slvt_cap} {
+      break
+    }
+    if {![eco_swappable $inst] || [string match *_SL [[$inst getMaster] getName]]} {
+      continue
+    }
+    set twin [eco_twin $inst SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      incr slvt
+      incr swapped
+    }
+  }
+  eco_reread
+  eco_line $report [format "eco: setup round %d, %d cells to SLVT over %d failing paths, SLVT %.1f%% of %d cells, worst setup %.1f ps" \
+    $round $swapped [llength $failing] [expr {100.0 * $slvt / $cells}] $cells \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {$swapped == 0} {
+    break
   }
 }
-eco_line $report "eco: $changed cells added, resized or moved, [dict size $nets] nets routed again"
-global_route -end_incremental
 
-# detailed route of the changed nets
-# the stock stage's router arguments
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route {*}$route_args -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# hold: one step slower (SLVT to RVT, RVT to LVT) along failing hold paths,
+# at cells whose output keeps the stated setup margin, until the path holds
+set margin [sta::time_ui_sta $::env(ECO_HOLD_SETUP_MARGIN_PS)]
+set target [sta::time_ui_sta $::env(ECO_HOLD_MARGIN_PS)]
+set slower [dict create SL R R L]
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set swapped 0
+  set failing [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $target -sort_by_slack]
+  # the paths are read before any swap, since a swap invalidates them: for
+  # each, its endpoint and the drivers between the launching register and
+  # the endpoint, nearest the endpoint first
+  set cases {}
+  foreach path_end $failing {
+    set pins [[$path_end path] pins]
+    set drivers {}
+    foreach pin [lrange [lreverse $pins] 1 end-1] {
+      if {[$pin is_driver]} {
+        lappend drivers [get_full_name $pin]
+      }
+    }
+    lappend cases [list [get_full_name [[$path_end path] pin]] $drivers]
+  }
+  set paths [llength $failing]
+  unset failing
+  foreach case $cases {
+    lassign $case endpoint drivers
+    foreach name $drivers {
+      if {[sta::time_sta_ui [get_property [get_pins $endpoint] slack_min]] >= $::env(ECO_HOLD_MARGIN_PS)} {
+        break
+      }
+      set pin [get_pins $name]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![eco_swappable $inst]} {
+        continue
+      }
+      regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> flavor
+      if {![dict exists $slower $flavor]
+          || [get_property $pin slack_max] < $margin} {
+        continue
+      }
+      set twin [eco_twin $inst [dict get $slower $flavor]]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  eco_reread
+  eco_line $report [format "eco: hold round %d, %d cells one step slower over %d paths under %s ps" \
+    $round $swapped $paths $::env(ECO_HOLD_MARGIN_PS)]
+  if {$swapped == 0} {
+    break
+  }
+}
 
-# extracted slack after
-eco_extract 5_eco_after
+lassign [eco_count_slvt] cells slvt
+eco_line $report [format "eco: SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 eco_slack $report after
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
