@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function rtl-checks ci-flow ci-layout ci-netlist early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route eco finish signoff ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates views views-check unit-image layout-image"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route eco finish signoff signoff-own ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates views views-check unit-image layout-image"
 
 # sign-off groups that need only the sources
 function:
@@ -52,16 +52,28 @@ ci-layout:
 	$(MAKE) scan-shift scan-shift-fault SCAN_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb
 
 # the whole sign-off on a clean build: every stage to GDS, the hand-off
-# views that the rebuilt check compares, the sign-off command, then the
-# project's own checks on the final database. every step runs, and the
-# target fails if any of them failed.
+# views that the rebuilt check compares, then the sign-off command and,
+# beside it, the project's own checks on the final database. every step
+# runs, and the target fails if any of them failed. the own checks take
+# about half an hour, mostly the idle-power simulation, and run at the same
+# time as the sign-off command so that they add nothing to its time.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_CORES ?= 12
 
 signoff: finish
 	status=0; \
-	$(MAKE) views VIEWS_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) -j4 views VIEWS_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) signoff-own > $(BUILD)/signoff-own.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/isq || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/signoff-own.log; \
+	exit $$status
+
+# the project's own checks on the final database, each run whatever the
+# others gave
+.PHONY: signoff-own
+signoff-own:
+	status=0; \
 	$(MAKE) views-check VIEWS_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) reset-check || status=1; \

@@ -445,7 +445,13 @@ route-4, whole-2), before any closure run. Each row names the run that settles i
        since the router gains 20 to 45 ps on this kit and a timing ECO stage follows
        (``flow/eco.tcl``). On d76 (-55.4 ps) the router's first pass ran out of the machine's
        47 GB at 70% three times, with the same memory at eight threads as at twelve (route-5).
-       A global route on M2 to M6 left the router's memory unchanged (route-6).
+       A global route on M2 to M6 left the router's memory unchanged (route-6). Fixed for
+       memory: with router gcells of 1.14 um (``flow/droute_gcells.tcl``) the router peaked at
+       33.2 GB and reached no violation after nine passes (route-7). Still open for timing: the
+       extracted routed setup is -126.2 ps against -55.4 ps estimated by global route on the same
+       database, so the floor's assumption of a 20 to 45 ps gain does not hold here, and an ECO
+       that reroutes nets made the router start over on every net (route-8). The ECO stage now
+       swaps threshold voltages only (-119.1 ps after it, route-8).
    * - R7
      - moderate
      - SLVT stood at 15.05% against a 32% limit while the loop missed.

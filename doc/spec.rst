@@ -956,9 +956,11 @@ each setup repair. The rounds run after placement, after the tree and after glob
 that stage's own parasitics, so that a path that only fails once the clock is propagated or the
 wires are routed still gets SLVT. Repair may take SLVT up to 27% of cells. The specification's limit
 is 32%, and the five points between them (about 9,000 cells) are kept for the cells that repair
-and the routed ECO add or resize afterwards, since those may also come out SLVT. Placement leaves
-15.1% of cells SLVT (grid-1) and the final database of route-4 15.05%, so the loop is held by its
-logic depth and wires, not by the cap.
+and the routed ECO add or resize afterwards, since those may also come out SLVT. The routed ECO
+swaps thresholds only, within the same 27%, and one step slower on failing hold paths that keep
+40 ps of setup slack. Placement leaves 15.1% of cells SLVT (grid-1), and the final database of
+route-8 17.8% after the ECO's swaps, which gained 7.1 ps there, so the loop is held by its logic
+depth and wires, not by the cap.
 
 The paths planned to bind are the D3 search and calendar update with its bypass, the ten 128:1
 scoreboard reads, the D6 check from the SRAM output (240 ps with derate) through the readiness

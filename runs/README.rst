@@ -891,3 +891,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - about 183,000
      - not read
      - ``route-7.rst``
+   * - route-8
+     - route-7's database read on extracted parasitics, the ECO stage (first with new cells and rerouting, stopped by the kernel in its router; then by threshold-voltage swaps only) and the finish
+     - -126.2 routed (-55.4 estimated by global route on the same database); -119.1 after the ECO's swaps
+     - -53.2 routed, -42.0 after the ECO
+     - +4.4 SS, -5.8 FF on the scan input path (flow constraints)
+     - 0 at global route
+     - 0 router violations
+     - 183,359
+     - see whole-3
+     - ``route-8.rst``
+   * - whole-3
+     - whole sign-off run on route-8's final database (commit 4732f25): SIGNOFF FAIL on LVS (16 database shapes missing from the GDS, a stale pending row), with DRC, electrical, slack and the throughput goal open
+     - -119.1 at SS (594 endpoints)
+     - -42.0
+     - -2.4 FF (scan input path)
+     - n/a
+     - 6 rules of the deck in 96 of 480 windows (V1 enclosure 41,549 markers)
+     - 183,359
+     - see route-8
+     - ``whole-3.rst``

@@ -34,10 +34,15 @@ the loss is not detours in length. On a sample of every tenth signal net (18,089
 extracted wire capacitance totals 1.03 times the estimate; nets of 3 to 10 fF carry 1.13 times
 and of 10 to 30 fF 1.09 times, while nets under 1 fF carry 0.65 times. The worst extracted path
 (``last_pipe[5]`` to ``last_prefix[69]`` in slice 1) goes through a BUFx6f with 39 loads and
-45.2 fF and an OR3x2 at 17.2 fF (11.9 fF estimated on the same net). Resistance and per-stage
-wire delay were not compared; so far the figures say only that global route's estimate is
-about 70 ps optimistic on the loop, against the 20 to 45 ps gain that the floor of -60 ps
-assumed.
+45.2 fF and an OR3x2 at 17.2 fF (11.9 fF estimated on the same net). The same worst path timed both ways in
+one probe (``report_checks -from ... -through`` each of its pins) reads -35.2 ps on global
+route's estimate and -126.2 ps extracted: the 28 stages of data path take 90.5 ps more, spread
+over nearly every stage (3 to 10 ps each, about 10% of each stage's delay), while the launching
+clock arrives 9.8 ps earlier. Global route's estimate is therefore about 10% optimistic per
+stage on this die, which over the loop's depth costs about 70 to 90 ps, against the 20 to 45 ps
+gain that the floor of -60 ps assumed. The next step is to repair after the tree and after
+global route on estimates scaled to the extraction (about 1.1 times the wire capacitance, with
+the resistance to be compared), so that repair sees the routed delays.
 
 The ECO with new cells and rerouting
 ------------------------------------
