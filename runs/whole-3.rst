@@ -3,7 +3,7 @@ whole-3: whole sign-off run on route-8's final database
 
 ``signoff run signoff/isq.toml --record -j 12`` ran on route-8's final database (commit 4732f25:
 placement d76, router gcells of 1.14 um, the ECO's threshold-voltage swaps, views rebuilt from
-that database). It started at 18:15 and had printed every check below by 20:15; the run's figures
+that database). It started at 18:15; the lines below were read at 20:50, with the routing check still running; the run's figures
 are in ``runs/signoff.csv``. The lines are the tool's, shortened.
 
 .. list-table::
@@ -26,6 +26,10 @@ are in ``runs/signoff.csv``. The lines are the tool's, shortened.
      - fail
      - no short and no open; the 16 missing GDS shapes; the pending row for shorts had nothing
        left under it
+   * - routing
+     - open (its tiles had reported by 20:50; the run was still checking)
+     - 14,812 to 17,107 markers a tile, 10,000 of them Min Area (the report's cap per kind) and
+       4,788 to 7,063 Corner Spacing, most on M2 and M3
    * - electrical
      - open
      - slew over 320 ps on 102 pins at SS (worst ``_226399_/A2`` 371.6 ps), 51 at TT, 65 at FF, in
