@@ -3,7 +3,12 @@ whole-3: whole sign-off run on route-8's final database
 
 ``signoff run signoff/isq.toml --record -j 12`` ran on route-8's final database (commit 4732f25:
 placement d76, router gcells of 1.14 um, the ECO's threshold-voltage swaps, views rebuilt from
-that database). It started at 18:15; the lines below were read at 20:50, with the routing check still running; the run's figures
+that database). It ran from 18:15 to 21:02 (166.6 minutes) and ended::
+
+    SIGNOFF FAIL isq (not signed off): 23 passed; failed: lvs; open: routing, drc, slack,
+    electrical, goals; not applicable: frozen, antenna, levels, faults, record
+
+ the run's figures
 are in ``runs/signoff.csv``. The lines are the tool's, shortened.
 
 .. list-table::
@@ -13,7 +18,8 @@ are in ``runs/signoff.csv``. The lines are the tool's, shortened.
      - Result
      - Figure
    * - lock, rebuilt, size, design, structure, equiv, bench, coverage, grid, gatesim, mutants, rtl,
-       crossings, power, ir, parasitics, corners, macros, placement
+       crossings, power, ir, parasitics, corners, macros, placement, exceptions, constrained,
+       clocks, sdc
      - pass
      - 149,090 logic cells; bench 7 cycles dispatch to issue and 340 per 100 cycles; the four
        committed views proved rebuilt; gate-level bench on the final netlist, MBIST included
@@ -27,9 +33,12 @@ are in ``runs/signoff.csv``. The lines are the tool's, shortened.
      - no short and no open; the 16 missing GDS shapes; the pending row for shorts had nothing
        left under it
    * - routing
-     - open (its tiles had reported by 20:50; the run was still checking)
-     - 14,812 to 17,107 markers a tile, 10,000 of them Min Area (the report's cap per kind) and
-       4,788 to 7,063 Corner Spacing, most on M2 and M3
+     - open
+     - no open among 182,798 signal nets, no short, nothing above M7; rule markers from the
+       router's own checker run by the sign-off on the final database: Min Area 27,961 on M2,
+       1,898 on M3, 2,972 on M4, 1,809 on M5, 266 on M6; Corner Spacing 2,964 on M2, 17,961 on
+       M3, 10,387 on M4, 2,144 on M5, 72 on M6, 28 on M7; 33 end-of-line and spacing markers on
+       M3 and M4
    * - electrical
      - open
      - slew over 320 ps on 102 pins at SS (worst ``_226399_/A2`` 371.6 ps), 51 at TT, 65 at FF, in
@@ -40,8 +49,9 @@ are in ``runs/signoff.csv``. The lines are the tool's, shortened.
        1, 594 of 35,346 endpoints, 41.97 ns in all; hold -2.4 ps at FF in func, shift and mbist,
        ``scan_in[4]`` to ``g_slice[0].u_slice.tag_n[866]/SI``
 
-Against whole-2 (route-4, one router pass): routing violations from 71,409 and 9,701 shorts to the
-router's own zero; LVS shorts from 4,376 to none; setup from -477.2 to -119.1 ps (1,980 to 594
+Against whole-2 (route-4, one router pass): shorts from 9,701 to none and the other routing markers
+from 71,409 to about 68,500, now Min Area and Corner Spacing where the router's last pass had
+reported none; LVS shorts from 4,376 to none; setup from -477.2 to -119.1 ps (1,980 to 594
 endpoints); slew pins at SS from 332 to 102. The sign-off's setup figure equals the flow's finish
 report to the tenth of a picosecond (route-8).
 
@@ -49,6 +59,11 @@ Causes, as far as read:
 
 - Setup: global route's estimate is about 10% optimistic per stage against the extraction, which
   the loop's 28 stages add up to 90 ps (route-8).
+- Routing: the router on d76 reported no violation after its ninth pass (route-7), and the
+  sign-off's check finds Min Area and Corner Spacing markers on M2 to M7. Whether the router,
+  with gcells of 1.14 um, leaves these rules unchecked, or the database loses shapes that the
+  router had (the GDS lacks 16 M2 shapes of the database), is not read yet; the next step is the
+  router's own check on the routed database with the stock gcells.
 - DRC: the V1 enclosure and corner-spacing markers are spread over the sampled windows (79 tiles
   of 20 um hold some, none more than 1,820), not gathered in one place; the router's own check
   found none. Not read further: whether the missing M2 shapes are patches that the GDS writer
