@@ -9,7 +9,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/isq/base
 FLOW_CTS_INPUTS = $(FLOW_PLACE_INPUTS) flow/backend_config.mk $(sort $(wildcard flow/cts.mk flow/cts_*.tcl))
 FLOW_ROUTE_INPUTS = $(FLOW_CTS_INPUTS) $(sort $(wildcard flow/route.mk flow/route_*.tcl))
 FLOW_DROUTE_INPUTS = $(FLOW_ROUTE_INPUTS) $(sort $(wildcard flow/droute.mk flow/droute_*.tcl))
-FLOW_ECO_INPUTS = $(FLOW_DROUTE_INPUTS) flow/eco.tcl
+FLOW_ECO_INPUTS = $(FLOW_DROUTE_INPUTS) flow/eco.tcl flow/eco_apply.tcl
 FLOW_FINISH_INPUTS = $(FLOW_ECO_INPUTS) $(sort $(wildcard flow/finish.mk flow/finish_*.tcl))
 FLOW_CTS_KEY := $(call flow_key,$(FLOW_CTS_INPUTS))
 FLOW_ROUTE_KEY := $(call flow_key,$(FLOW_ROUTE_INPUTS))
@@ -90,6 +90,7 @@ ifeq ($(ECO),1)
 	$(BACKEND_ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_SLVT_PCT=$(ECO_SLVT_PCT) ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  ECO_HOLD_SETUP_MARGIN_PS=$(ECO_HOLD_SETUP_MARGIN_PS)
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 else
 	$(BACKEND_ORFS) do-6_1_fill do-6_1_fill.sdc
 endif

@@ -7,7 +7,8 @@
 # outline, and the wiring stays as routed. on failing setup paths, and at
 # drivers over the slew limit, cells go to SLVT within the plan's share;
 # on failing hold paths a cell with setup margin goes one step slower.
-# the result is the finish stage's input, 6_1_fill.odb.
+# the swaps are applied to the routed database by flow/eco_apply.tcl, which
+# writes the finish stage's input, 6_1_fill.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -115,6 +116,12 @@ proc eco_reread {} {
   }
 }
 
+# the masters as routed, to list the swaps at the end
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [[$inst getMaster] getName]
+}
+
 eco_extract 5_eco_before
 eco_slack $report before
 
@@ -218,5 +225,19 @@ lassign [eco_count_slvt] cells slvt
 eco_line $report [format "eco: SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 eco_slack $report after
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# the swaps, applied to the routed database by flow/eco_apply.tcl. this
+# session's database is not written: after extract_parasitics the router's
+# checker reads its wiring as broken (40,420 markers, shorts to VSS among
+# them, in a 20 um box where the routed database has 13, route-8), and a
+# database written from it carried them into the GDS.
+set swaps [open $::env(RESULTS_DIR)/5_eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $routed [$inst getName]] ne $master} {
+    puts $swaps "[$inst getName] $master"
+    incr count
+  }
+}
+close $swaps
+eco_line $report "eco: $count cells change their threshold voltage"
