@@ -94,3 +94,19 @@ report (-55.4 ps, TNS -15,961.6 ps, 569 endpoints, hold +26.1/+8.9 ps); its glob
 database differs in bytes only. Its detailed route was stopped by hand at 19 minutes to leave the
 memory to the sign-off run. Stage times of that run: synthesis and floorplan 16 minutes,
 placement 37, tree 25 (plus its clock-slew step), global route 52.
+
+The ECO session's database
+--------------------------
+
+whole-3's routing check found Min Area and Corner Spacing markers that the router had not
+reported. The router's checker (``drt::check_drc``) on one 20 x 20 um box (5 to 25 um east, 70 to
+90 um north) reads 13 markers in ``5_route.odb`` and 40,420 in the ECO's ``6_1_fill.odb`` (10,000
+each of Min Area, Rect Only and Short, the report's cap per kind, with shorts to VSS on M2). The
+same 40,420 appear in a session that only reads ``5_route.odb`` and runs ``extract_parasitics``:
+the extraction changes what the checker reads of the wiring, and the ECO had written its
+database after it. The ECO now writes only its list of swaps (``5_eco_swaps.txt``), and
+``flow/eco_apply.tcl`` applies them to ``5_route.odb`` in a session of its own; on that database
+the box reads 13 markers again. For route-8's database the list was taken from the first ECO
+database's masters (1,173 cells), which is what the new script writes; the ECO script itself has
+not been run again in its new form. The finish report is unchanged (-119.1 ps, 594 endpoints,
+hold -5.8 ps at FF, 102 slew pins), and the rebuilt views equal the committed ones.

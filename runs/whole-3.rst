@@ -79,3 +79,20 @@ passed, in 29 minutes.
 The pending rows were rewritten from this run after it: the LVS shorts row is gone, and rows for
 the missing GDS shapes and the new DRC, slack and slew figures stand in its place. The run was
 not repeated with them.
+
+layout-4: routing, DRC and LVS again on the mended database
+-----------------------------------------------------------
+
+The Min Area, Corner Spacing and Rect Only markers, the DRC markers and the 16 missing GDS shapes
+came from the ECO's database, which was written after ``extract_parasitics`` (route-8). With the
+ECO's swaps applied to the routed database in a session of their own (commit e5b803f) and the
+finish and views run again, ``signoff run signoff/isq.toml --only routing,drc,lvs -j 14 --out
+build/signoff/layout-4`` gave:
+
+- lvs: every item passes (no short, no open, no shape of the database missing from the GDS); the
+  check failed only on the pending row for the missing shapes, which had nothing left under it.
+- drc: nothing fails in the 96 sampled windows beyond the 18 rules that stock blocks break too
+  (55,726 markers there); the check failed only on the pending row, which had nothing under it.
+
+Both rows are removed. The whole run was not repeated on the mended database, so whole-3 remains
+the last whole run and its verdict stands as recorded.
