@@ -912,7 +912,7 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - see route-8
      - ``whole-3.rst``
    * - layout-4
-     - ``signoff run --only routing,drc,lvs`` on route-8's final database with the ECO's swaps applied in a session of their own (commit e5b803f): DRC and LVS pass beyond their stale pending rows, which are removed
+     - ``signoff run --only routing,drc,lvs`` on route-8's final database with the ECO's swaps applied in a session of their own (commit e5b803f): routing, DRC and LVS pass beyond their stale pending rows, which are removed
      - not timed (same database timing as whole-3)
      - n/a
      - n/a

@@ -94,11 +94,10 @@ build/signoff/layout-4`` gave:
 - drc: nothing fails in the 96 sampled windows beyond the 18 rules that stock blocks break too
   (55,726 markers there); the check failed only on the pending row, which had nothing under it.
 
-- routing: the check was still running when this was written; its twelve tile reports read by
-  then held 680 markers (401 end-of-line keep-outs, 86 metal spacings, 70 corner spacings, 56
-  end-of-line spacings, 47 minimum widths, mostly on M2 to M4, in overlapping tiles), against
-  about 15,000 a tile in whole-3. The routed database before the ECO shows the same kinds (13
-  markers in one 20 um box), so these come from the router, whose last pass reported none.
+- routing: nothing fails (no open, no short, no rule beyond what the check allows; its tile reports
+  list 680 end-of-line, spacing and width markers in overlapping tiles, none judged a failure);
+  the check failed only on its pending row, which had nothing left under it. The run took 25.5
+  minutes.
 
-The DRC and LVS rows are removed, and the routing row takes these figures. The whole run was not repeated on the mended database, so whole-3 remains
+The routing, DRC and LVS rows are removed. The whole run was not repeated on the mended database, so whole-3 remains
 the last whole run and its verdict stands as recorded.
