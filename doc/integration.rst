@@ -669,8 +669,10 @@ Cataract-ISQ interface specification, Resets).
      - The registers, which live in the ``clk`` domain, dispatch, issue and the TAP.
    * - ``jtag_trst_n``
      - The TAP state (Test-Logic-Reset), the instruction register (IDCODE), an MBIST start not
-       yet taken by the ``clk`` domain, and ``jtag_tdo`` (low). ``jtag_tck`` must run while it
-       is low.
+       yet taken by the ``clk`` domain, and ``jtag_tdo`` (low). The start clears at once, and
+       the rest at the next edge of ``jtag_tck``, which may be stopped while the reset is low.
+       The TAP stays in Test-Logic-Reset until the second rising edge of ``jtag_tck`` after
+       ``jtag_trst_n`` rises.
      - A start already taken, a test in progress, the MBIST status, and every ``clk`` and
        ``cfg_clk`` function.
 
@@ -861,9 +863,10 @@ Register port
 
 The register port is a four-phase request and acknowledge handshake on ``cfg_clk``. A write to
 LATENCY or SLICE_ENABLE is deferred until the block has drained, with ``disp_ready`` low, and
-every other access is answered after about three ``cfg_clk`` cycles plus four ``clk`` cycles.
-The handshake and the drain are given in the Cataract-ISQ interface specification, Register
-port.
+every other access is answered at once. Its ``cfg_ack`` rises at the third rising edge of
+``cfg_clk`` after the fourth rising edge of ``clk`` that follows the ``cfg_clk`` edge that first
+samples ``cfg_req`` high, and each of the two synchronizers may take one cycle more of its clock.
+The handshake and the drain are given in the Cataract-ISQ interface specification, Register port.
 
 .. list-table::
    :header-rows: 1

@@ -80,6 +80,8 @@ Clock and reset ports
      - ``jtag_tck``
      - west
      - TAP reset, active low. Asserted asynchronously, released through a synchronizer.
+       ``jtag_tck`` may be stopped while it is low. The TAP stays in Test-Logic-Reset for
+       the first two rising edges of ``jtag_tck`` after it rises, whatever ``jtag_tms`` is.
 
 Dispatch ports
 ~~~~~~~~~~~~~~
@@ -393,7 +395,7 @@ fields and passes the whole word through unchanged.
      - 8-bit index and wrap bit.
    * - 17
      - destination valid
-     - 0 for every store.
+     - 1 for every load, 0 for every store.
    * - 25:18
      - destination register
      - 
@@ -414,7 +416,7 @@ fields and passes the whole word through unchanged.
      - Not read by the block.
 
 Register fields are 8 bits wide, and only registers 0 to ``NUM_PREGS`` - 1 are used.
-``NUM_PREGS`` is 128 until the first synthesis sets it within 96 to 160. The register field of an
+``NUM_PREGS`` is 96 (96 to 160 are allowed). The register field of an
 invalid source or destination is not read.
 
 Pipes and latencies
@@ -464,7 +466,8 @@ Rename must keep to these rules:
   previous value has issued or has been cancelled by a flush. The destination of an operation
   cancelled by a flush in cycle F may be given to an operation accepted in F+1 or later. The one
   exception is a load whose hit was reported before the flush, which keeps its register until its
-  write cycle has passed.
+  write cycle has passed. The register of a load that is not cancelled is given to a new
+  destination only after its outcome and, for a miss, its fill notice.
 
 ``disp_ready`` is low in these cases, and otherwise high:
 
@@ -474,8 +477,10 @@ Rename must keep to these rules:
   waiting for ever on a drain.
 * ``rst_n`` is low, or the core reset has not yet been released inside the block.
 
-With both slices enabled and operations that depend only on older groups, the block accepts a
-group in every cycle.
+With both slices enabled, the block accepts a group in every cycle while each group holds at most
+two loads or stores, at most two branches and no multiply, no operation reads a result of its own
+group or of a load whose outcome was not reported before the operation's accept cycle, and every
+operation can issue 7 cycles after its accept cycle.
 
 Issue
 -----
@@ -526,7 +531,8 @@ Flush
 
 ``rob_flush_valid`` is high for one cycle, cycle F, with ``rob_flush_tag``. Every operation
 younger than the tag that was accepted in cycle F or earlier is cancelled. Operations accepted from
-F+1 on are not affected. Flushes may come in any cycles, consecutive cycles included.
+F+1 on are not affected. Every operation in flight lies within 255 tags of ``rob_flush_tag``.
+Flushes may come in any cycles, consecutive cycles included.
 
 Rename presents no operation from after the flush before F+1. A group that is younger than the tag
 and still not accepted at the end of cycle F must be withdrawn by F+1, by lowering ``disp_valid``
@@ -549,9 +555,10 @@ The register port is a four-phase handshake on ``cfg_clk``:
 
 The registers live in the ``clk`` domain. ``cfg_req`` crosses into ``clk`` and ``cfg_ack`` crosses
 back through two-flop synchronizers. Address, write data and read data are held stable while the
-handshake is open and cross as qualified data. ``cfg_wdata[31:16]`` is not read. An access that is
-answered at once takes about three ``cfg_clk`` cycles plus four ``clk`` cycles from ``cfg_req``
-to ``cfg_ack``.
+handshake is open and cross as qualified data. ``cfg_wdata[31:16]`` is not read. For an access
+that is answered at once, ``cfg_ack`` rises at the third rising edge of ``cfg_clk`` after the
+fourth rising edge of ``clk`` that follows the ``cfg_clk`` edge that first samples ``cfg_req``
+high. Each of the two synchronizers may take one cycle more of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -595,14 +602,17 @@ announced without discard has reached its write cycle yet.
 Every access is answered at once, without a drain, except a legal write to LATENCY or SLICE_ENABLE.
 These are deferred. ``disp_ready`` is held low, the booked operations issue, the replay entries
 rebook and issue, and once the block is drained the new value is applied and then ``cfg_ack`` rises.
-Groups accepted after the request but before ``disp_ready`` falls take the old settings and are
-drained with the rest. A slice that is being disabled still serves its own replay entries during the
+``disp_ready`` falls at the fifth rising edge of ``clk`` after the ``cfg_clk`` edge that first
+samples ``cfg_req`` high, one cycle later when the synchronizer takes one more. Groups accepted
+after the request but before ``disp_ready`` falls take the old settings and are drained with the
+rest. A slice that is being disabled still serves its own replay entries during the
 drain. The new value is in effect from the cycle after it is applied. A write to SLICE_ENABLE is
 deferred whatever its value. A write to LATENCY with any field out of range is answered at once and
 changes nothing, as is a write to STATUS, VERSION or an unused address.
 
 A deferred write whose ``cfg_req`` falls before the value is applied is dropped. The fall of the
-request and the apply can cross, so a withdrawn write may still be applied and acknowledged. A
+request and the apply can cross, so a withdrawn write may still be applied, with or without a
+``cfg_ack``. A
 requester that withdraws a write must keep ``cfg_req`` low for at least six ``cfg_clk`` cycles and
 take a ``cfg_ack`` in that time as the withdrawn write's. A read tells whether the write took
 effect.
@@ -649,9 +659,12 @@ Memory BIST
 
 An MBIST start crosses from ``jtag_tck`` into ``clk`` in a four-phase handshake. It waits for the
 same drain as a deferred register write, with ``disp_ready`` low, and ``disp_ready`` stays low while
-the test runs. The controller runs March C- on all eight macros in parallel through their wrappers,
-which takes 961 ``clk`` cycles after the drain, then sets done and, if any macro failed, fail and
-the macro's bit in the fail map. The macros are numbered 0 to 5 for the execution queues of pipes 0
+the test runs. ``disp_ready`` falls at the fifth rising edge of ``clk`` after the rising edge of
+``jtag_tck`` that leaves Update-DR with MBIST_START, one cycle later when the synchronizer takes
+one more. The controller runs March C- on all eight macros in parallel through their wrappers,
+which takes 961 ``clk`` cycles after the drain. On an empty block the drain takes four cycles, so
+``disp_ready`` is low for 965 cycles. The controller then sets done and, if any macro failed, fail
+and the macro's bit in the fail map. The macros are numbered 0 to 5 for the execution queues of pipes 0
 to 5, 6 for the replay queue of slice 0 and 7 for that of slice 1. STATUS.busy is set when the start
 is taken and stays set through the drain and the test. Done is cleared at the start and set at the
 end, and fail is set with done when any bit of the fail map is set. The map reads 0 while done is
@@ -692,16 +705,20 @@ Each domain has its own reset. A reset of one domain alone acts as follows.
    * - ``jtag_trst_n``
      - The TAP state (Test-Logic-Reset), the instruction register (IDCODE), an MBIST start request
        not yet taken by the ``clk`` domain, the TAP's copies of busy and done, and ``jtag_tdo``
-       (low). The reset acts at the next rising edges of ``jtag_tck``, which must run while it is
-       low.
+       (low). The start request clears at once, the TAP state and the instruction register at
+       the next rising edge of ``jtag_tck`` and ``jtag_tdo`` at the next falling edge.
+       ``jtag_tck`` may be stopped while the reset is low, and the reset ends at the second
+       rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises.
      - A start already taken by the ``clk`` domain, a test in progress, and the MBIST status in
        STATUS. Every ``clk`` and ``cfg_clk`` function.
 
 ``rst_n`` must be held low for at least eight ``clk`` cycles at power-up, and the core reset must
 be applied once before use, because the free-running clock branch opens at the first core reset.
+Later, ``rst_n`` may be held low for any number of ``clk`` cycles from one.
 While a domain's reset is asserted, no port of that domain accepts a transfer. The LSU and the ROB
 are reset with the core and send no outcome, fill notice or flush for operations issued before a
-core reset. A port may be used from the first cycle after its reset ends. A group is accepted at
+core reset. A port may be used from the first cycle after its reset ends, which for the TAP is the
+second rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises. A group is accepted at
 the first edge at which ``disp_ready`` is high, and a register access or a TAP instruction is
 served as in normal operation.
 

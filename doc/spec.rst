@@ -173,6 +173,44 @@ book, mostly in lane B behind lane A's pipe. An idle lane cycle leaves one more 
 queue, which soon makes ``disp_ready`` fall, and the queue that drains meanwhile leaves the next
 late operation without a bookable partner.
 
+The peak workload is the bench's ``+test=peak_workload``, run at the reset latencies with both
+slices enabled and without flushes. Rename offers a group of four operations whenever it has the
+registers and ROB entries (65 registers free at the start, at most 192 operations in flight), and
+frees a register once its old value is written and every reader has issued. The figure counts the
+operations accepted in 2,500 cycles after a warm-up of 300.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Lane
+     - Operation
+     - Sources
+   * - 0
+     - ALU
+     - One picked source, and a second with a probability of 50%
+   * - 1
+     - ALU
+     - The result of lane 0, and a picked source with a probability of 40%
+   * - 2
+     - Load (60%) or store (40%)
+     - One picked source for a load, two for a store
+   * - 3
+     - Multiply (40%), branch (30%) or ALU (30%)
+     - Two picked sources for a multiply, the result of lane 0 and a picked source for a branch,
+       one picked source for an ALU operation
+
+A picked source is invalid in 10% of picks. Otherwise it is one of the 31 architectural registers,
+drawn at random among those whose value the bench expects to be written at most 9 cycles after
+the group is offered, that is at most 2 cycles after the earliest issue cycle, with up to six draws
+before the source is left invalid. The expectation follows the dataflow of the operations in
+flight. Sources are picked before the group is renamed, so a picked source that names the
+destination of an older lane reads that lane's result. A load's outcome comes 1 cycle after its
+issue cycle with a probability of 30%, and otherwise 2 cycles after it, the last cycle that a load
+latency of 5 allows. The first outcome at
+or after every 16th cycle is a miss and every other outcome a hit. The fill notice of a miss comes
+2 to 5 cycles after the outcome, with a fill delay of 8 to 16 cycles, both drawn uniformly.
+
 Steering splits a group into one pair per slice. It prefers a split in which no two operations that
 book in one cycle need one pipe and no late operation has fewer than two operations ahead of it. A
 lone ALU operation keeps off the pipes of the operations just ahead in its slice, to avoid a recent
