@@ -259,6 +259,12 @@ The late update is exact because no booking, wait, fill or hit of the same regis
 issued, and a register freed by a flush in *c* is booked again in *c* + 4 at the earliest. An RTL
 assertion checks the cycle *c* + 1.
 
+A result with a latency of 2 to 8 is due up to six cycles after its issue cycle, and by then
+rename may have given the register to a new producer that has booked it or entered replay. The
+scoreboard therefore takes a readiness event of a result-due pipeline, due at the end of *W* - 2,
+only while the register is not waiting and its stamp is *W*. Otherwise the event is dropped and
+the new producer's state stands.
+
 A fill notice, or the rebooking of a producer with a destination, broadcasts the register, its new
 stamp and its speculative state in the cycle in which the scoreboard takes the stamp. A fill is
 never speculative. A rebooked producer is speculative if either of its own sources is, and that
@@ -290,8 +296,9 @@ Result-due pipeline
 
 Pipes 0, 1, 3 and 4 each have a pipeline of seven stages. Stage *s* holds an operation with a
 destination that passed D6 *s* cycles earlier, with its class, destination and ROB tag. An
-operation with latency *L* of 2 to 8 sets its register ready from stage *L* - 1, in cycle
-*I* + *L* - 2 for issue cycle *I*, which is the end of *W* - 2. An operation with latency 1 is due
+operation with latency *L* of 2 to 8 sends the readiness event of its register from stage *L* - 1,
+in cycle *I* + *L* - 2 for issue cycle *I*, which is the end of *W* - 2. The scoreboard takes it as
+given in `Readiness, speculation and replay`_. An operation with latency 1 is due
 at the end of its D6 cycle. Its readiness is taken from the issue register one cycle later and is
 shown to that cycle's readers through a bypass (see `Readiness, speculation and replay`_). The
 latency is looked up in every stage, which is safe because latencies change only on an empty

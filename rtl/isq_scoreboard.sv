@@ -133,6 +133,7 @@ module isq_scoreboard
     logic [BOOKS-1:0] book_hot;
     logic booked;
     logic entered_wait;
+    logic result_due;
     logic made_ready;
     logic load_hit;
     logic settled;
@@ -144,7 +145,7 @@ module isq_scoreboard
 
     always_comb begin
       entered_wait = 1'b0;
-      made_ready = 1'b0;
+      result_due = 1'b0;
       load_hit = 1'b0;
       settled = 1'b0;
       for (int k = 0; k < BOOKS; k++) begin
@@ -154,7 +155,7 @@ module isq_scoreboard
         entered_wait = entered_wait | selects(wait_lines[k], r);
       end
       for (int k = 0; k < READIES; k++) begin
-        made_ready = made_ready | selects(ready_lines[k], r);
+        result_due = result_due | selects(ready_lines[k], r);
       end
       for (int k = 0; k < HITS; k++) begin
         load_hit = load_hit | selects(hit_lines[k], r);
@@ -164,7 +165,10 @@ module isq_scoreboard
         issued_ready[r] = issued_ready[r] | (issued_set[k] & selects(issued_lines[k], r));
         settled = settled | (issued_settle[k] & selects(issued_lines[k], r));
       end
-      made_ready = made_ready | issued_ready[r];
+      // a result-due event comes up to six cycles after issue, when rename
+      // may have given the register to a new producer that booked (new stamp)
+      // or entered replay (waiting), so it counts only for its own write cycle
+      made_ready = (result_due && due_now && !waiting[r]) | issued_ready[r];
       filled = selects(fill_lines, r);
     end
 

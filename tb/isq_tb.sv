@@ -1244,6 +1244,64 @@ module isq_tb;
       fail("bench: the flushed load was not cancelled after issue");
   endtask
 
+  // a register given to a new producer in the cycle after its old producer,
+  // a multiply, issued. The new producer books far ahead behind a multiply
+  // chain, or waits in replay on a held fill, before the old result is due.
+  // A reader accepted after that must not issue before the new write cycle
+  task automatic replay_reused_register(int preg, bit waiting);
+    bit claimed;
+    isq_op load;
+    isq_op chain[3];
+    isq_op first;
+    isq_op producer;
+    isq_op reader;
+    wait_quiet(1000);
+    claim_register(preg, claimed);
+    if (!claimed) begin
+      fail($sformatf("bench: p%0d could not be taken for the reused register", preg));
+      return;
+    end
+    if (waiting) begin
+      load = make(CLASS_LOAD, 5, 1);
+      load.set_plan(1, 1, FILL_HELD, 3);
+      send(load);
+      wait_outcome(load);
+      wait_cycles(3);
+    end else begin
+      chain[0] = make(CLASS_MUL, 5, 1);
+      chain[1] = make(CLASS_MUL, 5, 5);
+      chain[2] = make(CLASS_MUL, 5, 5);
+      send(chain[0], chain[1], chain[2]);
+    end
+    first = make(CLASS_MUL, 7);
+    first.want_dst = preg;
+    send(first);
+    wait_issued(first);
+
+    // the register goes straight from the old producer to the new one, so
+    // the new one frees nothing when it retires
+    producer = make(CLASS_ALU, 7, 5);
+    producer.want_dst = preg;
+    producer.early_free = 1;
+    send(producer);
+    wait_until(first.issue_cycle + first.latency - 1);
+    reader = make(CLASS_ALU, 8, 7);
+    send(reader);
+    if (waiting) begin
+      wait_cycles(30);
+      model.release_fill(load, 3);
+    end
+    wait_quiet(1000);
+
+    if (producer.accept_cycle != first.issue_cycle + 1 || reader.accept_cycle < first.issue_cycle + first.latency - 2)
+      fail($sformatf("bench: %s and %s were not accepted around the result of %s", producer.describe(),
+                     reader.describe(), first.describe()));
+    if (!reader.issued || !producer.issued || reader.issue_cycle < producer.issue_cycle + producer.latency)
+      fail($sformatf("reader %s of p%0d came before the write cycle %0d of its producer %s (old producer %s)",
+                     reader.describe(), preg, producer.issue_cycle + producer.latency, producer.describe(),
+                     first.describe()));
+  endtask
+
   task automatic replay_unresolved_source(int offset);
     isq_op first;
     isq_op second;
@@ -1605,6 +1663,9 @@ module isq_tb;
     replay_discarded_load(1, 5, 1);
     replay_discarded_load(0, 5, 0);
     replay_discarded_load(0, 3, 1);
+    cfg_write_reg(CFG_LATENCY, 32'h5811);
+    replay_reused_register(40, 0);
+    replay_reused_register(41, 1);
     cfg_write_reg(CFG_LATENCY, 32'h5311);
 
     model.mode = TRAFFIC_RANDOM;
