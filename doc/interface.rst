@@ -745,8 +745,10 @@ Requests that meet
      - The start waits for the drain like a deferred write, with ``disp_ready`` low, and no
        booked operation is lost. Dispatch resumes after the test.
    * - MBIST started while a test is pending or runs
-     - The start is queued once, and a new test runs when the current one ends. A start sent
-       while the previous start's handshake is still closing may merge with it.
+     - The start is queued once, and a new test runs when the current one ends. ``disp_ready``
+       stays low from the first start to the end of the queued test, and the first test's done
+       and fail map show for one ``clk`` cycle only. A start sent while the previous start's
+       handshake is still closing may merge with it.
    * - MBIST start and deferred register write pending together
      - Each waits until the block is drained. They may complete in either order or in the same
        cycle, and the register write may complete while the test runs, since the block stays

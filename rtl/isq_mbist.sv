@@ -154,9 +154,10 @@ module isq_mbist
           end
         end
 
+        // a queued start keeps hold, so dispatch stays stopped until it is taken
         default: begin
           state_q <= IDLE;
-          hold <= 1'b0;
+          hold <= pending_q;
           mbist_busy <= 1'b0;
           mbist_done <= 1'b1;
         end

@@ -13,6 +13,7 @@ module isq_tb;
 
   localparam int LATENCY_LIMIT = 7;
   localparam int PROMPT_ACK_CYCLES = 12;
+  localparam int MBIST_CYCLES = 961;
 
   // clocks and resets
 
@@ -515,7 +516,8 @@ module isq_tb;
       fail($sformatf("IDCODE reads 0x%08h, expected 0x%08h", data[31:0], IDCODE));
   endtask
 
-  task automatic mbist_request(input bit expected);
+  // a queued start joins the drain that is already open
+  task automatic mbist_request(input bit expected, input bit queued = 0);
     bit unused;
     logic [3:0] captured;
     tap_ir(IR_MBIST_START, captured);
@@ -527,7 +529,7 @@ module isq_tb;
     tap_step(1, 1, unused);
     tap_step(1, 0, unused);
     // the data register updates on the next falling edge of TCK
-    if (expected)
+    if (expected && !queued)
       model.begin_hold(1, model.lat, model.enables);
     tap_step(0, 0, unused);
   endtask
@@ -551,6 +553,39 @@ module isq_tb;
         fail($sformatf("MBIST_STATUS still 0x%03h after %0d polls", status, polls));
     end
     model.end_hold(1);
+  endtask
+
+  // a second start sent gap cycles after the first is queued behind it, so
+  // disp_ready must stay low through both tests
+  task automatic mbist_queued(int gap);
+    longint fell;
+    longint rose;
+    logic [10:0] status;
+
+    mbist_start();
+    fork
+      begin
+        for (int waited = 0; disp_ready !== 1'b0; waited++) begin
+          if (waited > 100)
+            fail("disp_ready did not fall after an MBIST start");
+          @(posedge clk);
+        end
+        fell = cycle;
+        wait_ready(4 * MBIST_CYCLES);
+        rose = cycle;
+      end
+      begin
+        wait_cycles(gap);
+        mbist_request(1, 1);
+      end
+    join
+    if (rose - fell < 2 * MBIST_CYCLES)
+      fail($sformatf("disp_ready rose %0d cycles after an MBIST start with a second start queued %0d cycles later",
+                     rose - fell, gap));
+
+    mbist_wait(status);
+    if (status !== 11'b000_0000_0010)
+      fail($sformatf("a queued MBIST ended with status 0x%03h", status));
   endtask
 
   // resets
@@ -1904,6 +1939,10 @@ module isq_tb;
     model.mode = TRAFFIC_OFF;
     wait_quiet(2000);
     cfg_expect(CFG_STATUS, 32'h5, 32'hFFFF_FFFF);
+
+    // a start queued behind a running test
+    mbist_queued(50);
+    mbist_queued(400);
 
     // a core reset clears the result
     core_reset_pulse(3);
