@@ -655,8 +655,10 @@ the macro's bit in the fail map. The macros are numbered 0 to 5 for the executio
 to 5, 6 for the replay queue of slice 0 and 7 for that of slice 1. STATUS.busy is set when the start
 is taken and stays set through the drain and the test. Done is cleared at the start and set at the
 end, and fail is set with done when any bit of the fail map is set. The map reads 0 while done is
-low. The status stays until the next start or a core reset. The queue contents are not kept across a
-test, which is why it starts only on an empty block.
+low. Busy and done change together in STATUS and in MBIST_STATUS, so no read shows both high, and
+after a start only a reset makes both read low. The first read with busy low after a test shows
+done, fail and the map. The status stays until the next start or a core reset. The queue contents
+are not kept across a test, which is why it starts only on an empty block.
 
 Resets
 ------

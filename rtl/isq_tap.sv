@@ -52,6 +52,7 @@ module isq_tap
   logic start_ack_sync;
   logic busy_sync;
   logic done_sync;
+  logic busy_q;
   logic done_q;
   logic [7:0] fail_map_q;
   logic [10:0] status;
@@ -186,10 +187,14 @@ module isq_tap
     end
   end
 
+  // busy takes the same extra stage as done, because the controller changes
+  // both at one clk edge and a capture must never see one without the other
   always_ff @(posedge tck) begin
     if (rst) begin
+      busy_q <= 1'b0;
       done_q <= 1'b0;
     end else begin
+      busy_q <= busy_sync;
       done_q <= done_sync;
     end
   end
@@ -197,7 +202,7 @@ module isq_tap
   assign status = {done_q ? fail_map_q : 8'b0,
                    done_q && (fail_map_q != '0),
                    done_q,
-                   busy_sync};
+                   busy_q};
 
   // checks
   assert property (@(posedge tck) disable iff (rst) !($past(state_q == TEST_LOGIC_RESET) && ir_q != IR_IDCODE))

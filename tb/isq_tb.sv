@@ -588,6 +588,47 @@ module isq_tb;
       fail($sformatf("a queued MBIST ended with status 0x%03h", status));
   endtask
 
+  // short captures of MBIST_STATUS, 0 to 2 idle cycles apart. Once a start
+  // is seen, busy and done are never both low or both high, so the first
+  // capture with busy low carries the result. The idle count and the delay
+  // before the first capture step through every pair, so that the captures
+  // of the loop without idle cycles meet the end of a test at each phase
+  task automatic mbist_poll(int tests);
+    logic [63:0] data;
+    bit unused;
+    bit started;
+    bit running;
+    int polls;
+
+    started = 0;
+    for (int test = 0; test < tests; test++) begin
+      mbist_start();
+      tap_load(IR_MBIST_STATUS);
+      repeat (test / 3)
+        tap_step(0, 0, unused);
+      running = 0;
+      polls = 0;
+      forever begin
+        tap_dr(2, 64'h0, data);
+        if (data[1:0] == 2'b11 || (started && data[1:0] == 2'b00))
+          fail($sformatf("MBIST_STATUS reads busy %b and done %b in test %0d, capture %0d",
+                         data[0], data[1], test, polls));
+        if (data[0]) begin
+          started = 1;
+          running = 1;
+        end else if (running) begin
+          break;
+        end
+        repeat (test % 3)
+          tap_step(0, 0, unused);
+        polls++;
+        if (polls > 400)
+          fail($sformatf("MBIST_STATUS still busy after %0d polls in test %0d", polls, test));
+      end
+      model.end_hold(1);
+    end
+  endtask
+
   // resets
 
   task automatic core_reset_assert();
@@ -1943,6 +1984,10 @@ module isq_tb;
     // a start queued behind a running test
     mbist_queued(50);
     mbist_queued(400);
+
+    // status polled over many tests
+    mbist_poll(21);
+    cfg_expect(CFG_STATUS, 32'h5, 32'hFFFF_FFFF);
 
     // a core reset clears the result
     core_reset_pulse(3);
