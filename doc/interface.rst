@@ -668,8 +668,10 @@ and the macro's bit in the fail map. The macros are numbered 0 to 5 for the exec
 to 5, 6 for the replay queue of slice 0 and 7 for that of slice 1. STATUS.busy is set when the start
 is taken and stays set through the drain and the test. Done is cleared at the start and set at the
 end, and fail is set with done when any bit of the fail map is set. The map reads 0 while done is
-low. The status stays until the next start or a core reset. The queue contents are not kept across a
-test, which is why it starts only on an empty block.
+low. Busy and done change together in STATUS and in MBIST_STATUS, so no read shows both high, and
+after a start only a reset makes both read low. The first read with busy low after a test shows
+done, fail and the map. The status stays until the next start or a core reset. The queue contents
+are not kept across a test, which is why it starts only on an empty block.
 
 Resets
 ------
@@ -762,8 +764,10 @@ Requests that meet
      - The start waits for the drain like a deferred write, with ``disp_ready`` low, and no
        booked operation is lost. Dispatch resumes after the test.
    * - MBIST started while a test is pending or runs
-     - The start is queued once, and a new test runs when the current one ends. A start sent
-       while the previous start's handshake is still closing may merge with it.
+     - The start is queued once, and a new test runs when the current one ends. ``disp_ready``
+       stays low from the first start to the end of the queued test, and the first test's done
+       and fail map show for one ``clk`` cycle only. A start sent while the previous start's
+       handshake is still closing may merge with it.
    * - MBIST start and deferred register write pending together
      - Each waits until the block is drained. They may complete in either order or in the same
        cycle, and the register write may complete while the test runs, since the block stays

@@ -13,6 +13,7 @@ module isq_tb;
 
   localparam int LATENCY_LIMIT = 7;
   localparam int PROMPT_ACK_CYCLES = 12;
+  localparam int MBIST_CYCLES = 961;
 
   // clocks and resets
 
@@ -515,7 +516,8 @@ module isq_tb;
       fail($sformatf("IDCODE reads 0x%08h, expected 0x%08h", data[31:0], IDCODE));
   endtask
 
-  task automatic mbist_request(input bit expected);
+  // a queued start joins the drain that is already open
+  task automatic mbist_request(input bit expected, input bit queued = 0);
     bit unused;
     logic [3:0] captured;
     tap_ir(IR_MBIST_START, captured);
@@ -527,7 +529,7 @@ module isq_tb;
     tap_step(1, 1, unused);
     tap_step(1, 0, unused);
     // the data register updates on the next falling edge of TCK
-    if (expected)
+    if (expected && !queued)
       model.begin_hold(1, model.lat, model.enables);
     tap_step(0, 0, unused);
   endtask
@@ -551,6 +553,80 @@ module isq_tb;
         fail($sformatf("MBIST_STATUS still 0x%03h after %0d polls", status, polls));
     end
     model.end_hold(1);
+  endtask
+
+  // a second start sent gap cycles after the first is queued behind it, so
+  // disp_ready must stay low through both tests
+  task automatic mbist_queued(int gap);
+    longint fell;
+    longint rose;
+    logic [10:0] status;
+
+    mbist_start();
+    fork
+      begin
+        for (int waited = 0; disp_ready !== 1'b0; waited++) begin
+          if (waited > 100)
+            fail("disp_ready did not fall after an MBIST start");
+          @(posedge clk);
+        end
+        fell = cycle;
+        wait_ready(4 * MBIST_CYCLES);
+        rose = cycle;
+      end
+      begin
+        wait_cycles(gap);
+        mbist_request(1, 1);
+      end
+    join
+    if (rose - fell < 2 * MBIST_CYCLES)
+      fail($sformatf("disp_ready rose %0d cycles after an MBIST start with a second start queued %0d cycles later",
+                     rose - fell, gap));
+
+    mbist_wait(status);
+    if (status !== 11'b000_0000_0010)
+      fail($sformatf("a queued MBIST ended with status 0x%03h", status));
+  endtask
+
+  // short captures of MBIST_STATUS, 0 to 2 idle cycles apart. Once a start
+  // is seen, busy and done are never both low or both high, so the first
+  // capture with busy low carries the result. The idle count and the delay
+  // before the first capture step through every pair, so that the captures
+  // of the loop without idle cycles meet the end of a test at each phase
+  task automatic mbist_poll(int tests);
+    logic [63:0] data;
+    bit unused;
+    bit started;
+    bit running;
+    int polls;
+
+    started = 0;
+    for (int test = 0; test < tests; test++) begin
+      mbist_start();
+      tap_load(IR_MBIST_STATUS);
+      repeat (test / 3)
+        tap_step(0, 0, unused);
+      running = 0;
+      polls = 0;
+      forever begin
+        tap_dr(2, 64'h0, data);
+        if (data[1:0] == 2'b11 || (started && data[1:0] == 2'b00))
+          fail($sformatf("MBIST_STATUS reads busy %b and done %b in test %0d, capture %0d",
+                         data[0], data[1], test, polls));
+        if (data[0]) begin
+          started = 1;
+          running = 1;
+        end else if (running) begin
+          break;
+        end
+        repeat (test % 3)
+          tap_step(0, 0, unused);
+        polls++;
+        if (polls > 400)
+          fail($sformatf("MBIST_STATUS still busy after %0d polls in test %0d", polls, test));
+      end
+      model.end_hold(1);
+    end
   endtask
 
   // resets
@@ -1964,6 +2040,14 @@ module isq_tb;
     wait_cycles(300);
     model.mode = TRAFFIC_OFF;
     wait_quiet(2000);
+    cfg_expect(CFG_STATUS, 32'h5, 32'hFFFF_FFFF);
+
+    // a start queued behind a running test
+    mbist_queued(50);
+    mbist_queued(400);
+
+    // status polled over many tests
+    mbist_poll(21);
     cfg_expect(CFG_STATUS, 32'h5, 32'hFFFF_FFFF);
 
     // a core reset clears the result
