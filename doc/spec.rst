@@ -179,12 +179,15 @@ lone ALU operation keeps off the pipes of the operations just ahead in its slice
 multiply's write bus.
 
 The replay lane takes the presented entry into a hold register and books it in a later cycle, on a
-pipe that no dispatch lane of the slice holds, unless the entry is urgent. A speculative operation in
-the hold keeps its replay entry reserved. The dispatch lanes treat every row in which the replay
-lane fits and cannot share as taken, which is conservative and matters only in cycles in which the
-replay lane books. An empty hold loads the presented entry's fields in every cycle, and only its
-valid bit waits for the booking answer, which comes late because it rests on a scoreboard read of
-the replay queue's own output.
+pipe that no dispatch lane of the slice holds, unless the entry is urgent. A speculative operation
+in the hold keeps its replay entry reserved. The three lanes of a slice search their own rows at
+once. Lane B takes its second candidate where lane A books its first and the row cannot hold both,
+or cannot hold all three where the replay lane books there too. A dispatch lane whose row is the
+replay lane's and cannot hold both waits one cycle. Its next candidate lies in cycle x+5 or later,
+so it is still in the window of the next cycle. The tests use the in-group prefixes of the searches
+and take the group carries last, so only a selection follows the searches. An empty hold loads the
+presented entry's fields in every cycle, and only its valid bit waits for the booking answer, which
+comes late because it rests on a scoreboard read of the replay queue's own output.
 
 The booked words of a slice's three lanes are registered whole at the end of D3, and each pipe's
 word for D4 is chosen after the register by a registered select. The booking decisions of D3 thus

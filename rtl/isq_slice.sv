@@ -274,18 +274,14 @@ module isq_slice
   assign share_012 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]})
                    & ~{ROWS{spec_01 | spec_02 | spec_12}};
 
-  // candidate rows; the dispatch lanes skip every row where lane 0 fits and
-  // would not fit together with them, whether or not lane 0 takes that row,
-  // which keeps lane 0's search out of their path
+  // candidate rows of each lane, before the older lanes take theirs
   logic [ROWS-1:0] fit_0;
   logic [ROWS-1:0] open_1;
   logic [ROWS-1:0] open_2;
-  logic [ROWS-1:0] pair_full;
 
   assign fit_0 = lane_mask[0] & room[0] & {ROWS{lane_valid[0]}};
-  assign open_1 = lane_mask[1] & room[1] & ~(fit_0 & ~share_01);
-  assign open_2 = lane_mask[2] & room[2] & ~(fit_0 & ~share_02);
-  assign pair_full = (fit_0 & ~share_012) | (~fit_0 & ~share_12);
+  assign open_1 = lane_mask[1] & room[1];
+  assign open_2 = lane_mask[2] & room[2];
 
   // search from the origin in groups of eight rows: a prefix inside each
   // group, a prefix over the groups, then one merge per row. Each prefix
@@ -409,7 +405,6 @@ module isq_slice
   logic [ROWS-1:0] second_2;
   logic [2:0] found;
   logic found_second_2;
-  logic clash;
   logic [ROWS-1:0] choice_2;
 
   assign reach_0 = reach_from_origin(fit_0, upper, 1'b0);
@@ -442,33 +437,76 @@ module isq_slice
     found_second_2 = two[0];
   end
 
-  // clash: both lanes' first rows are one row that cannot hold both. The
-  // first row is a candidate with no candidate before it, either in its own
-  // group or carried in from the groups below, so the test is made per row
-  // from the in-group prefixes, and only the carry into each group waits for
-  // the search over the groups
-  always_comb begin
+  // a row that is candidate number x_before + 1 of lane x, the first of
+  // lane y and the first of lane z (x_before is 0 or 1). A candidate's
+  // number is the count before it in its group from the origin on plus the
+  // count carried into the group, so the test is made per row from the
+  // in-group prefixes, one term for each split of the count, and only the
+  // carries wait for the search over the groups
+  localparam reach_t NO_LANE = '0;
+
+  function automatic logic meet(input logic [ROWS-1:0] rows, input logic [ROWS-1:0] above,
+                                input reach_t x, input int x_before, input reach_t y, input reach_t z);
     logic [GROUPS-1:0] settled;
-    logic [GROUPS-1:0] carried;
-    logic [GROUPS-1:0] group_clash;
+    logic [1:0][GROUPS-1:0] carried;
+    logic result;
     settled = '0;
     carried = '0;
     for (int i = 0; i < ROWS; i++) begin
       int previous;
       int group;
-      logic both_first;
+      logic settles;
+      logic [1:0] x_local;
+      logic row;
       previous = (i + ROWS - 1) % ROWS;
       group = previous / GROUP;
-      both_first = open_1[i] & open_2[i] & pair_full[i]
-                 & ~reach_1.local_one[previous] & ~reach_2.local_one[previous];
-      settled[group] = settled[group] | (both_first & ~origin_outside(upper, GROUP * group, previous));
-      carried[group] = carried[group] | both_first;
+      settles = ~origin_outside(above, GROUP * group, previous);
+      x_local = {x.local_one[previous] & ~x.local_two[previous], ~x.local_one[previous]};
+      row = rows[i] & ~y.local_one[previous] & ~z.local_one[previous];
+      settled[group] = settled[group] | (row & settles & x_local[x_before]);
+      for (int carry = 0; carry < 2; carry++) begin
+        if (carry <= x_before) begin
+          carried[carry][group] = carried[carry][group] | (row & ~settles & x_local[x_before - carry]);
+        end
+      end
     end
+    result = 1'b0;
     for (int g = 0; g < GROUPS; g++) begin
-      group_clash[g] = settled[g] | (carried[g] & ~(reach_1.incoming[g] | reach_2.incoming[g]));
+      logic [1:0] x_in;
+      x_in = {x.incoming[g] & ~x.incoming_two[g], ~x.incoming[g]};
+      result = result | settled[g];
+      for (int carry = 0; carry < 2; carry++) begin
+        result = result | (carried[carry][g] & x_in[carry] & ~y.incoming[g] & ~z.incoming[g]);
+      end
     end
-    clash = lane_valid[1] & (|group_clash);
-  end
+    return result;
+  endfunction
+
+  // lane 1 waits when lane 0 takes its first candidate and they cannot
+  // share the row. Lane 2 takes its second candidate when lane 1 books its
+  // first one there without room for both, or for all three where lane 0
+  // books too, and waits when lane 0 takes the row it would take without
+  // room for both
+  logic [ROWS-1:0] rows_01;
+  logic [ROWS-1:0] rows_02;
+  logic [ROWS-1:0] rows_12;
+  logic [ROWS-1:0] rows_012;
+  logic skip_1;
+  logic clash;
+  logic [1:0] beside_0;
+  logic wait_2;
+
+  assign rows_01 = open_1 & fit_0 & ~share_01;
+  assign rows_02 = open_2 & fit_0 & ~share_02;
+  assign rows_12 = open_2 & open_1 & ~share_12;
+  assign rows_012 = open_2 & open_1 & fit_0 & ~share_012;
+
+  assign skip_1 = meet(rows_01, upper, reach_1, 0, reach_0, NO_LANE);
+  assign clash = lane_valid[1] & ~skip_1
+               & (meet(rows_12, upper, reach_2, 0, reach_1, NO_LANE) | meet(rows_012, upper, reach_2, 0, reach_1, reach_0));
+  assign beside_0[0] = meet(rows_02, upper, reach_2, 0, reach_0, NO_LANE);
+  assign beside_0[1] = meet(rows_02, upper, reach_2, 1, reach_0, NO_LANE);
+  assign wait_2 = clash ? beside_0[1] : beside_0[0];
 
   assign choice_2 = clash ? second_2 : first_2;
 
@@ -567,8 +605,8 @@ module isq_slice
       logic [ROWS-1:0] older;
       logic lane_2;
       older = ({ROWS{lane_pipe[0][p] & lane_dest[0]}} & moved_first[0])
-            | ({ROWS{lane_pipe[1][p] & lane_dest[1] & lane_valid[1]}} & moved_first[1]);
-      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2];
+            | ({ROWS{lane_pipe[1][p] & lane_dest[1] & lane_valid[1] & ~skip_1}} & moved_first[1]);
+      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2] & ~wait_2;
       bus_next[p] = clash ? older | ({ROWS{lane_2}} & moved_second_2) : older | ({ROWS{lane_2}} & moved_first[2]);
     end
   end
@@ -576,8 +614,8 @@ module isq_slice
   // lane_valid settles last, so lanes 1 and 2 apply it after the search
 
   assign lane_booked[0] = found[0];
-  assign lane_booked[1] = found[1] & lane_valid[1];
-  assign lane_booked[2] = (clash ? found_second_2 : found[2]) & lane_valid[2];
+  assign lane_booked[1] = found[1] & ~skip_1 & lane_valid[1];
+  assign lane_booked[2] = (clash ? found_second_2 : found[2]) & ~wait_2 & lane_valid[2];
 
   // slots booked this cycle, per pipe, for the checks
   logic [P-1:0][ROWS-1:0] set;
@@ -585,8 +623,8 @@ module isq_slice
   always_comb begin
     for (int p = 0; p < P; p++) begin
       set[p] = ({ROWS{lane_pipe[0][p]}} & first_0)
-             | ({ROWS{pipe[1][p]}} & first_1)
-             | ({ROWS{pipe[2][p]}} & choice_2);
+             | ({ROWS{pipe[1][p] & ~skip_1}} & first_1)
+             | ({ROWS{pipe[2][p] & ~wait_2}} & choice_2);
     end
   end
 
@@ -645,8 +683,8 @@ module isq_slice
       last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
       last_prefix[2] <= (clash ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
       last_hot[0] <= first_0;
-      last_hot[1] <= first_1 & {ROWS{lane_valid[1]}};
-      last_hot[2] <= choice_2 & {ROWS{lane_valid[2]}};
+      last_hot[1] <= first_1 & {ROWS{lane_valid[1] & ~skip_1}};
+      last_hot[2] <= choice_2 & {ROWS{lane_valid[2] & ~wait_2}};
       last_booked <= lane_booked;
       last_pipe <= pipe;
       for (int l = 0; l < 3; l++) begin
@@ -790,13 +828,50 @@ module isq_slice
   assert property (@(posedge clk) disable iff (rst) stale == '0)
     else $error("fields set in a free calendar slot");
 
-  // the fast clash and second-candidate tests against their definitions
+  // the fast tests against their definitions, and each dispatch lane's row
+  // against the first row of the window left to it by the older lanes
+  logic [ROWS-1:0] held_1;
+  logic [ROWS-1:0] earliest_1;
+  logic [ROWS-1:0] earliest_2;
+
+  function automatic logic [ROWS-1:0] first_in_window(input logic [ROWS-1:0] x, input logic [ROWS-1:0] origin);
+    logic [ROWS-1:0] result;
+    logic seen;
+    int start;
+    start = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      if (origin[r]) begin
+        start = r;
+      end
+    end
+    result = '0;
+    seen = 1'b0;
+    for (int k = 1; k < ROWS; k++) begin
+      if (x[(start + k) % ROWS] && !seen) begin
+        result[(start + k) % ROWS] = 1'b1;
+        seen = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  assign held_1 = first_1 & {ROWS{lane_valid[1] & ~skip_1}};
+  assign earliest_1 = first_in_window(open_1, origin_hot);
+  assign earliest_2 = first_in_window(open_2 & ~(held_1 & (~share_12 | (first_0 & ~share_012))), origin_hot);
+
   assert property (@(posedge clk) disable iff (rst)
-                   clash == (lane_valid[1] & (|(first_1 & first_2 & pair_full))))
+                   clash == (|(held_1 & first_2 & (~share_12 | (first_0 & ~share_012)))))
     else $error("clash test differs from the first rows of lanes 1 and 2");
+
+  assert property (@(posedge clk) disable iff (rst)
+                   skip_1 == (|(first_1 & first_0 & ~share_01)) && wait_2 == (|(choice_2 & first_0 & ~share_02)))
+    else $error("wait test differs from lane 0's first row");
 
   assert property (@(posedge clk) disable iff (rst) found_second_2 == (|second_2))
     else $error("second-candidate test differs from the search");
+
+  assert property (@(posedge clk) disable iff (rst) first_1 == earliest_1 && choice_2 == earliest_2)
+    else $error("dispatch lane's row is not the first one left to it in the window");
 
   // last_bus holds every lane's write row of the previous cycle
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_expected;

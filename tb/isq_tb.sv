@@ -13,6 +13,9 @@ module isq_tb;
 
   localparam int LATENCY_LIMIT = 7;
   localparam int PROMPT_ACK_CYCLES = 12;
+  // an operation that fails its check at its first free row is rebooked
+  // from replay within this many cycles of its bound in light traffic
+  localparam int REBOOK_LIMIT = 12;
 
   // clocks and resets
 
@@ -1903,6 +1906,9 @@ module isq_tb;
     wait_cycles(300);
     model.mode = TRAFFIC_OFF;
     wait_quiet(2000);
+    // the last fill notice may name a write cycle up to 63 cycles ahead, and
+    // the block is not drained before it
+    wait_cycles(ROWS);
     cfg_expect(CFG_STATUS, 32'h5, 32'hFFFF_FFFF);
 
     // a core reset clears the result
@@ -2977,10 +2983,55 @@ module isq_tb;
     expect_first_free(ops, "booking after last cycle's multiply on its write bus");
   endtask
 
+  // a missed load heads a chain of two loads and an ALU operation, which
+  // all fail their checks and are rebooked from replay. A branch reading the
+  // ALU operation's result is accepted at the given offset from the head, so
+  // that over the offsets it books in the cycle in which its slice's replay
+  // lane rebooks the second load, both speculatively. The branch must take
+  // its first row with free resources, or its rebooking from replay after
+  // the ALU operation's write cycle
+  task automatic review_beside_rebooking(int offset, inout int worst);
+    isq_op head;
+    isq_op second;
+    isq_op third;
+    isq_op alu;
+    isq_op branch;
+    longint start;
+    longint bound;
+    wait_quiet(800);
+    head = make(CLASS_LOAD, 11, 30);
+    head.set_plan(1, 2, 0, 6);
+    send(head);
+    wait_accepted(head);
+    start = head.accept_cycle;
+    wait_until(start + 4);
+    second = make(CLASS_LOAD, 12, 11);
+    send(second, make(CLASS_STORE, 0, 11, 30), make(CLASS_BRANCH, 0, 11), make(CLASS_ALU, 13, 11));
+    wait_until(start + 8);
+    third = make(CLASS_LOAD, 14, 12);
+    send(third);
+    wait_until(start + 14);
+    alu = make(CLASS_ALU, 15, 14);
+    send(alu);
+    wait_until(start + longint'(offset) - 1);
+    branch = make(CLASS_BRANCH, 0, 15);
+    send(branch);
+    wait_quiet(800);
+    bound = max_cycle(branch.accept_cycle + LATENCY_LIMIT, alu.issue_cycle + alu.latency);
+    if (branch.issue_cycle - bound > worst)
+      worst = int'(branch.issue_cycle - bound);
+    $display("review: rebooking offset %0d, head accepted %0d, branch accepted %0d, issued %0d, bound %0d",
+             offset, start, branch.accept_cycle, branch.issue_cycle, bound);
+    if (branch.issue_cycle > bound + REBOOK_LIMIT)
+      fail($sformatf("%s reading the result of the rebooked %s issued %0d cycles after its bound %0d",
+                     branch.describe(), alu.describe(), branch.issue_cycle - bound, bound));
+  endtask
+
   task automatic test_review();
     int lone_met;
     int clash_offset;
     int near_offset;
+    int rebook_worst;
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
     for (int gap = 0; gap <= 10; gap += 2)
@@ -3026,6 +3077,10 @@ module isq_tb;
     review_read_rows(1);
     review_speculative_rows(0);
     review_speculative_rows(1);
+    rebook_worst = 0;
+    for (int offset = 18; offset <= 28; offset++)
+      review_beside_rebooking(offset, rebook_worst);
+    $display("review: a branch beside a replay rebooking issued at most %0d cycles after its bound", rebook_worst);
     cfg_write_reg(CFG_LATENCY, 32'h5811);
     clash_offset = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
