@@ -166,8 +166,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS) && $slvt < $slvt_cap} {incr roun
 
 # hold: one step slower (SLVT to RVT, RVT to LVT) along failing hold paths,
 # at cells whose output keeps the stated setup margin, until the path holds
-set margin [sta::time_ui_sta $::env(ECO_HOLD_SETUP_MARGIN_PS)]
-set target [sta::time_ui_sta $::env(ECO_HOLD_MARGIN_PS)]
+# slack properties and path searches take and give picoseconds
+set margin $::env(ECO_HOLD_SETUP_MARGIN_PS)
+set target $::env(ECO_HOLD_MARGIN_PS)
 set slower [dict create SL R R L]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set swapped 0
@@ -192,7 +193,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   foreach case $cases {
     lassign $case endpoint drivers
     foreach name $drivers {
-      if {[sta::time_sta_ui [get_property [get_pins $endpoint] slack_min]] >= $::env(ECO_HOLD_MARGIN_PS)} {
+      if {[get_property [get_pins $endpoint] slack_min] >= $target} {
         break
       }
       set pin [get_pins $name]
