@@ -387,7 +387,8 @@ proc scan_source {inst} {
   }
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match place* [$load getName]] && [string match BUF* [[$load getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [string match place* [$load getName]] && [string match BUF* [[$load getMaster] getName]]
+        && ![dict exists $::scan_tail_buffers $load]} {
       incr ::scan_shared
       return [[$load findITerm Y] getNet]
     }
@@ -618,7 +619,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # chains joined again in the new order
-# buffers that fed only a scan input are removed.
+# buffers that fed only a scan input are removed. a buffer that leads to a
+# scan output moves to the chain's new end, so it is never shared as a
+# flip-flop's scan source: a chain that ended on a flip-flop with little
+# setup slack otherwise fed its new successor from the moved buffer.
+set ::scan_tail_buffers {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set tail [lindex $chains($chain) 2]
+  if {[string match *dbITerm $tail]} {
+    dict set ::scan_tail_buffers [$tail getInst] 1
+  }
+}
 set ::scan_buffers 0
 set ::scan_shared 0
 set ::scan_repeaters 0
