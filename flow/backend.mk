@@ -44,16 +44,19 @@ $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY
 	touch $@
 
 # detailed routing starts only from a global route without overflow, with
-# setup after its repair within the reach of the router and the ECO, and
-# with the memory free. on this kit the router's setup came out 20 to 45 ps
-# better than global route's estimate, so a floor of -60 ps leaves the ECO
-# stage a few tens of picoseconds. the router's
-# memory grows with its threads: its first pass peaked at 47.8 GB with
-# twelve threads (route-4), more than the machine's 47 GB without swap, so
-# it runs with eight and alone.
+# setup after its repair within the reach of the ECO, and with the memory
+# free. the routed and extracted slack came out 70.8 ps below global route's
+# plain estimate (-126.2 against -55.4 ps, route-8), about 10% of every
+# stage's delay, and the repairs and the stage's report now carry that
+# factor, so the report predicts the extracted slack. the ECO's threshold
+# swaps then gained 7.1 ps, so a global route at -10 ps ends about 3 ps
+# short with the same gain, and the floor admits nothing further off. the
+# router's memory grows with its threads: its first pass peaked at 47.8 GB
+# with twelve threads (route-4), more than the machine's 47 GB without swap,
+# so it runs with eight and alone.
 ROUTE_MEMORY_GB ?= 40
 ROUTE_CORES ?= 8
-ROUTE_SETUP_FLOOR_PS ?= -60
+ROUTE_SETUP_FLOOR_PS ?= -10
 
 $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \

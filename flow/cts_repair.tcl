@@ -198,12 +198,18 @@ read_sdc $::env(ISQ_SDC_FILE)
 # reference pin.
 set_false_path -setup -from [get_ports {test_mode scan_en}]
 
+# delays as extracted, as after placement, until the report is written
+set_timing_derate -late -data -cell_delay [expr {1.05 * 1.10}]
+set_timing_derate -late -data -net_delay [expr {1.05 * 1.10}]
+
 # setup on the built tree
 # the tree adds each path's launch and capture latencies and the derate on
 # the branches that they do not share, so the placement's sizing no longer
 # holds. the same bounded repair as after placement runs on propagated
 # clocks, with the threshold-voltage rounds around it.
-repair_design -verbose
+# the extracted slew ran up to 16% over the estimate's (route-8), and the
+# routed database cannot be resized, so slew and capacitance keep a margin
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 estimate_parasitics -placement
 source $::env(ISQ_FLOW)/cts_vt.tcl
 slvt_setup 27.0
@@ -234,3 +240,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 source $::env(ISQ_FLOW)/cts_report.tcl
+
+set_timing_derate -late -data -cell_delay 1.05
+set_timing_derate -late -data -net_delay 1.05

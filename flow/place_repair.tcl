@@ -3,6 +3,14 @@
 # in about an hour. hold waits for the clock tree.
 estimate_parasitics -placement
 
+# delays as extracted
+# every stage of route-8's worst path was about 10% slower on the extracted
+# routed database than on the estimate, so the repairs time data paths with
+# that factor on top of the constraints' 5% derate. the factor is taken off
+# again at the end, before the stage writes its constraints.
+set_timing_derate -late -data -cell_delay [expr {1.05 * 1.10}]
+set_timing_derate -late -data -net_delay [expr {1.05 * 1.10}]
+
 # logic on failing paths to SLVT
 # repair_timing swaps threshold voltage one path at a time and reaches only a
 # few hundred cells within its bound, so the combinational cells of every
@@ -82,3 +90,6 @@ estimate_parasitics -placement
 slvt_rounds after 4
 
 global_connect
+
+set_timing_derate -late -data -cell_delay 1.05
+set_timing_derate -late -data -net_delay 1.05

@@ -8,9 +8,14 @@
 set block [ord::get_db_block]
 estimate_parasitics -global_routing
 
-# slew and capacitance
+# delays as extracted, as after placement and the tree. the stage's report
+# is read with the factor, so that it predicts the routed slack.
+set_timing_derate -late -data -cell_delay [expr {1.05 * 1.10}]
+set_timing_derate -late -data -net_delay [expr {1.05 * 1.10}]
+
+# slew and capacitance, with the tree stage's margin
 set cells_before [llength [$block getInsts]]
-repair_design -verbose
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 puts "route_repair: [expr {[llength [$block getInsts]] - $cells_before}] cells from repair_design"
 global_route -start_incremental
 detailed_placement
@@ -29,6 +34,43 @@ repair_timing -setup -repair_tns 10 -max_iterations 300 -skip_pin_swap -skip_gat
 set cells_before [llength [$block getInsts]]
 repair_timing_helper -hold
 puts "route_repair: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
+
+# hold margin of the input ports
+# a port's path has no launching register in the tree, so a capture clock
+# that arrives later once extracted lands on its hold slack in full:
+# scan_in[4] lost 11.8 ps to the first flip-flop of its chain from this
+# estimate to the extraction (route-8). a buffer goes ahead of each such
+# endpoint until its path keeps 20 ps.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 20] {
+    set iterm [sta::sta_to_db_pin [[$path_end path] pin]]
+    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] in {D SI SE}} {
+      lappend endpoints $iterm
+    }
+  }
+  foreach iterm $endpoints {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    incr port_buffers
+    set buffer [odb::dbInst_create $block $port_buffer port_hold_$port_buffers]
+    set wire [odb::dbNet_create $block port_hold_net_$port_buffers]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $wire
+    $iterm connect $wire
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "route_repair: port hold round $round, [llength $endpoints] endpoints under 20 ps"
+  if {$endpoints eq {}} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
@@ -47,3 +89,12 @@ slvt_rounds grt 4 global_routing
 # the guides were written before this hook
 write_guides $::env(RESULTS_DIR)/route.guide
 source $::env(ISQ_FLOW)/route_report.tcl
+
+# the factor comes off before the stage writes its constraints. the plain
+# estimate is added to the report for comparison with earlier runs.
+set_timing_derate -late -data -cell_delay 1.05
+set_timing_derate -late -data -net_delay 1.05
+set channel [open $::env(REPORTS_DIR)/5_global_route_timing.rpt a]
+puts $channel [format "estimate without the extraction factor: setup wns %.1f ps at slow" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+close $channel
