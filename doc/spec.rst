@@ -219,13 +219,17 @@ multiply's write bus.
 The replay lane takes the presented entry into a hold register and books it in a later cycle, on a
 pipe that no dispatch lane of the slice holds, unless the entry is urgent. A speculative operation
 in the hold keeps its replay entry reserved. The three lanes of a slice search their own rows at
-once. Lane B takes its second candidate where lane A books its first and the row cannot hold both,
-or cannot hold all three where the replay lane books there too. A dispatch lane whose row is the
-replay lane's and cannot hold both waits one cycle. Its next candidate lies in cycle x+5 or later,
-so it is still in the window of the next cycle. The tests use the in-group prefixes of the searches
-and take the group carries last, so only a selection follows the searches. An empty hold loads the
-presented entry's fields in every cycle, and only its valid bit waits for the booking answer, which
-comes late because it rests on a scoreboard read of the replay queue's own output.
+once, and the dispatch lanes take no account of the replay lane. Lane B takes its second candidate
+where lane A books its first and the row cannot hold both. An entry that is not urgent also yields
+its row. When its first row is one that a dispatch lane books and the row cannot hold both, or all
+three, the replay lane does not book and tries again from the hold in the next cycle. An urgent
+entry never yields. While an urgent entry is in the hold, a dispatch lane of the slice does not book
+if both operations are speculative or both read registers, since a row could then hold either but
+not both. The tests use the in-group prefixes of the searches and take the group carries last. The
+yield is tested for both of lane B's candidates, so lane B's choice remains the last select and only
+the replay lane's answer follows it. An empty hold loads the presented entry's fields in every
+cycle, and only its valid bit waits for the booking answer, which comes late because it rests on a
+scoreboard read of the replay queue's own output.
 
 The booked words of a slice's three lanes are registered whole at the end of D3, and each pipe's
 word for D4 is chosen after the register by a registered select. The booking decisions of D3 thus
