@@ -41,29 +41,20 @@ puts "route_repair: [expr {[llength [$block getInsts]] - $cells_before}] hold bu
 # scan_in[4] lost 11.8 ps to the first flip-flop of its chain from this
 # estimate to the extraction (route-8). a buffer goes ahead of each such
 # endpoint until its path keeps 20 ps.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set port_buffers 0
+# the resizer inserts them, so that the incremental route below follows
+# their nets: buffers made with odb alone stopped the detailed placement
+# with a segmentation fault in GlobalRouter::addDirtyNet.
 for {set round 1} {$round <= 3} {incr round} {
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max 20] {
-    set iterm [sta::sta_to_db_pin [[$path_end path] pin]]
-    if {$iterm ne "NULL" && [[$iterm getMTerm] getName] in {D SI SE}} {
-      lappend endpoints $iterm
+    set pin [[$path_end path] pin]
+    if {[get_property $pin lib_pin_name] in {D SI SE}} {
+      lappend endpoints $pin
     }
   }
-  foreach iterm $endpoints {
-    set inst [$iterm getInst]
-    set net [$iterm getNet]
-    incr port_buffers
-    set buffer [odb::dbInst_create $block $port_buffer port_hold_$port_buffers]
-    set wire [odb::dbNet_create $block port_hold_net_$port_buffers]
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $wire
-    $iterm connect $wire
-    $buffer setLocation {*}[$inst getLocation]
-    $buffer setPlacementStatus PLACED
+  foreach pin $endpoints {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin]
   }
   puts "route_repair: port hold round $round, [llength $endpoints] endpoints under 20 ps"
   if {$endpoints eq {}} {
