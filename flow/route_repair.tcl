@@ -54,7 +54,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   foreach pin $endpoints {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name port_hold -net_name port_hold_net
   }
   puts "route_repair: port hold round $round, [llength $endpoints] endpoints under 20 ps"
   if {$endpoints eq {}} {
