@@ -18,7 +18,7 @@ Bench runs are named by their plusargs. The RTL assertions are compiled into the
 out of the mutant runs. Every bench run passed in whole-2, the sign-off run on route-4's final
 database with the frozen RTL, both on the RTL and in gate-level simulation of the synthesized and
 the routed netlist. The peak workload reached 340 operations per 100 cycles there against the
-specification's 400, so O5 stays open. The Murphi models check the replay rules and not the RTL.
+specification's 400, and 332 with the mended booking (func-19), so O5 stays open. The Murphi models check the replay rules and not the RTL.
 Their last run, given in the Cataract-ISQ design specification, Protocol models, found no error,
 and the fault cases that take the O1 or the S2 rule out of either model were each caught. The
 models have not been run since the RTL changes of rq-1.
@@ -451,7 +451,10 @@ route-4, whole-2), before any closure run. Each row names the run that settles i
        extracted routed setup is -126.2 ps against -55.4 ps estimated by global route on the same
        database, so the floor's assumption of a 20 to 45 ps gain does not hold here, and an ECO
        that reroutes nets made the router start over on every net (route-8). The ECO stage now
-       swaps threshold voltages only (-119.1 ps after it, route-8).
+       swaps threshold voltages only (-119.1 ps after it, route-8). The repairs and the
+       global-route report now use data delays 10% slower than the estimate, as route-8 measured,
+       and the floor is -10 ps on that report. The mended RTL read -421.6 ps there and was
+       refused (route-9).
    * - R7
      - moderate
      - SLVT stood at 15.05% against a 32% limit while the loop missed.

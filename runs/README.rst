@@ -921,3 +921,43 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 183,359
      - see route-8
      - ``whole-3.rst``
+   * - func-18
+     - sign-off lock, design, bench, coverage and mutants on 0799fc6, the four mended defects with lanes that wait (all pass; 12 bench runs, 7 cycles, 336 per 100 cycles; lines 99.8%, branches 96.6%, mutants 29 of 30 and 20 of 20, survivor 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-9.rst``
+   * - corr-1
+     - the RTL before the mends (257d781) with repair on extraction-scaled delays, placement; the tree stage stopped in the scan reorder (fixed in d26c58c)
+     - -44.8 plain at placement, -153.2 scaled
+     - -7.5 plain at placement
+     - not read
+     - n/a
+     - n/a
+     - 178,858
+     - not read
+     - ``route-9.rst``
+   * - route-9
+     - the mended RTL (0799fc6) with the flow of b82b312 to global route; ``make route`` refuses at the -10 ps floor
+     - -421.6 scaled, -288.7 plain at global route; -179.7 plain at placement
+     - -221.1 scaled
+     - +20.3 SS, +6.2 FF
+     - 0
+     - not routed
+     - 196,216
+     - not read
+     - ``route-9.rst``
+   * - route-10
+     - the replay lane yields its row (17d52f0), placement; the tree and global route were still running at the landing
+     - -113.4 plain, -234.4 scaled at placement
+     - -47.3 plain at placement
+     - not read
+     - n/a
+     - not routed
+     - 190,534
+     - not read
+     - ``route-9.rst``
