@@ -931,6 +931,16 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``route-9.rst``
+   * - func-19
+     - sign-off lock, design, bench, coverage and mutants on 17d52f0, the replay lane that yields (all pass; 12 bench runs, 7 cycles, 332 per 100 cycles; lines 99.8%, branches 96.6%, mutants 27 of 30 and 20 of 20, survivors 19, 21 and 26, the last two in the yield and lane-1 row tests and without a better test yet)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-9.rst``
    * - corr-1
      - the RTL before the mends (257d781) with repair on extraction-scaled delays, placement; the tree stage stopped in the scan reorder (fixed in d26c58c)
      - -44.8 plain at placement, -153.2 scaled

@@ -36,7 +36,8 @@ Results
    * - Tree stage report, scaled (ps)
      - not reached (scan reorder stopped)
      - -326.4, 865 endpoints, hold +27.4 SS, +9.5 FF
-     - still running at the landing
+     - -250.8 after three threshold-voltage rounds (route-9: -344.0 at the same point); not
+       finished when these results were committed
    * - Global route, scaled (ps)
      - not reached
      - -421.6, TNS -221.1 ns, 984 endpoints
@@ -102,7 +103,9 @@ Faults met on the way
 Not run or not checked
 ----------------------
 
-No database of these runs was routed, so the scaled estimate was not compared with an extraction
+The function checks on the yield form (func-19) pass, but mutants 21 and 26 survive, one in the
+yield's carry test (``rtl/isq_slice.sv`` line 463) and one in lane 1's row test against lane 0
+(line 497); they have no better test yet. No database of these runs was routed, so the scaled estimate was not compared with an extraction
 again, and the floor's derivation rests on route-8 alone. route-10's tree and global route were
 still running when these results were committed. The stage times are longer than before because
 CI and a second flow ran beside them: synthesis 18.4 minutes, global placement 16.6, placement
