@@ -1,5 +1,5 @@
 route-9: the mended RTL to global route, with repair on extraction-scaled delays
-===============================================================================
+================================================================================
 
 Four RTL defects were mended at commit 0799fc6 (scoreboard result-due events, booking beside a
 replay rebooking, a queued MBIST start, the MBIST_STATUS busy bit), and the flow at commit 1c4c01b
