@@ -962,8 +962,8 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - ``route-9.rst``
    * - route-10
-     - the replay lane yields its row (17d52f0), placement; the tree and global route were still running at the landing
-     - -113.4 plain, -234.4 scaled at placement
+     - the replay lane yields its row (17d52f0), placement and the tree; global route was still running at the landing
+     - -113.4 plain at placement; -229.1 scaled after the tree (route-9: -326.4)
      - -47.3 plain at placement
      - not read
      - n/a

@@ -13,7 +13,7 @@ the slack with that factor, so that it predicts the routed slack, and the route 
 - route-9: the mended RTL of commit 0799fc6, in which a dispatch lane waits a cycle when the
   replay lane takes its first row without room for both, to global route.
 - route-10: the booking of commit 17d52f0, in which a replay entry that is not urgent yields its
-  row to the dispatch lanes instead, through placement.
+  row to the dispatch lanes instead, through the tree stage.
 
 Results
 -------
@@ -36,8 +36,7 @@ Results
    * - Tree stage report, scaled (ps)
      - not reached (scan reorder stopped)
      - -326.4, 865 endpoints, hold +27.4 SS, +9.5 FF
-     - -250.8 after three threshold-voltage rounds (route-9: -344.0 at the same point); not
-       finished when these results were committed
+     - -229.1, 785 endpoints, hold +27.1 SS, +9.8 FF
    * - Global route, scaled (ps)
      - not reached
      - -421.6, TNS -221.1 ns, 984 endpoints
@@ -106,8 +105,8 @@ Not run or not checked
 The function checks on the yield form (func-19) pass, but mutants 21 and 26 survive, one in the
 yield's carry test (``rtl/isq_slice.sv`` line 463) and one in lane 1's row test against lane 0
 (line 497); they have no better test yet. No database of these runs was routed, so the scaled estimate was not compared with an extraction
-again, and the floor's derivation rests on route-8 alone. route-10's tree and global route were
-still running when these results were committed. The stage times are longer than before because
+again, and the floor's derivation rests on route-8 alone. route-10's global route was still running
+when these results were committed. The stage times are longer than before because
 CI and a second flow ran beside them: synthesis 18.4 minutes, global placement 16.6, placement
 repair 17.1, global route 68.7 (route-9). The tree stage's clock slew check at the typical corner
 reads three clock pins over the 60 ps limit (68.4 ps at ``u_tap.tdo``).
