@@ -431,6 +431,7 @@ module isq_dispatch
   localparam int CAND_B = 1;
   localparam int CAND_R0 = 2;
   localparam int CAND_R1 = 3;
+  localparam int MASK_COPIES = 4;
 
   lane_t [SLICES-1:0][3:0] cand;
   lane_t [SLICES-1:0][3:0] cand_next;
@@ -1182,9 +1183,45 @@ module isq_dispatch
       lane_dest[s] = {b.uop.dst_valid, a.uop.dst_valid, replay[s].uop.dst_valid};
       lane_lat[s] = {b_lat[s], a_lat[s], replay[s].lat};
       lane_rob[s] = {b.uop.rob, a.uop.rob, replay[s].uop.rob};
+    end
+  end
+
+  // lane masks of every candidate a lane can hold, selected by copies of
+  // left at the end. Selected first, the fields would put left and its
+  // fan-out in front of the row tests
+  logic [SLICES-1:0][3:0][ROWS-1:0] a_masks;
+  logic [SLICES-1:0][3:0][ROWS-1:0] b_masks;
+  logic [SLICES-1:0][MASK_COPIES-1:0][1:0] left_copy;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        a_masks[s][k] = lane_rows(lane_entry(early_a[s], cand[s][k]), cand_code[s][k], cand[s][k].match,
+                                  bypass_mask, ~upper);
+        b_masks[s][k] = lane_rows(lane_entry(early_b[s], cand[s][k]), cand_code[s][k], cand[s][k].match,
+                                  bypass_mask, ~upper);
+      end
       lane_mask[s][0] = bound_rows(replay[s].bound[0], ~upper) & bound_rows(replay[s].bound[1], ~upper);
-      lane_mask[s][1] = lane_rows(lane_a[s], a_code[s], a_match[s], bypass_mask, ~upper);
-      lane_mask[s][2] = lane_rows(lane_b[s], b_code[s], b_match[s], bypass_mask, ~upper);
+      for (int r = 0; r < ROWS; r++) begin
+        case (left_copy[s][r / (ROWS / MASK_COPIES)])
+          2'b00: begin
+            lane_mask[s][1][r] = a_masks[s][CAND_A][r];
+            lane_mask[s][2][r] = b_masks[s][CAND_B][r];
+          end
+          2'b01: begin
+            lane_mask[s][1][r] = a_masks[s][CAND_A][r];
+            lane_mask[s][2][r] = b_masks[s][CAND_R0][r];
+          end
+          2'b10: begin
+            lane_mask[s][1][r] = a_masks[s][CAND_B][r];
+            lane_mask[s][2][r] = b_masks[s][CAND_R0][r];
+          end
+          default: begin
+            lane_mask[s][1][r] = a_masks[s][CAND_R0][r];
+            lane_mask[s][2][r] = b_masks[s][CAND_R1][r];
+          end
+        endcase
+      end
     end
   end
 
@@ -1284,6 +1321,20 @@ module isq_dispatch
         2'b11: room_next = room_next & fits[2];
         default: room_next = room_next & fits[1];
       endcase
+    end
+  end
+
+  // copies of left for the mask selects; keep stops synthesis from merging
+  // them
+  (* keep *) always_ff @(posedge clk_main) begin
+    if (rst) begin
+      left_copy <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int c = 0; c < MASK_COPIES; c++) begin
+          left_copy[s][c] <= {a_leaves[s], b_leaves[s]};
+        end
+      end
     end
   end
 
@@ -1453,6 +1504,15 @@ module isq_dispatch
         active = active | record[s][l].valid;
       end
     end
+  end
+
+  // masks selected by the copies against the selected lanes' own masks
+  for (genvar s = 0; s < SLICES; s++) begin : g_mask_check
+    assert property (@(posedge clk_main) disable iff (rst)
+                     left_copy[s] == {MASK_COPIES{left[s]}}
+                     && lane_mask[s][1] == lane_rows(lane_a[s], a_code[s], a_match[s], bypass_mask, ~upper)
+                     && lane_mask[s][2] == lane_rows(lane_b[s], b_code[s], b_match[s], bypass_mask, ~upper))
+      else $error("lane mask differs from the mask of the selected candidate");
   end
 
 endmodule

@@ -124,26 +124,29 @@ module isq_slice
   // rows and not at 64 rows of slot fields in every pipe. The search and the
   // flush compare see last cycle's bookings through these registers.
   logic [2:0][ROB_W-1:0] last_rob;
-  logic [2:0][1:0] last_reads;
-  logic [2:0] last_spec;
   logic [P-1:0][ROWS-1:0] last_set;
   logic [P-1:0][ROB_W-1:0] last_set_rob;
-  logic [P-1:0][1:0] last_set_reads;
-  logic [P-1:0] last_set_spec;
   logic [P-1:0] last_kill;
   logic [P-1:0][ROWS-1:0] kill;
 
+  // the pipes and read fields of last cycle's bookings are held once per
+  // group of eight rows. A single register bit would drive every row of its
+  // pipe through a buffer tree at the start of the loop
+  logic [GROUPS-1:0][2:0][P-1:0] group_pipe;
+  logic [GROUPS-1:0][P-1:0][1:0] group_reads;
+  logic [GROUPS-1:0][P-1:0] group_spec;
+
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      last_set[p] = '0;
       last_set_rob[p] = '0;
-      last_set_reads[p] = '0;
-      last_set_spec[p] = 1'b0;
       for (int l = 0; l < 3; l++) begin
-        last_set[p] = last_set[p] | ({ROWS{last_pipe[l][p]}} & last_hot[l]);
         last_set_rob[p] = last_set_rob[p] | ({ROB_W{last_pipe[l][p]}} & last_rob[l]);
-        last_set_reads[p] = last_set_reads[p] | ({2{last_pipe[l][p]}} & last_reads[l]);
-        last_set_spec[p] = last_set_spec[p] | (last_pipe[l][p] & last_spec[l]);
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        last_set[p][r] = 1'b0;
+        for (int l = 0; l < 3; l++) begin
+          last_set[p][r] = last_set[p][r] | (group_pipe[r / GROUP][l][p] & last_hot[l][r]);
+        end
       end
       last_kill[p] = flush_valid[p] & younger_than_flush(last_set_rob[p], flush_tag[p]);
       for (int r = 0; r < ROWS; r++) begin
@@ -172,9 +175,9 @@ module isq_slice
   always_comb begin
     for (int p = 0; p < P; p++) begin
       taken[p] = (booked[p] | last_set[p]) & ~read_hot;
-      spec_now[p] = spec_flag[p] | (last_set[p] & {ROWS{last_set_spec[p]}});
       for (int r = 0; r < ROWS; r++) begin
-        reads_now[p][r] = reads[p][r] | ({2{last_set[p][r]}} & last_set_reads[p]);
+        spec_now[p][r] = spec_flag[p][r] | (last_set[p][r] & group_spec[r / GROUP][p]);
+        reads_now[p][r] = reads[p][r] | ({2{last_set[p][r]}} & group_reads[r / GROUP][p]);
         tag_now[p][r] = tag[p][r] | ({ROB_W{last_set[p][r]}} & last_set_rob[p]);
       end
     end
@@ -666,8 +669,6 @@ module isq_slice
       last_prefix <= '0;
       last_hot <= '0;
       last_rob <= '0;
-      last_reads <= '0;
-      last_spec <= '0;
       last_booked <= '0;
       last_pipe <= '0;
       last_steps <= '0;
@@ -681,8 +682,6 @@ module isq_slice
       end
       last_dest <= lane_dest;
       last_rob <= lane_rob;
-      last_reads <= lane_reads;
-      last_spec <= lane_spec;
       last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
       last_prefix[2] <= (clash ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
       last_hot[0] <= first_0;
@@ -694,6 +693,36 @@ module isq_slice
       last_pipe <= {pipe[2], pipe[1], pipe[0] & {P{~yield_0}}};
       for (int l = 0; l < 3; l++) begin
         last_steps[l] <= extra_steps(lane_lat[l]);
+      end
+    end
+  end
+
+  // group copies of the bookings' pipes and read fields. keep stops
+  // synthesis from merging the copies
+  logic [P-1:0][1:0] set_reads;
+  logic [P-1:0] set_spec;
+
+  always_comb begin
+    for (int p = 0; p < P; p++) begin
+      set_reads[p] = '0;
+      set_spec[p] = 1'b0;
+      for (int l = 0; l < 3; l++) begin
+        set_reads[p] = set_reads[p] | ({2{pipe[l][p]}} & lane_reads[l]);
+        set_spec[p] = set_spec[p] | (pipe[l][p] & lane_spec[l]);
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      group_pipe <= '0;
+      group_reads <= '0;
+      group_spec <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_pipe[g] <= {pipe[2], pipe[1], pipe[0] & {P{~yield_0}}};
+        group_reads[g] <= set_reads;
+        group_spec[g] <= set_spec;
       end
     end
   end
@@ -880,6 +909,11 @@ module isq_slice
 
   assert property (@(posedge clk) disable iff (rst) first_1 == earliest_1 && choice_2 == earliest_2)
     else $error("dispatch lane's row is not the first one left to it in the window");
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
+    assert property (@(posedge clk) disable iff (rst) group_pipe[g] == last_pipe)
+      else $error("group copy of the booked pipes differs from last_pipe");
+  end
 
   // last_bus holds every lane's write row of the previous cycle
   logic [BUS_PIPES-1:0][ROWS-1:0] bus_expected;
