@@ -150,9 +150,13 @@ of each source, the register valid bits and the latency) are lane registers, loa
 each cycle from its bookings. The rest of a lane, with its bound, record matches, stamps and ROB
 tag, is selected in the next cycle from four registered candidates (lane A staying, lane B staying,
 the first and the second refill) by which lanes left. The bookings therefore drive 14 register bits
-per lane. The bound of every candidate is decoded ahead of the select, so the selected fields
-reach the search through the lane's rows and the flush compare well before the row tests of the
-previous cycle's bookings.
+per lane. The row mask of every candidate is computed ahead of the select from its decoded bound
+and record matches, and four copies of the lanes-left register, one for each 16 rows, select the
+finished masks. The pipe, read count, destination and latency of lanes A and B are also loaded into
+one copy for each group of eight calendar rows, and the row tests of a group read that copy. In the
+calendar, the pipes, read counts and speculative flags of the previous cycle's bookings are held
+the same way, once per group of eight rows. A single register bit would otherwise drive all 64
+rows through a buffer tree at the start of the loop (route-10 and route-11).
 ``disp_ready`` stays high while each slice's queue can take its share of the next group after
 this cycle's bookings. Lane B does not book on the pipe that lane A is about to book. An operation
 whose producer has not booked yet waits, and learns the producer's row and latency from the
