@@ -941,6 +941,26 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``route-9.rst``
+   * - bench-15
+     - bench with cases for mutants 21 and 26 of func-19, on copies of 17d52f0's RTL with each mutant applied by hand in slice 1 (the review run fails on each, the other runs pass) and on the unmutated RTL (all 12 runs pass, 19.3 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-9.rst``
+   * - func-22
+     - sign-off design, bench, coverage and mutants with the cases of bench-15 (all pass; 12 bench runs, 7 cycles, 332 per 100 cycles; lines 99.8%, branches 96.6%, mutants 29 of 30 and 20 of 20, survivor 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutants-9.rst``
    * - corr-1
      - the RTL before the mends (257d781) with repair on extraction-scaled delays, placement; the tree stage stopped in the scan reorder (fixed in d26c58c)
      - -44.8 plain at placement, -153.2 scaled

@@ -3172,11 +3172,124 @@ module isq_tb;
                      branch.describe(), alu.describe(), branch.issue_cycle - bound, bound));
   endtask
 
+  // a branch reading a missed load, whose fill is held, and a second load
+  // that hits. The branch goes to replay at once and rebooks as speculative
+  // on the second load, whose hit clears that state only at the end of its
+  // write cycle minus 2. The fill notice follows the second load's
+  // acceptance by two cycles, and the branch reaches the replay lane nine
+  // cycles after that acceptance
+  task automatic start_rebooking(int row, int offset, int fill_delay, output isq_op missed, output isq_op guess,
+                                 output isq_op branch, output longint sent);
+    wait_quiet(800);
+    missed = make(CLASS_LOAD, 5, 30);
+    missed.set_plan(1, 1, FILL_HELD, 3);
+    send(missed);
+    wait_outcome(missed);
+    wait_cycles(3);
+    wait_cycles(int'(((row - (cycle + offset - counter_start) % ROWS) % ROWS + ROWS) % ROWS));
+    sent = cycle;
+    guess = make(CLASS_LOAD, 12, 30);
+    guess.set_plan(0, 2);
+    branch = make(CLASS_BRANCH, 0, 5, 12);
+    send(guess);
+    send(branch);
+    wait_accepted(guess);
+    wait_cycles(1);
+    model.release_fill(missed, fill_delay);
+  endtask
+
+  // the rebooked branch meets a store in lane B, accepted six cycles after
+  // the second load and reading it, which books in the same cycle. Both want
+  // the first row of the window and its speculative slot. Lane A holds a
+  // multiply whose operand is written two rows later, so only lane B takes
+  // the row, and the branch, which is not urgent, must leave it. The store's
+  // row is moved onto the given calendar row from the offset of the last
+  // round
+  task automatic review_yield_to_lane_b(int row, inout int offset);
+    isq_op missed;
+    isq_op guess;
+    isq_op branch;
+    isq_op producer;
+    isq_op mul;
+    isq_op store;
+    longint sent;
+    longint shared;
+    bit met;
+    met = 0;
+    for (int round = 0; round < 4 && !met; round++) begin
+      start_rebooking(row, offset, 3, missed, guess, branch, sent);
+      wait_cycles(3);
+      producer = make(CLASS_MUL, 13, 30);
+      send(producer);
+      wait_cycles(1);
+      mul = make(CLASS_MUL, 14, 13);
+      store = make(CLASS_STORE, 0, 12, 31);
+      send(mul, store);
+      wait_quiet(800);
+
+      shared = store.accept_cycle + LATENCY_LIMIT;
+      offset = int'(shared - sent);
+      met = (shared - counter_start) % ROWS == row;
+      if (branch.accept_cycle != guess.accept_cycle + 1 || store.accept_cycle != guess.accept_cycle + 6
+          || delay_of(guess) != LATENCY_LIMIT)
+        fail($sformatf("bench: %s and %s were not accepted one and six cycles after the prompt %s",
+                       branch.describe(), store.describe(), guess.describe()));
+      if (store.issue_cycle != shared)
+        fail($sformatf("lane B's %s did not issue in the first cycle %0d of its window beside a rebooking",
+                       store.describe(), shared));
+      expect_apart('{branch, store}, "rebooking beside lane B");
+    end
+    if (!met)
+      fail($sformatf("bench: the store's row did not meet calendar row %0d", row));
+  endtask
+
+  // the rebooked branch books beside a store alone in lane A, which reads
+  // the second load and takes the first row of the window. The branch's own
+  // first row is the fill's write cycle, 16 cycles after the notice and
+  // clear of the store's, so it books at once. Another branch on its pipe
+  // reads the filled register and books a cycle later, and must take the
+  // next row. The store's row is moved onto the given calendar row
+  task automatic review_rebook_keeps_row(int row, inout int offset);
+    isq_op missed;
+    isq_op guess;
+    isq_op branch;
+    isq_op store;
+    isq_op later;
+    longint sent;
+    longint shared;
+    bit met;
+    met = 0;
+    for (int round = 0; round < 4 && !met; round++) begin
+      start_rebooking(row, offset, 16, missed, guess, branch, sent);
+      wait_cycles(4);
+      store = make(CLASS_STORE, 0, 12, 31);
+      send(store);
+      wait_cycles(1);
+      later = make(CLASS_BRANCH, 0, 5, 31);
+      send(later);
+      wait_quiet(800);
+
+      shared = store.accept_cycle + LATENCY_LIMIT;
+      offset = int'(shared - sent);
+      met = (shared - counter_start) % ROWS == row;
+      if (branch.accept_cycle != guess.accept_cycle + 1 || store.accept_cycle != guess.accept_cycle + 6
+          || later.accept_cycle != guess.accept_cycle + 7 || delay_of(guess) != LATENCY_LIMIT)
+        fail($sformatf("bench: %s, %s and %s were not accepted one, six and seven cycles after the prompt %s",
+                       branch.describe(), store.describe(), later.describe(), guess.describe()));
+      if (branch.issue_cycle != missed.fill_write || later.issue_cycle != missed.fill_write + 1)
+        fail($sformatf("rebooked %s and the later %s on its pipe issued in cycles %0d and %0d, not in the fill's write cycle %0d and the next",
+                       branch.describe(), later.describe(), branch.issue_cycle, later.issue_cycle, missed.fill_write));
+    end
+    if (!met)
+      fail($sformatf("bench: the store's row did not meet calendar row %0d", row));
+  endtask
+
   task automatic test_review();
     int lone_met;
     int clash_offset;
     int near_offset;
     int rebook_worst;
+    int yield_offset;
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
     for (int gap = 0; gap <= 10; gap += 2)
@@ -3226,6 +3339,15 @@ module isq_tb;
     for (int offset = 18; offset <= 28; offset++)
       review_beside_rebooking(offset, rebook_worst);
     $display("review: a branch beside a replay rebooking issued at most %0d cycles after its bound", rebook_worst);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
+      yield_offset = 0;
+      for (int row = 0; row < ROWS; row++)
+        review_yield_to_lane_b(row, yield_offset);
+      for (int row = 0; row < ROWS; row++)
+        review_rebook_keeps_row(row, yield_offset);
+    end
+    cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
     cfg_write_reg(CFG_LATENCY, 32'h5811);
     clash_offset = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
