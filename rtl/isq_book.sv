@@ -274,10 +274,6 @@ module isq_book
   logic [SLICES-1:0][2:0][LAT_W-1:0] lane_lat;
   logic [SLICES-1:0][2:0][ROB_W-1:0] lane_rob;
   logic [SLICES-1:0][2:0][ROWS-1:0] lane_mask;
-  logic [SLICES-1:0][ROWS/8-1:0][2:1][PIPES_PER_SLICE-1:0] group_lane_pipe;
-  logic [SLICES-1:0][ROWS/8-1:0][2:1][1:0] group_lane_reads;
-  logic [SLICES-1:0][ROWS/8-1:0][2:1] group_lane_dest;
-  logic [SLICES-1:0][ROWS/8-1:0][2:1][LAT_W-1:0] group_lane_lat;
   logic [SLICES-1:0][2:0] lane_booked;
   logic [SLICES-1:0][2:0][ROW_W-1:0] lane_row;
   logic [SLICES-1:0][1:0][ROWS-1:0] bypass_mask;
@@ -337,10 +333,6 @@ module isq_book
     .lane_lat,
     .lane_rob,
     .lane_mask,
-    .group_lane_pipe,
-    .group_lane_reads,
-    .group_lane_dest,
-    .group_lane_lat,
     .lane_booked,
     .lane_row,
     .bypass_mask,
@@ -377,10 +369,6 @@ module isq_book
       .lane_lat(lane_lat[s]),
       .lane_rob(lane_rob[s]),
       .lane_mask(lane_mask[s]),
-      .group_lane_pipe(group_lane_pipe[s]),
-      .group_lane_reads(group_lane_reads[s]),
-      .group_lane_dest(group_lane_dest[s]),
-      .group_lane_lat(group_lane_lat[s]),
       .lane_booked(lane_booked[s]),
       .book_valid(book_valid[s*PIPES_PER_SLICE+:PIPES_PER_SLICE]),
       .book_row(book_row[s*PIPES_PER_SLICE+:PIPES_PER_SLICE]),

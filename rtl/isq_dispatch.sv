@@ -62,10 +62,6 @@ module isq_dispatch
   output logic [SLICES-1:0][2:0] lane_spec,
   output logic [SLICES-1:0][2:0] lane_dest,
   output logic [SLICES-1:0][2:0][LAT_W-1:0] lane_lat,
-  output logic [SLICES-1:0][ROWS/8-1:0][2:1][PIPES_PER_SLICE-1:0] group_lane_pipe,
-  output logic [SLICES-1:0][ROWS/8-1:0][2:1][1:0] group_lane_reads,
-  output logic [SLICES-1:0][ROWS/8-1:0][2:1] group_lane_dest,
-  output logic [SLICES-1:0][ROWS/8-1:0][2:1][LAT_W-1:0] group_lane_lat,
   output logic [SLICES-1:0][2:0][ROB_W-1:0] lane_rob,
   output logic [SLICES-1:0][2:0][ROWS-1:0] lane_mask,
   input  logic [SLICES-1:0][2:0] lane_booked,
@@ -1325,59 +1321,6 @@ module isq_dispatch
         2'b11: room_next = room_next & fits[2];
         default: room_next = room_next & fits[1];
       endcase
-    end
-  end
-
-  // copies of lanes A and B's pipe, reads, destination and latency for
-  // each group of eight calendar rows, loaded as the early lane registers.
-  // One register bit would drive 64 rows of row tests through a buffer tree
-  localparam int ROW_GROUPS = ROWS / 8;
-
-  typedef struct packed {
-    logic [PIPES_PER_SLICE-1:0] pipe;
-    logic [1:0] reads;
-    logic dest;
-    logic [LAT_W-1:0] lat;
-  } lane_copy_t;
-
-  function automatic lane_copy_t lane_copy(input lane_t lane);
-    lane_copy_t result;
-    result.pipe = 3'b001 << lane.entry.pipe;
-    result.reads = {1'b0, lane.entry.uop.src1_valid} + {1'b0, lane.entry.uop.src2_valid};
-    result.dest = lane.entry.uop.dst_valid;
-    result.lat = lane.lat;
-    return result;
-  endfunction
-
-  lane_copy_t [SLICES-1:0][ROW_GROUPS-1:0] a_copy;
-  lane_copy_t [SLICES-1:0][ROW_GROUPS-1:0] b_copy;
-
-  (* keep *) always_ff @(posedge clk_main) begin
-    if (rst) begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int g = 0; g < ROW_GROUPS; g++) begin
-          a_copy[s][g] <= lane_copy('0);
-          b_copy[s][g] <= lane_copy('0);
-        end
-      end
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int g = 0; g < ROW_GROUPS; g++) begin
-          a_copy[s][g] <= lane_copy(early_a_next[s]);
-          b_copy[s][g] <= lane_copy(early_b_next[s]);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      for (int g = 0; g < ROW_GROUPS; g++) begin
-        group_lane_pipe[s][g] = {b_copy[s][g].pipe, a_copy[s][g].pipe};
-        group_lane_reads[s][g] = {b_copy[s][g].reads, a_copy[s][g].reads};
-        group_lane_dest[s][g] = {b_copy[s][g].dest, a_copy[s][g].dest};
-        group_lane_lat[s][g] = {b_copy[s][g].lat, a_copy[s][g].lat};
-      end
     end
   end
 

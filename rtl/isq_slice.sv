@@ -18,10 +18,6 @@ module isq_slice
   input  logic [2:0][LAT_W-1:0] lane_lat,
   input  logic [2:0][ROB_W-1:0] lane_rob,
   input  logic [2:0][ROWS-1:0] lane_mask,
-  input  logic [ROWS/8-1:0][2:1][PIPES_PER_SLICE-1:0] group_lane_pipe,
-  input  logic [ROWS/8-1:0][2:1][1:0] group_lane_reads,
-  input  logic [ROWS/8-1:0][2:1] group_lane_dest,
-  input  logic [ROWS/8-1:0][2:1][LAT_W-1:0] group_lane_lat,
   output logic [2:0] lane_booked,
 
   // bookings of the previous cycle
@@ -212,30 +208,14 @@ module isq_slice
   end
 
   // rows with room for the given reads
-  function automatic logic row_ports_free(input logic [4:1][ROWS-1:0] left, input int r, input logic [2:0] need);
-    logic result;
-    result = need == 3'd0;
+  function automatic logic [ROWS-1:0] ports_free(input logic [4:1][ROWS-1:0] left, input logic [2:0] need);
+    logic [ROWS-1:0] result;
+    result = {ROWS{need == 3'd0}};
     for (int k = 1; k <= READ_PORTS; k++) begin
-      result = result | ((need == 3'(k)) & left[k][r]);
+      result = result | ({ROWS{need == 3'(k)}} & left[k]);
     end
     return result;
   endfunction
-
-  // lane fields for the row tests, lanes 1 and 2 from the dispatch unit's
-  // copies for each group of rows
-  logic [GROUPS-1:0][2:0][P-1:0] row_pipe;
-  logic [GROUPS-1:0][2:0][1:0] row_reads;
-  logic [GROUPS-1:0][2:0] row_dest;
-  logic [GROUPS-1:0][2:0][LAT_W-1:0] row_lat;
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      row_pipe[g] = {group_lane_pipe[g], lane_pipe[0]};
-      row_reads[g] = {group_lane_reads[g], lane_reads[0]};
-      row_dest[g] = {group_lane_dest[g], lane_dest[0]};
-      row_lat[g] = {group_lane_lat[g], lane_lat[0]};
-    end
-  end
 
   // row tests known before the lane's bound; a write cycle beyond the window
   // end counts as a taken write bus
@@ -244,40 +224,38 @@ module isq_slice
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
+      logic [2:0] steps;
+      logic [2:0] steps_dest;
+      logic [BUS_PIPES-1:0] bus_pipe;
       logic [ROWS-1:0] bus_block;
       logic [ROWS-1:0] slot_taken;
       pipe[l] = lane_valid[l] ? lane_pipe[l] : '0;
+      steps = extra_steps(lane_lat[l]);
+      steps_dest = steps & {3{lane_dest[l]}};
+      bus_pipe = lane_pipe[l][BUS_PIPES-1:0] & {BUS_PIPES{lane_dest[l]}};
       for (int r = 0; r < ROWS; r++) begin
-        logic [BUS_PIPES-1:0] bus_pipe;
-        bus_pipe = row_pipe[r / GROUP][l][BUS_PIPES-1:0] & {BUS_PIPES{row_dest[r / GROUP][l]}};
         bus_block[r] = (bus_pipe[0] & bus_seen[0][(r + 1) % ROWS])
                      | (bus_pipe[1] & bus_seen[1][(r + 1) % ROWS])
-                     | (row_dest[r / GROUP][l] & near_origin[0][r]);
+                     | (lane_dest[l] & near_origin[0][r]);
       end
       for (int k = 0; k < 3; k++) begin
         logic [ROWS-1:0] moved;
         for (int r = 0; r < ROWS; r++) begin
-          logic [2:0] steps;
-          logic [2:0] steps_dest;
-          steps = extra_steps(row_lat[r / GROUP][l]);
-          steps_dest = steps & {3{row_dest[r / GROUP][l]}};
           moved[r] = (steps[k] & bus_block[(r + (1 << k)) % ROWS])
                    | (steps_dest[k] & near_origin[k][r])
                    | (~steps[k] & bus_block[r]);
         end
         bus_block = moved;
       end
-      for (int r = 0; r < ROWS; r++) begin
-        slot_taken[r] = 1'b0;
-        for (int p = 0; p < P; p++) begin
-          slot_taken[r] = slot_taken[r] | (row_pipe[r / GROUP][l][p] & taken[p][r]);
-        end
-        room[l][r] = ~origin_hot[r]
-                   & ~slot_taken[r]
-                   & row_ports_free(ports_left, r, {1'b0, row_reads[r / GROUP][l]})
-                   & ~(lane_spec[l] & spec_used[r])
-                   & ~bus_block[r];
+      slot_taken = '0;
+      for (int p = 0; p < P; p++) begin
+        slot_taken = slot_taken | ({ROWS{lane_pipe[l][p]}} & taken[p]);
       end
+      room[l] = ~origin_hot
+               & ~slot_taken
+               & ports_free(ports_left, {1'b0, lane_reads[l]})
+               & ~({ROWS{lane_spec[l]}} & spec_used)
+               & ~bus_block;
     end
   end
 
@@ -293,17 +271,11 @@ module isq_slice
   assign spec_01 = lane_spec[0] & lane_spec[1];
   assign spec_02 = lane_spec[0] & lane_spec[2];
   assign spec_12 = lane_spec[1] & lane_spec[2];
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      logic [2:0][1:0] need;
-      need = row_reads[r / GROUP];
-      share_01[r] = row_ports_free(ports_left, r, {1'b0, need[0]} + {1'b0, need[1]}) & ~spec_01;
-      share_02[r] = row_ports_free(ports_left, r, {1'b0, need[0]} + {1'b0, need[2]}) & ~spec_02;
-      share_12[r] = row_ports_free(ports_left, r, {1'b0, need[1]} + {1'b0, need[2]}) & ~spec_12;
-      share_012[r] = row_ports_free(ports_left, r, {1'b0, need[0]} + {1'b0, need[1]} + {1'b0, need[2]})
-                   & ~(spec_01 | spec_02 | spec_12);
-    end
-  end
+  assign share_01 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]}) & ~{ROWS{spec_01}};
+  assign share_02 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[2]}) & ~{ROWS{spec_02}};
+  assign share_12 = ports_free(ports_left, {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]}) & ~{ROWS{spec_12}};
+  assign share_012 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]})
+                   & ~{ROWS{spec_01 | spec_02 | spec_12}};
 
   // candidate rows of each lane; lane 0 yields to the dispatch lanes
   logic [ROWS-1:0] fit_0;
@@ -941,13 +913,6 @@ module isq_slice
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
     assert property (@(posedge clk) disable iff (rst) group_pipe[g] == last_pipe)
       else $error("group copy of the booked pipes differs from last_pipe");
-  end
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_lane_copy_check
-    assert property (@(posedge clk) disable iff (rst)
-                     row_pipe[g] == lane_pipe && row_reads[g] == lane_reads && row_dest[g] == lane_dest
-                     && row_lat[g] == lane_lat)
-      else $error("group copy of the lane fields differs from the lane");
   end
 
   // last_bus holds every lane's write row of the previous cycle
