@@ -152,11 +152,9 @@ tag, is selected in the next cycle from four registered candidates (lane A stayi
 the first and the second refill) by which lanes left. The bookings therefore drive 14 register bits
 per lane. The row mask of every candidate is computed ahead of the select from its decoded bound
 and record matches, and four copies of the lanes-left register, one for each 16 rows, select the
-finished masks. The pipe, read count, destination and latency of lanes A and B are also loaded into
-one copy for each group of eight calendar rows, and the row tests of a group read that copy. In the
-calendar, the pipes, read counts and speculative flags of the previous cycle's bookings are held
-the same way, once per group of eight rows. A single register bit would otherwise drive all 64
-rows through a buffer tree at the start of the loop (route-10 and route-11).
+finished masks. In the calendar, the pipes, read counts and speculative flags of the previous
+cycle's bookings are held once per group of eight rows. A single register bit would otherwise
+drive all 64 rows through a buffer tree at the start of the loop (route-10 and route-11).
 ``disp_ready`` stays high while each slice's queue can take its share of the next group after
 this cycle's bookings. Lane B does not book on the pipe that lane A is about to book. An operation
 whose producer has not booked yet waits, and learns the producer's row and latency from the
@@ -166,7 +164,7 @@ This departs from the rule above that the lanes take the two oldest operations w
 all booked. An operation that waits for its producer holds its lane, so a bookable operation
 behind it waits too. In the peak workload a slice's dispatch lanes held an operation with an
 unbooked producer in about 12% of lane cycles (run func-6), and the block accepts 332 operations
-per 100 cycles against the 400 of the goal (run func-19). The departure costs little of that. Trial RTL that put
+per 100 cycles against the 400 of the goal (run func-24). The departure costs little of that. Trial RTL that put
 the bookable operations first among the three behind the lanes and traded a waiting lane for a
 bookable one reached 346, for 30% more cells in the booking buffer, and is not in the design (run
 lanes-1). With it, the rule above would have filled only a further 0.2% of lane cycles from the

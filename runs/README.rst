@@ -991,3 +991,93 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - 190,534
      - not read
      - ``route-9.rst``
+   * - func-20
+     - sign-off design and bench on b0327ec, group copies of the booked pipes and candidate masks (31 of 31 items; 332 per 100 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-11.rst``
+   * - func-21
+     - sign-off design and bench on fd137e3, group copies of lanes A and B's row-test fields (31 of 31 items; 332 per 100 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-11.rst``
+   * - func-23
+     - sign-off design and bench on f12efed (branch timing-c13), group copies of the yield and the latency steps (31 of 31 items; 332 per 100 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-11.rst``
+   * - func-24
+     - sign-off lock, design, bench, coverage and mutants on ae3a0bd, route-12's RTL with the cases of bench-15 (all pass; 12 bench runs, 7 cycles, 332 per 100 cycles; lines 99.8%, branches 96.7%, mutants 29 of 30 and 20 of 20, survivor 19; the runs took 44 s together beside two flows, over the 40 s asked)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-11.rst``
+   * - route-11
+     - group copies of the booked pipes and candidate masks (b0327ec), placement
+     - -74.9 plain at placement, -189.0 scaled
+     - -23.8 plain at placement
+     - not read
+     - n/a
+     - not routed
+     - 194,239
+     - not read
+     - ``route-11.rst``
+   * - route-12
+     - also group copies of lanes A and B's row-test fields (fd137e3, branch timing-b12, not merged: 53.45% at the floorplan), placement, the tree and global route
+     - -58.6 plain at placement, -167.1 scaled; -186.5 scaled after the tree
+     - -18.7 plain at placement; -135.5 scaled after the tree
+     - +27.0 SS, +9.6 FF after the tree
+     - global route running at the landing
+     - not routed
+     - 199,616 at placement
+     - not read
+     - ``route-11.rst``
+   * - route-13
+     - also group copies of the yield and the latency steps (f12efed, not merged), stopped in placement repair
+     - -340.1 scaled at iteration 501 of repair
+     - not reached
+     - not read
+     - n/a
+     - not routed
+     - 199,616
+     - not read
+     - ``route-11.rst``
+   * - func-25
+     - sign-off design and bench on e585c32 (branch timing-d14), lane fields selected per group from the candidates (31 of 31 items; 332 per 100 cycles)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-11.rst``
+   * - route-14
+     - route-13 with the lane fields selected per group from the candidates (e585c32, not merged: 53.91% at the floorplan), stopped in placement repair
+     - -246.4 scaled before repair_timing (route-12: -257.8)
+     - not reached
+     - not read
+     - n/a
+     - not routed
+     - not read
+     - not read
+     - ``route-11.rst``

@@ -1,4 +1,4 @@
-route-11 to route-13: fan-out at the start of the booking loop
+route-11 to route-14: fan-out at the start of the booking loop
 ===============================================================
 
 route-10 placed the mended RTL at -113.4 ps on the plain estimate at SS. A timing session on its
@@ -15,14 +15,21 @@ Three forms of the RTL, each from a clean synthesis with the flow of commit 4b6b
 - route-11 (commit b0327ec): the slice holds the booked pipes, read counts and speculative flags
   once per group of eight rows, and the dispatch unit computes the mask of every candidate and
   selects the finished masks with four copies of ``left``.
-- route-12 (commit fd137e3): also lanes A and B's pipe, read count, destination and latency, one
-  copy per group of eight rows, loaded beside the early lane registers.
+- route-12 (commit fd137e3, branch ``timing-b12``): also lanes A and B's pipe, read count,
+  destination and latency, one copy per group of eight rows, loaded beside the early lane
+  registers.
 - route-13 (commit f12efed, branch ``timing-c13``): also the dispatch lanes' latency steps per
   group for the bypass move, and one yield bit per group in place of the yield on lane 0's pipes.
+- route-14 (commit e585c32, branch ``timing-d14``): route-13 with the lane fields of each group
+  selected from the four registered candidates by the group's copy of ``left``, in place of
+  route-12's copies.
 
 All three keep the function: each copy has an assertion against its original, and the sign-off's
-design and bench groups pass on each (func-20, func-21, func-23), with 332 operations per 100
-cycles on the peak workload.
+design and bench groups pass on each (func-20, func-21, func-23, func-25), with 332 operations per 100
+cycles on the peak workload. All function checks pass on route-12's RTL together with the bench
+cases of mutants-9 (func-24, commit ae3a0bd): lines 99.8%, branches 96.7%, mutants 29 of 30 and 20
+of 20, survivor 19 as before. The twelve runs took 44 s together there, with two flows running
+beside them, against 40 s asked by the sign-off (27.1 s in func-22).
 
 Results
 -------
@@ -93,10 +100,48 @@ worst. What is left is the search itself, which the design specification names a
 thing to shorten if the loop does not fit, the in-cycle selection among the three lanes of a
 slice.
 
+Area
+----
+
+The outline is fixed, so every copy raises the floorplan's utilization, which the project's
+floorplan check holds to 50% within 3 points. Cells, taps and macros over the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Utilization at the floorplan
+     - Instances
+   * - corr-1 (RTL before the mends)
+     - 50.41%
+     - 154,703
+   * - route-10
+     - 51.49%
+     - 158,730
+   * - route-11
+     - 52.55%
+     - 162,044
+   * - route-12
+     - 53.45%
+     - 166,259
+   * - route-14
+     - 53.91%
+     - 166,731
+
+A CI run on a clean clone of commit 2e2ac36, which held route-12's RTL, failed there::
+
+    floorplan: FAIL utilization: 53.4% at the floorplan, not 50% within 3
+
+route-12's and route-14's forms therefore stay on their branches, and main keeps route-11's
+(commit b7214e1 reverts fd137e3). route-14 was stopped in placement repair to free the machine
+for CI; before ``repair_timing`` it read -246.4 ps scaled against route-12's -257.8 ps at the
+same point.
+
 Not run or not checked
 ----------------------
 
-route-11 and route-13 went no further than placement. The register picture of route-12's
+route-11, route-13 and route-14 went no further than placement, so the RTL on main has no
+tree or global-route figure of its own. The register picture of route-12's
 placement is ``route-12-units.png``. The stages ran beside each other and beside the sign-off's
 function checks, so their times are not comparable with earlier runs: route-12's tree stage took
 71 minutes.
