@@ -1081,3 +1081,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read
      - not read
      - ``route-11.rst``
+   * - func-26
+     - sign-off design, bench, coverage and mutants within ``make test`` on a clean clone of 6dd862b, route-11's RTL with the cases of bench-15 (all pass; 12 bench runs, 7 cycles, 332 per 100 cycles; lines 99.8%, branches 96.7%, mutants 29 of 30 and 20 of 20, survivor 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-11.rst``

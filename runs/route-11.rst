@@ -29,7 +29,9 @@ design and bench groups pass on each (func-20, func-21, func-23, func-25), with 
 cycles on the peak workload. All function checks pass on route-12's RTL together with the bench
 cases of mutants-9 (func-24, commit ae3a0bd): lines 99.8%, branches 96.7%, mutants 29 of 30 and 20
 of 20, survivor 19 as before. The twelve runs took 44 s together there, with two flows running
-beside them, against 40 s asked by the sign-off (27.1 s in func-22).
+beside them, against 40 s asked by the sign-off (27.1 s in func-22). On main, with route-11's RTL,
+the same checks pass within ``make test`` on a clean clone of commit 6dd862b (func-26): lines 99.8%,
+branches 96.7%, mutants 29 of 30 and 20 of 20.
 
 Results
 -------
