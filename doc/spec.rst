@@ -164,7 +164,7 @@ This departs from the rule above that the lanes take the two oldest operations w
 all booked. An operation that waits for its producer holds its lane, so a bookable operation
 behind it waits too. In the peak workload a slice's dispatch lanes held an operation with an
 unbooked producer in about 12% of lane cycles (run func-6), and the block accepts 332 operations
-per 100 cycles against the 400 of the goal (run func-24). The departure costs little of that. Trial RTL that put
+per 100 cycles against the 400 of the goal (run func-26). The departure costs little of that. Trial RTL that put
 the bookable operations first among the three behind the lanes and traded a waiting lane for a
 bookable one reached 346, for 30% more cells in the booking buffer, and is not in the design (run
 lanes-1). With it, the rule above would have filled only a further 0.2% of lane cycles from the
