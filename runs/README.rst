@@ -1043,12 +1043,12 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - ``route-11.rst``
    * - route-12
      - also group copies of lanes A and B's row-test fields (fd137e3, branch timing-b12, not merged: 53.45% at the floorplan), placement, the tree and global route
-     - -58.6 plain at placement, -167.1 scaled; -186.5 scaled after the tree
-     - -18.7 plain at placement; -135.5 scaled after the tree
-     - +27.0 SS, +9.6 FF after the tree
-     - global route running at the landing
+     - -229.9 scaled, -114.5 plain at global route; -58.6 plain at placement; -186.5 scaled after the tree
+     - -154.1 scaled at global route
+     - +19.8 SS, +6.2 FF at global route
+     - 0
      - not routed
-     - 199,616 at placement
+     - 205,897 at global route
      - not read
      - ``route-11.rst``
    * - route-13

@@ -64,6 +64,11 @@ Results
      - not run
      - -186.5, 1,055 endpoints, hold +27.0 SS, +9.6 FF
      - not run
+   * - Global route, scaled (ps)
+     - not reached
+     - not run
+     - -229.9, TNS -154.1 ns, 1,294 endpoints; -114.5 plain
+     - not run
    * - Cells at placement
      - 190,534
      - 194,239
@@ -77,6 +82,16 @@ route-12's tree stage::
     fast        214.6          0.0        9.6          0.0
     endpoints failing 1055 setup, 0 hold
     pins failing 0 slew, 0 capacitance
+
+route-12's global route has no overflow, hold is +19.8 ps at SS and +6.2 ps at FF after 24 port
+hold buffers, 10 pins are over the slew limit and SLVT is at 25.1% of 205,897 cells. ``make route``
+would refuse it at the -10 ps floor (route-9 read -421.6 ps there)::
+
+    slow       -229.9    -154074.1       19.8          0.0
+    fast        201.7          0.0        6.2          0.0
+    endpoints failing 1294 setup, 0 hold
+    pins failing 10 slew, 0 capacitance
+    estimate without the extraction factor: setup wns -114.5 ps at slow
 
 Cause and what is left
 ----------------------
