@@ -111,8 +111,8 @@ it was stopped and is not merged.
 Along route-12's worst path the rows are ready about 600 ps after the clock, the search and the
 clash of lanes 1 and 2 take the next 300 to 400 ps, and the booking answers' fan-out the last 150
 to 200 ps. The estimate scaled by route-8's extraction factor needs the whole loop within about
-960 ps of logic, so about 150 ps more must come out of the loop before the floor of ``make
-route`` can be met. The copies cannot give that: every start family is now within 20 ps of the
+960 ps of logic, and route-12's global route puts the gap at 220 ps on that estimate before the
+floor of ``make route`` can be met. The copies cannot give that: every start family is now within 20 ps of the
 worst. What is left is the search itself, which the design specification names as the first
 thing to shorten if the loop does not fit, the in-cycle selection among the three lanes of a
 slice.
