@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function rtl-checks ci-flow ci-layout ci-netlist early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route eco finish signoff signoff-own ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates views views-check unit-image layout-image"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route eco finish signoff signoff-own ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates tap-status views views-check unit-image layout-image"
 
 # sign-off groups that need only the sources
 function:
@@ -23,6 +23,7 @@ model:
 -include scripts/images.mk
 -include scripts/views.mk
 -include scripts/mbist.mk
+-include scripts/tap.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks. synthesis and global placement take most of the
