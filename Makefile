@@ -35,6 +35,7 @@ test:
 rtl-checks:
 	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) mbist-faults mbist-faults-mutant
+	$(MAKE) tap-status tap-status-fault
 
 ci-flow:
 	$(MAKE) synth

@@ -8,6 +8,9 @@ module isq_tap
   output logic tdo,
 
   // memory test, core clock domain
+  input  logic clk_free,
+  input  logic core_rst,
+  input  logic core_rst_n,
   output logic mbist_start_req,
   input  logic mbist_start_ack,
   input  logic mbist_busy,
@@ -50,8 +53,17 @@ module isq_tap
   logic select_status;
 
   logic start_ack_sync;
-  logic busy_sync;
-  logic done_sync;
+
+  logic status_ack_sync;
+  logic status_req_q;
+  logic status_busy_q;
+  logic status_done_q;
+  logic [7:0] status_map_q;
+
+  logic core_rst_tck;
+  logic status_clear;
+  logic status_req_sync;
+  logic status_ack_q;
   logic busy_q;
   logic done_q;
   logic [7:0] fail_map_q;
@@ -165,37 +177,67 @@ module isq_tap
     end
   end
 
-  // memory test status
-  isq_sync u_busy_sync (
-    .clk(tck),
-    .rst(rst),
-    .d(mbist_busy),
-    .q(busy_sync)
+  // memory test status, clk side
+  // busy, done and the map cross as one held copy under a toggle request.
+  // the copy is loaded only when the TAP has acknowledged the previous one,
+  // so it is stable whenever the TAP may take it.
+  isq_sync u_status_ack_sync (
+    .clk(clk_free),
+    .rst(core_rst),
+    .d(status_ack_q),
+    .q(status_ack_sync)
   );
 
-  isq_sync u_done_sync (
-    .clk(tck),
-    .rst(rst),
-    .d(mbist_done),
-    .q(done_sync)
-  );
-
-  // the fail map is held while done is high, so it is taken as qualified data
-  always_ff @(posedge tck) begin
-    if (done_sync) begin
-      fail_map_q <= mbist_fail_map;
+  always_ff @(posedge clk_free) begin
+    if (core_rst) begin
+      status_req_q <= 1'b0;
+    end else if (status_ack_sync == status_req_q) begin
+      status_req_q <= ~status_req_q;
     end
   end
 
-  // busy takes the same extra stage as done, because the controller changes
-  // both at one clk edge and a capture must never see one without the other
+  always_ff @(posedge clk_free) begin
+    if (status_ack_sync == status_req_q) begin
+      status_busy_q <= mbist_busy;
+      status_done_q <= mbist_done;
+      status_map_q <= mbist_fail_map;
+    end
+  end
+
+  // memory test status, tck side
+  // a core reset also clears this side, because the clk side forgets the
+  // open request and reloads the copy at once. the clear holds until the
+  // second tck edge after the reset ends, by which time the reload is done.
+  isq_reset_sync u_reset_core_tck (
+    .clk(tck),
+    .rst_n(core_rst_n),
+    .rst(core_rst_tck)
+  );
+
+  assign status_clear = rst | core_rst_tck;
+
+  isq_sync u_status_req_sync (
+    .clk(tck),
+    .rst(status_clear),
+    .d(status_req_q),
+    .q(status_req_sync)
+  );
+
   always_ff @(posedge tck) begin
-    if (rst) begin
+    if (status_clear) begin
+      status_ack_q <= 1'b0;
       busy_q <= 1'b0;
       done_q <= 1'b0;
-    end else begin
-      busy_q <= busy_sync;
-      done_q <= done_sync;
+    end else if (status_req_sync != status_ack_q) begin
+      status_ack_q <= status_req_sync;
+      busy_q <= status_busy_q;
+      done_q <= status_done_q;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (status_req_sync != status_ack_q) begin
+      fail_map_q <= status_map_q;
     end
   end
 
@@ -210,5 +252,8 @@ module isq_tap
 
   assert property (@(posedge tck) disable iff (rst) !(state_q == SHIFT_DR && tdo != dr_q[0]))
     else $error("tdo does not follow the data register");
+
+  assert property (@(posedge tck) disable iff (status_clear) !(busy_q && done_q))
+    else $error("MBIST_STATUS holds busy and done together");
 
 endmodule

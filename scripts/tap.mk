@@ -4,7 +4,7 @@ TAP_THREADS ?= 4
 TAP_RTL = rtl/isq_pkg.sv rtl/isq_sync.sv rtl/isq_reset_sync.sv
 TAP_BENCH = tb/isq_tap_tb.sv
 
-.PHONY: tap-status
+.PHONY: tap-status tap-status-fault
 
 # Verilator 5.046 splits the test's initial block into several C++ functions
 # and then declares a fork's join counter in one and uses it in another, so
@@ -25,3 +25,16 @@ $(TAP_BUILD)/rtl/isq_tap_tb: $(TAP_RTL) rtl/isq_tap.sv $(TAP_BENCH)
 tap-status: $(TAP_BUILD)/rtl/isq_tap_tb
 	$(call tap_run,$<,$(<D)/run.log); \
 	[ $$status = 0 ] && grep -q "^TAP PASS$$" $(<D)/run.log
+
+# the same test on a TAP that takes busy, done and the map straight from the
+# controller must fail on a pair the controller never held
+$(TAP_BUILD)/direct/isq_tap.sv: tests/cases/tap_status_direct.patch rtl/isq_tap.sv
+	mkdir -p $(@D)
+	patch --quiet --output=- rtl/isq_tap.sv $< > $@
+
+$(TAP_BUILD)/direct/sim/isq_tap_tb: $(TAP_BUILD)/direct/isq_tap.sv $(TAP_RTL) $(TAP_BENCH)
+	$(call tap_verilate,$(TAP_RTL) $< $(TAP_BENCH))
+
+tap-status-fault: $(TAP_BUILD)/direct/sim/isq_tap_tb
+	$(call tap_run,$<,$(<D)/run.log); \
+	! grep -q "^TAP PASS$$" $(<D)/run.log && grep -q "busy and done both" $(<D)/run.log
