@@ -93,8 +93,13 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # memory test crossings
-# the MBIST start and its acknowledge, busy and done cross through two-flop
-# synchronizers, and the fail map is held while done is high.
+# the MBIST start and its acknowledge cross through two-flop synchronizers.
+# busy, done and the fail map cross as one copy held in clk under a toggle
+# request, and the request and its acknowledge pass two-flop synchronizers.
+# the TAP takes the copy at least two tck cycles after the request leaves its
+# flip-flop, which leaves about 39 ns beyond the bound of one core cycle, and
+# the copy is reloaded only two clk cycles after the take, far more than the
+# skew of the two clock trees, so it needs no hold check.
 set_max_delay $clk_period -from [get_clocks jtag_tck] -to [get_clocks clk] -ignore_clock_latency
 set_max_delay $clk_period -from [get_clocks clk] -to [get_clocks jtag_tck] -ignore_clock_latency
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk]
