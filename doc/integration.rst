@@ -657,11 +657,11 @@ Cataract-ISQ interface specification, Resets).
    * - ``rst_n``
      - ``disp_ready`` at once, and ``issue_valid`` low. From the next ``clk`` edge all
        scheduling state, the LSU and flush input registers, the registers LATENCY (0x5311) and
-       SLICE_ENABLE (2'b11), any deferred write, and the MBIST controller and status.
-       ``cfg_ack`` is held low from the first ``cfg_clk`` edge until the reset has been released
-       in both domains.
-     - The TAP, an open MBIST start handshake, the request side of the register port (an open
-       request is served after the reset) and the SRAM contents.
+       SLICE_ENABLE (2'b11), any deferred write, and the MBIST controller and status, with the
+       TAP's copy of that status. ``cfg_ack`` is held low from the first ``cfg_clk`` edge until
+       the reset has been released in both domains.
+     - The TAP state, an open MBIST start handshake, the request side of the register port (an
+       open request is served after the reset) and the SRAM contents.
    * - ``cfg_rst_n``
      - The captured request, the ``cfg_ack`` synchronizer, ``cfg_ack`` and ``cfg_rdata``. A
        deferred write not yet applied is dropped, and a request still high after the reset is
@@ -669,8 +669,9 @@ Cataract-ISQ interface specification, Resets).
      - The registers, which live in the ``clk`` domain, dispatch, issue and the TAP.
    * - ``jtag_trst_n``
      - The TAP state (Test-Logic-Reset), the instruction register (IDCODE), an MBIST start not
-       yet taken by the ``clk`` domain, and ``jtag_tdo`` (low). The start clears at once, and
-       the rest at the next edge of ``jtag_tck``, which may be stopped while the reset is low.
+       yet taken by the ``clk`` domain, the TAP's copy of the MBIST status, and ``jtag_tdo``
+       (low). The start clears at once, and the rest at the next edge of ``jtag_tck``, which may
+       be stopped while the reset is low.
        The TAP stays in Test-Logic-Reset until the second rising edge of ``jtag_tck`` after
        ``jtag_trst_n`` rises.
      - A start already taken, a test in progress, the MBIST status, and every ``clk`` and

@@ -673,6 +673,15 @@ after a start only a reset makes both read low. The first read with busy low aft
 done, fail and the map. The status stays until the next start or a core reset. The queue contents
 are not kept across a test, which is why it starts only on an empty block.
 
+MBIST_STATUS reads a copy of the status that crosses into ``jtag_tck`` as one value, so every
+capture shows a state that the controller held. The copy trails STATUS. A change of the status
+shows in a capture from the fourth to the seventh rising edge of ``jtag_tck`` after the ``clk``
+edge that made it, and up to two edges later when the synchronizers take one cycle more. A TAP
+reset and a core reset clear the copy (see `Resets`_), and it follows the controller again from
+the fourth rising edge of ``jtag_tck`` after the clear ends. After a TAP reset a capture of
+MBIST_STATUS needs an instruction load first, which takes longer, so it always finds the copy
+restored.
+
 Resets
 ------
 
@@ -692,9 +701,11 @@ Each domain has its own reset. A reset of one domain alone acts as follows.
        ready, none waiting or speculative), replay entries, the valid bits of the LSU and flush
        input registers, the counts of expected outcomes and fills, the core side of the register
        port with any deferred write, LATENCY (0x5311) and SLICE_ENABLE (2'b11), the MBIST start
-       synchronizer, pending start, controller and status. ``issue_valid`` is low.
-     - The TAP, its instruction register and an open MBIST start handshake, which is taken again
-       after the reset. The request side of the register port, so a request still open is served
+       synchronizer, pending start, controller and status. ``issue_valid`` is low. The TAP's copy
+       of the MBIST status from the next rising edge of ``jtag_tck`` until the second rising edge
+       of ``jtag_tck`` after ``rst_n`` rises.
+     - The TAP state, its instruction register and an open MBIST start handshake, which is taken
+       again after the reset. The request side of the register port, so a request still open is served
        after the reset. The SRAM contents, which no valid bit points to after the reset.
    * - ``cfg_rst_n``
      - The captured request, the ``cfg_ack`` synchronizer, ``cfg_ack`` and ``cfg_rdata`` (to 0).
@@ -706,7 +717,7 @@ Each domain has its own reset. A reset of one domain alone acts as follows.
        already applied. Dispatch, issue and the TAP.
    * - ``jtag_trst_n``
      - The TAP state (Test-Logic-Reset), the instruction register (IDCODE), an MBIST start request
-       not yet taken by the ``clk`` domain, the TAP's copies of busy and done, and ``jtag_tdo``
+       not yet taken by the ``clk`` domain, the TAP's copy of the MBIST status, and ``jtag_tdo``
        (low). The start request clears at once, the TAP state and the instruction register at
        the next rising edge of ``jtag_tck`` and ``jtag_tdo`` at the next falling edge.
        ``jtag_tck`` may be stopped while the reset is low, and the reset ends at the second
@@ -766,8 +777,8 @@ Requests that meet
    * - MBIST started while a test is pending or runs
      - The start is queued once, and a new test runs when the current one ends. ``disp_ready``
        stays low from the first start to the end of the queued test, and the first test's done
-       and fail map show for one ``clk`` cycle only. A start sent while the previous start's
-       handshake is still closing may merge with it.
+       and fail map show in STATUS for one ``clk`` cycle only, which MBIST_STATUS may miss. A
+       start sent while the previous start's handshake is still closing may merge with it.
    * - MBIST start and deferred register write pending together
      - Each waits until the block is drained. They may complete in either order or in the same
        cycle, and the register write may complete while the test runs, since the block stays

@@ -576,7 +576,8 @@ synchronizer where its value matters, because the ASAP7 scan flip-flops have no 
 Registers that are always loaded before they are read carry no reset. The core reset synchronizer
 is clocked by the free-running branch, so that ``rst`` launches from the same tree level as the
 flip-flops it resets. A fourth synchronizer brings the core reset into ``cfg_clk`` to clear the
-``cfg_ack`` synchronizer. The asynchronous assertion of the core reset also forces ``disp_ready``
+``cfg_ack`` synchronizer, and a fifth brings it into ``jtag_tck`` to clear the TAP's side of the
+MBIST status handshake. The asynchronous assertion of the core reset also forces ``disp_ready``
 low at once, so no port accepts a transfer while the logic behind it is in reset. What each reset
 clears is listed in the Cataract-ISQ interface specification, Resets.
 
@@ -609,23 +610,44 @@ clears is listed in the Cataract-ISQ interface specification, Resets.
      - ``clk``, free-running branch
      - 
    * - Synchronizer
-     - MBIST start acknowledge, busy, done (``clk``)
+     - MBIST start acknowledge (``clk``)
      - ``jtag_tck``
      - 
-   * - Qualified data
-     - MBIST fail map (``clk``)
+   * - Synchronizer
+     - MBIST status request (``clk``)
      - ``jtag_tck``
-     - done
+     - 
+   * - Synchronizer
+     - MBIST status acknowledge (``jtag_tck``)
+     - ``clk``, free-running branch
+     - 
+   * - Qualified data
+     - copy of MBIST busy, done and fail map (``clk``)
+     - ``jtag_tck``
+     - status request
    * - Reset
      - ``rst_n``, ``cfg_rst_n``, ``jtag_trst_n``
      - their synchronizers
      - 
 
-Qualified data is held stable from before its qualifier rises until after it falls. The fail map,
-for example, changes only at the end of a test while done is low. Crossings are constrained with
-``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with clock groups, so
-that every crossing keeps a bounded delay. The qualified data is bounded by one period of the
-receiving clock.
+Qualified data is held stable from before its qualifier changes until the receiving domain has
+taken it. Crossings are constrained with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``, never with clock groups, so that every crossing keeps a bounded delay.
+Every crossing path, qualified data included, is bounded by one ``clk`` period.
+
+The MBIST status crosses into ``jtag_tck`` as one value, because busy and done change at one
+``clk`` edge and two synchronizers could resolve them at different ``jtag_tck`` edges. A copy of
+busy, done and the fail map on the free-running branch is loaded from the controller together
+with a toggle of the status request, and only when the acknowledge from the TAP equals the
+request, that is, when the TAP has taken the previous copy. The TAP takes the whole copy at the
+edge after its synchronized request differs from its acknowledge, and sets the acknowledge to
+the request's level. A round trip takes three rising edges of ``jtag_tck`` and three of ``clk``.
+A change that just misses a load waits for that round trip and then for three more ``jtag_tck``
+edges, which gives the latency stated in the Cataract-ISQ interface specification, Memory BIST.
+The copy runs on the free-running branch so that the status keeps crossing while the other
+branch is stopped. A core reset returns the request to 0 and reloads the copy at once, while the
+TAP may still hold the old acknowledge, so the fifth reset synchronizer clears the TAP's side
+too, and its clear lasts until after the reload.
 
 Clock gating and idle power
 ---------------------------
@@ -633,9 +655,9 @@ Clock gating and idle power
 Two clock gate cells of one type (ICGx2_ASAP7_75t_L) stand side by side after the clock input
 buffer. The first feeds the free-running registers: D0, whose data registers load only on an
 accepted group, the LSU and flush input registers, the cycle counter, the gate enable logic, the
-core reset synchronizer, and the synchronizers of the register port and the MBIST start. Its
-enable is held open by logic and not tied to a constant, because OpenSTA passes no edge through a
-gate whose enable is tied high. The enable is a register on the ungated clock that is set at the
+core reset synchronizer, the synchronizers of the register port and the MBIST start, and the
+MBIST status copy with its handshake. Its enable is held open by logic and not tied to a
+constant, because OpenSTA passes no edge through a gate whose enable is tied high. The enable is a register on the ungated clock that is set at the
 first core reset and never cleared. Synthesis would fold a register that only resets to 1, so the
 register loads its own value ORed with the reset. The second gate stops the clock to everything
 else. ``test_mode`` is ORed into both enables, and ``scan_en`` drives the test enable of both
@@ -693,9 +715,9 @@ Test
      - One March C- controller in the ``clk`` domain runs all eight macros in parallel through
        their wrappers, after the same drain as a deferred register write. One address serves
        read and write, so each row is read in one cycle, checked in the next and written in the
-       third, and no cycle both reads and writes. A test takes 961 cycles. Start and result cross
-       through synchronizers, and the start synchronizer is free-running. ``disp_ready`` is low
-       while it runs.
+       third, and no cycle both reads and writes. A test takes 961 cycles. The start crosses
+       through a synchronizer and the result as one held copy, both on the free-running branch.
+       ``disp_ready`` is low while it runs.
 
 The modes are ``func``, ``shift`` (``clk`` and ``cfg_clk`` at 10 ns, ``jtag_tck`` at 20 ns) and
 ``mbist`` (the wrappers' test path selected), each with its own SDC.
