@@ -15,7 +15,7 @@ tap_verilate = rm -rf $(@D); mkdir -p $(@D); \
   > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 # a run prints its failures and passes only with its own pass line
-tap_run = $(1) > $(2) 2>&1; status=$$?; grep -h "^tap:\|^TAP\|%Error" $(2)
+tap_run = $(1) > $(2) 2>&1; run_status=$$?; grep -h "^tap:\|^TAP\|%Error" $(2)
 
 $(TAP_BUILD)/rtl/isq_tap_tb: $(TAP_RTL) rtl/isq_tap.sv $(TAP_BENCH)
 	$(call tap_verilate,$(TAP_RTL) rtl/isq_tap.sv $(TAP_BENCH))
@@ -24,17 +24,28 @@ $(TAP_BUILD)/rtl/isq_tap_tb: $(TAP_RTL) rtl/isq_tap.sv $(TAP_BENCH)
 # arriving around tck edges
 tap-status: $(TAP_BUILD)/rtl/isq_tap_tb
 	$(call tap_run,$<,$(<D)/run.log); \
-	[ $$status = 0 ] && grep -q "^TAP PASS$$" $(<D)/run.log
+	[ $$run_status = 0 ] && grep -q "^TAP PASS$$" $(<D)/run.log
 
-# the same test on a TAP that takes busy, done and the map straight from the
-# controller must fail on a pair the controller never held
-$(TAP_BUILD)/direct/isq_tap.sv: tests/cases/tap_status_direct.patch rtl/isq_tap.sv
+# fault cases, each the same test on a patched TAP that must fail with its
+# own message: busy, done and the map taken straight from the controller,
+# and a copy reloaded in every clk cycle
+TAP_FAULTS = direct reload
+TAP_FAULT_direct = busy and done both
+TAP_FAULT_reload = takes a copy loaded
+
+.PRECIOUS: $(TAP_BUILD)/%/isq_tap.sv
+
+$(TAP_BUILD)/%/isq_tap.sv: tests/cases/tap_status_%.patch rtl/isq_tap.sv
 	mkdir -p $(@D)
 	patch --quiet --output=- rtl/isq_tap.sv $< > $@
 
-$(TAP_BUILD)/direct/sim/isq_tap_tb: $(TAP_BUILD)/direct/isq_tap.sv $(TAP_RTL) $(TAP_BENCH)
+$(TAP_BUILD)/%/sim/isq_tap_tb: $(TAP_BUILD)/%/isq_tap.sv $(TAP_RTL) $(TAP_BENCH)
 	$(call tap_verilate,$(TAP_RTL) $< $(TAP_BENCH))
 
-tap-status-fault: $(TAP_BUILD)/direct/sim/isq_tap_tb
-	$(call tap_run,$<,$(<D)/run.log); \
-	! grep -q "^TAP PASS$$" $(<D)/run.log && grep -q "busy and done both" $(<D)/run.log
+tap-status-fault: $(foreach case,$(TAP_FAULTS),$(TAP_BUILD)/$(case)/sim/isq_tap_tb)
+	status=0; \
+	$(foreach case,$(TAP_FAULTS),echo "tap: fault case $(case)"; \
+	  $(call tap_run,$(TAP_BUILD)/$(case)/sim/isq_tap_tb,$(TAP_BUILD)/$(case)/sim/run.log) | head -3; \
+	  ! grep -q "^TAP PASS$$" $(TAP_BUILD)/$(case)/sim/run.log \
+	  && grep -q "$(TAP_FAULT_$(case))" $(TAP_BUILD)/$(case)/sim/run.log || status=1;) \
+	exit $$status

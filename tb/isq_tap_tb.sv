@@ -119,6 +119,33 @@ module isq_tap_tb;
                       describe(held[shown + 1])));
   endfunction
 
+  // the copy must have been held for a tck period, since its last load with
+  // a toggle of the request and since its last change, when the TAP takes
+  // it. zero-delay RTL cannot show a take of a changing copy at the take.
+  realtime copy_loaded = 0.0;
+  realtime held_min = 1.0e9;
+  int early_takes;
+
+  initial forever begin
+    @(dut.status_req_q or dut.status_busy_q or dut.status_done_q or dut.status_map_q);
+    copy_loaded = $realtime;
+  end
+
+  function automatic void check_take();
+    realtime held;
+    if (dut.status_clear || dut.status_req_sync == dut.status_ack_q)
+      return;
+    held = $realtime - copy_loaded;
+    held_min = held < held_min ? held : held_min;
+    if (held < TCK_PERIOD) begin
+      early_takes++;
+      if (early_takes <= EDGE_ERRORS_SHOWN)
+        error($sformatf("tck edge %0d (%s) takes a copy loaded %.3f ns before", edges + 1, place, held));
+      else
+        errors++;
+    end
+  endfunction
+
   // tap port
   realtime next_rise = TCK_PERIOD / 2;
 
@@ -130,6 +157,7 @@ module isq_tap_tb;
     #(rise - $realtime);
     tdo_value = tdo;
     observe();
+    check_take();
     tck = 1'b1;
     edges++;
     #(TCK_PERIOD / 2) tck = 1'b0;
@@ -374,6 +402,8 @@ module isq_tap_tb;
              trials, captures, latency_max);
     $display("tap: %0d captures and %0d tck edges read a state the controller did not hold",
              capture_errors, edge_errors);
+    $display("tap: %0d takes of a copy loaded within a tck period, every copy held at least %.3f ns",
+             early_takes, held_min);
     if (errors == 0)
       $display("TAP PASS");
     else
