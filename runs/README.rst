@@ -1091,3 +1091,23 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``route-11.rst``
+   * - tap-1
+     - ``make tap-status`` on the TAP alone before and after the MBIST status copy (a6ea474: 8 of 223 captures and 90 tck edges read a pair never held; cf59c34: none, changes shown by the 7th tck edge, copies held at least 56.7 ns when taken)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tap-1.rst``
+   * - func-27
+     - sign-off design, bench, coverage and mutants on b21b0be, the MBIST status copy (all pass, lock not applicable in the worktree; 12 bench runs, 7 cycles, 332 per 100 cycles; lines 99.8%, branches 96.7%, mutants 28 of 30 and 20 of 20, survivors 17 and 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tap-1.rst``
