@@ -705,8 +705,8 @@ Each domain has its own reset. A reset of one domain alone acts as follows.
        of the MBIST status from the next rising edge of ``jtag_tck`` until the second rising edge
        of ``jtag_tck`` after ``rst_n`` rises.
      - The TAP state, its instruction register and an open MBIST start handshake, which is taken
-       again after the reset. The request side of the register port, so a request still open is served
-       after the reset. The SRAM contents, which no valid bit points to after the reset.
+       again after the reset. The request side of the register port, so a request still open is
+       served after the reset. The SRAM contents, which no valid bit points to after the reset.
    * - ``cfg_rst_n``
      - The captured request, the ``cfg_ack`` synchronizer, ``cfg_ack`` and ``cfg_rdata`` (to 0).
        ``cfg_req`` is ignored while the reset lasts. The ``clk`` side sees the request fall, so a

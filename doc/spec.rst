@@ -655,14 +655,14 @@ Clock gating and idle power
 Two clock gate cells of one type (ICGx2_ASAP7_75t_L) stand side by side after the clock input
 buffer. The first feeds the free-running registers: D0, whose data registers load only on an
 accepted group, the LSU and flush input registers, the cycle counter, the gate enable logic, the
-core reset synchronizer, the synchronizers of the register port and the MBIST start, and the
-MBIST status copy with its handshake. Its enable is held open by logic and not tied to a
-constant, because OpenSTA passes no edge through a gate whose enable is tied high. The enable is a register on the ungated clock that is set at the
-first core reset and never cleared. Synthesis would fold a register that only resets to 1, so the
-register loads its own value ORed with the reset. The second gate stops the clock to everything
-else. ``test_mode`` is ORed into both enables, and ``scan_en`` drives the test enable of both
-cells. The tree builder then balances both branches alike, which
-keeps every port register within the port-skew limit of 5% of the period (56 ps).
+core reset synchronizer, the synchronizers of the register port and the MBIST start, and the MBIST
+status copy with its handshake. Its enable is held open by logic and not tied to a constant, because
+OpenSTA passes no edge through a gate whose enable is tied high. The enable is a register on the
+ungated clock that is set at the first core reset and never cleared. Synthesis would fold a register
+that only resets to 1, so the register loads its own value ORed with the reset. The second gate
+stops the clock to everything else. ``test_mode`` is ORed into both enables, and ``scan_en`` drives
+the test enable of both cells. The tree builder then balances both branches alike, which keeps every
+port register within the port-skew limit of 5% of the period (56 ps).
 
 The second gate is open while any of these holds:
 

@@ -123,7 +123,7 @@ module isq_tap_tb;
   // a toggle of the request and since its last change, when the TAP takes
   // it. zero-delay RTL cannot show a take of a changing copy at the take.
   realtime copy_loaded = 0.0;
-  realtime held_min = 1.0e9;
+  realtime hold_min = 1.0e9;
   int early_takes;
 
   initial forever begin
@@ -132,15 +132,15 @@ module isq_tap_tb;
   end
 
   function automatic void check_take();
-    realtime held;
+    realtime hold;
     if (dut.status_clear || dut.status_req_sync == dut.status_ack_q)
       return;
-    held = $realtime - copy_loaded;
-    held_min = held < held_min ? held : held_min;
-    if (held < TCK_PERIOD) begin
+    hold = $realtime - copy_loaded;
+    hold_min = hold < hold_min ? hold : hold_min;
+    if (hold < TCK_PERIOD) begin
       early_takes++;
       if (early_takes <= EDGE_ERRORS_SHOWN)
-        error($sformatf("tck edge %0d (%s) takes a copy loaded %.3f ns before", edges + 1, place, held));
+        error($sformatf("tck edge %0d (%s) takes a copy loaded %.3f ns before", edges + 1, place, hold));
       else
         errors++;
     end
@@ -403,7 +403,7 @@ module isq_tap_tb;
     $display("tap: %0d captures and %0d tck edges read a state the controller did not hold",
              capture_errors, edge_errors);
     $display("tap: %0d takes of a copy loaded within a tck period, every copy held at least %.3f ns",
-             early_takes, held_min);
+             early_takes, hold_min);
     if (errors == 0)
       $display("TAP PASS");
     else
