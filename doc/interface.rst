@@ -660,27 +660,29 @@ Memory BIST
 An MBIST start crosses from ``jtag_tck`` into ``clk`` in a four-phase handshake. It waits for the
 same drain as a deferred register write, with ``disp_ready`` low, and ``disp_ready`` stays low while
 the test runs. ``disp_ready`` falls at the fifth rising edge of ``clk`` after the rising edge of
-``jtag_tck`` that leaves Update-DR with MBIST_START, one cycle later when the synchronizer takes
-one more. The controller runs March C- on all eight macros in parallel through their wrappers,
-which takes 961 ``clk`` cycles after the drain. On an empty block the drain takes four cycles, so
+``jtag_tck`` that leaves Update-DR with MBIST_START, one cycle later when the synchronizer takes one
+more. The controller runs March C- on all eight macros in parallel through their wrappers, which
+takes 961 ``clk`` cycles after the drain. On an empty block the drain takes four cycles, so
 ``disp_ready`` is low for 965 cycles. The controller then sets done and, if any macro failed, fail
-and the macro's bit in the fail map. The macros are numbered 0 to 5 for the execution queues of pipes 0
-to 5, 6 for the replay queue of slice 0 and 7 for that of slice 1. STATUS.busy is set when the start
-is taken and stays set through the drain and the test. Done is cleared at the start and set at the
-end, and fail is set with done when any bit of the fail map is set. The map reads 0 while done is
-low. Busy and done change together in STATUS and in MBIST_STATUS, so no read shows both high, and
-after a start only a reset makes both read low. The first read with busy low after a test shows
-done, fail and the map. The status stays until the next start or a core reset. The queue contents
-are not kept across a test, which is why it starts only on an empty block.
+and the macro's bit in the fail map. The macros are numbered 0 to 5 for the execution queues of
+pipes 0 to 5, 6 for the replay queue of slice 0 and 7 for that of slice 1. STATUS.busy is set when
+the start is taken and stays set through the drain and the test. Done is cleared at the start and
+set at the end, and fail is set with done when any bit of the fail map is set. At the end of a test
+busy falls and done rises at the rising edge of ``clk`` before the one at which ``disp_ready``
+rises, unless a queued start, a deferred register write or a SLICE_ENABLE of 0 keeps ``disp_ready``
+low. The map reads 0 while done is low. Busy and done change together in STATUS and in MBIST_STATUS,
+so no read shows both high, and after a start only a reset makes both read low. The first read with
+busy low after a test shows done, fail and the map. The status stays until the next start or a core
+reset. The queue contents are not kept across a test, which is why it starts only on an empty block.
 
 MBIST_STATUS reads a copy of the status that crosses into ``jtag_tck`` as one value, so every
-capture shows a state that the controller held. The copy trails STATUS. A change of the status
-shows in a capture from the fourth to the seventh rising edge of ``jtag_tck`` after the ``clk``
-edge that made it, and up to two edges later when the synchronizers take one cycle more. A TAP
-reset and a core reset clear the copy (see `Resets`_), and it follows the controller again from
-the fourth rising edge of ``jtag_tck`` after the clear ends. After a TAP reset a capture of
-MBIST_STATUS needs an instruction load first, which takes longer, so it always finds the copy
-restored.
+capture shows a state that the controller held. The copy trails STATUS. A change of the status shows
+in a capture from the fourth to the seventh rising edge of ``jtag_tck`` after the ``clk`` edge that
+made it, and up to two edges later when the synchronizers take one cycle more. A capture at an
+earlier edge shows the status from before the change. A TAP reset and a core reset clear the copy
+(see `Resets`_), and it follows the controller again from the fourth rising edge of ``jtag_tck``
+after the clear ends. After a TAP reset a capture of MBIST_STATUS needs an instruction load first,
+which takes longer, so it always finds the copy restored.
 
 Resets
 ------

@@ -750,6 +750,14 @@ is written again. A test that visits row 1 before row 2 in every element misses 
 each fault kind alone on macro 0 and on another macro, run with ``make mbist-faults`` on the RTL and
 ``make mbist-faults-gates`` on a final netlist.
 
+``+test=mbist`` also times MBIST_STATUS against the end of each test in a series on an idle block.
+It takes the end from the rise of ``disp_ready``, places a capture at the third rising edge of
+``jtag_tck`` after it in every second test and at the fourth to the ninth edge in the others, and
+checks every capture against the latency given in the Cataract-ISQ interface specification, Memory
+BIST. ``make mbist-status-faults`` runs it on two patched copies of the TAP, one whose status
+handshake runs at twice its rate and one whose status request crosses through eight stages, and both
+must fail.
+
 Memories
 --------
 
