@@ -6,7 +6,7 @@ JOBS ?= 8
 .PHONY: test function rtl-checks ci-flow ci-layout ci-netlist early check-floorplan model signoff help
 
 help:
-	@echo "targets: test function ci-flow model synth floorplan place cts global-route route eco finish signoff signoff-own ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates tap-status views views-check unit-image layout-image"
+	@echo "targets: test function ci-flow model synth floorplan place cts global-route route eco finish signoff signoff-own ci-place early check-floorplan reset-check scan-shift slvt-share idle-power ir-map bumps mutant-proofs mbist-faults mbist-faults-gates mbist-status-faults tap-status views views-check unit-image layout-image"
 
 # sign-off groups that need only the sources
 function:
@@ -34,7 +34,7 @@ test:
 
 rtl-checks:
 	$(MAKE) mutant-proofs mutant-proofs-fault
-	$(MAKE) mbist-faults mbist-faults-mutant
+	$(MAKE) mbist-faults mbist-faults-mutant mbist-status-faults
 	$(MAKE) tap-status tap-status-fault
 
 ci-flow:

@@ -4,7 +4,7 @@ MBIST_NETLIST ?= build/flow/results/asap7/isq/base/6_final.v
 MBIST_THREADS ?= 4
 MBIST_PERIOD_NS ?= 1.111
 
-.PHONY: mbist-faults mbist-faults-mutant mbist-faults-gates
+.PHONY: mbist-faults mbist-faults-mutant mbist-status-faults mbist-faults-gates
 
 # fault cases
 # the macro model plants the faults from its plusargs, and +mbist_fail_map
@@ -67,6 +67,33 @@ mbist-faults-mutant: $(MBIST_BUILD)/row_order/sim/isq_tb
 	$(call mbist_case,$<,coupling_slice1,$(<D),FAIL); \
 	$(call mbist_case,$<,bench,$(<D),FAIL); \
 	grep -q "BENCH FAIL .* fail 1 and fail map 00001000, missed 01000000, extra 00000000" $(<D)/bench.log || status=1; \
+	exit $$status
+
+# MBIST_STATUS latency cases, each the bench's mbist run on a patched TAP
+# that must fail with its own message: the first stage of the status
+# request's synchronizer read inverted, which runs the handshake at twice its
+# rate, and a request that crosses through eight stages
+MBIST_STATUS_CASES = fast slow
+MBIST_STATUS_FAULT_fast = done at tck edge [0-9]* after its end, earlier than edge 4
+MBIST_STATUS_FAULT_slow = busy at tck edge [0-9]* after its end, where done must show from edge 9
+
+.PRECIOUS: $(MBIST_BUILD)/status_%/isq_tap.sv
+
+$(MBIST_BUILD)/status_%/isq_tap.sv: tests/cases/mbist_status_%.patch rtl/isq_tap.sv
+	mkdir -p $(@D)
+	patch --quiet --output=- rtl/isq_tap.sv $< > $@
+
+$(MBIST_BUILD)/status_%/sim/isq_tb: $(MBIST_BUILD)/status_%/isq_tap.sv $(MBIST_RTL) $(MBIST_BENCH)
+	$(call mbist_verilate,$(patsubst rtl/isq_tap.sv,$<,$(MBIST_RTL)) $(MBIST_BENCH))
+
+mbist-status-faults: $(foreach case,$(MBIST_STATUS_CASES),$(MBIST_BUILD)/status_$(case)/sim/isq_tb)
+	status=0; \
+	$(foreach case,$(MBIST_STATUS_CASES),echo "mbist: status case $(case)"; \
+	  $(MBIST_BUILD)/status_$(case)/sim/isq_tb +test=mbist +period_ns=$(MBIST_PERIOD_NS) \
+	    > $(MBIST_BUILD)/status_$(case)/sim/mbist.log 2>&1; \
+	  grep -h "^BENCH" $(MBIST_BUILD)/status_$(case)/sim/mbist.log; \
+	  grep -q "^BENCH FAIL MBIST_STATUS reads test [0-9]* $(MBIST_STATUS_FAULT_$(case))" \
+	    $(MBIST_BUILD)/status_$(case)/sim/mbist.log || status=1;) \
 	exit $$status
 
 # gate-level runs

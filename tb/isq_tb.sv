@@ -14,6 +14,12 @@ module isq_tb;
   localparam int LATENCY_LIMIT = 7;
   localparam int PROMPT_ACK_CYCLES = 12;
   localparam int MBIST_CYCLES = 961;
+  localparam int MBIST_LOW_CYCLES = 965;
+  // MBIST_STATUS shows a change of the controller's status from the 4th tck
+  // edge after it, and by the 9th when the synchronizers are slow
+  localparam int STATUS_EDGE_FIRST = 4;
+  localparam int STATUS_EDGE_LAST = 9;
+  localparam real TCK_PERIOD_NS = 20.0;
   // an operation that fails its check at its first free row is rebooked
   // from replay within this many cycles of its bound in light traffic
   localparam int REBOOK_LIMIT = 12;
@@ -49,7 +55,7 @@ module isq_tb;
 
   initial begin
     #3.7;
-    forever #10 jtag_tck = ~jtag_tck;
+    forever #(TCK_PERIOD_NS / 2) jtag_tck = ~jtag_tck;
   end
 
   // block
@@ -461,6 +467,15 @@ module isq_tb;
 
   // test access port, driven on the falling edge of TCK and read just before the rising one
 
+  longint tck_edges = 0;
+  realtime tck_rise_ns = 0;
+  longint tap_capture_edge = 0;
+
+  always @(posedge jtag_tck) begin
+    tck_edges++;
+    tck_rise_ns = $realtime;
+  end
+
   task automatic tap_step(input bit tms, input bit tdi, output bit tdo);
     @(negedge jtag_tck);
     #1;
@@ -497,6 +512,7 @@ module isq_tb;
     tap_step(1, 0, bit_out);
     tap_step(0, 0, bit_out);
     tap_step(0, 0, bit_out);
+    tap_capture_edge = tck_edges + 1;
     for (int i = 0; i < length; i++) begin
       tap_step(i == length - 1, din[i], bit_out);
       dout[i] = bit_out;
@@ -591,37 +607,64 @@ module isq_tb;
       fail($sformatf("a queued MBIST ended with status 0x%03h", status));
   endtask
 
+  // the controller ends a test one clk edge before disp_ready rises. a tck
+  // edge at that clk edge counts as after it.
+  realtime ready_fell_ns = 0;
+  longint test_end_edges = 0;
+
+  always @(negedge disp_ready)
+    ready_fell_ns = $realtime;
+
+  always @(posedge disp_ready)
+    test_end_edges = tck_edges - ((tck_rise_ns >= $realtime - period_ns) ? 1 : 0);
+
   // short captures of MBIST_STATUS, 0 to 2 idle cycles apart. Once a start
   // is seen, busy and done are never both low or both high, so the first
-  // capture with busy low carries the result. The idle count and the delay
-  // before the first capture step through every pair, so that the captures
-  // of the loop without idle cycles meet the end of a test at each phase
+  // capture with busy low carries the result. The first capture of a test
+  // is placed by the test's predicted end: at the third tck edge after it in
+  // every second test, where busy must still show, and from the fourth to
+  // the ninth edge in the others, where the status changes.
   task automatic mbist_poll(int tests);
     logic [63:0] data;
     bit unused;
     bit started;
-    bit running;
     int polls;
+    longint end_edge;
+    int first_capture;
+    longint edge_after;
+    longint capture_edges[$];
+    logic [1:0] captures[$];
+    longint done_earliest;
+    longint busy_latest;
 
     started = 0;
+    done_earliest = 1000;
+    busy_latest = -1000;
     for (int test = 0; test < tests; test++) begin
       mbist_start();
       tap_load(IR_MBIST_STATUS);
-      repeat (test / 3)
+
+      // a data scan started after a step captures at the fourth tck edge
+      end_edge = tck_edges + longint'($floor((ready_fell_ns + (MBIST_LOW_CYCLES - 1) * period_ns - tck_rise_ns)
+                                             / TCK_PERIOD_NS));
+      first_capture = (test % 2 == 0) ? STATUS_EDGE_FIRST - 1
+                                      : STATUS_EDGE_FIRST + (test / 2) % (STATUS_EDGE_LAST - STATUS_EDGE_FIRST + 1);
+      while (tck_edges + 4 < end_edge + first_capture)
         tap_step(0, 0, unused);
-      running = 0;
+
       polls = 0;
+      capture_edges.delete();
+      captures.delete();
       forever begin
         tap_dr(2, 64'h0, data);
+        capture_edges.push_back(tap_capture_edge);
+        captures.push_back(data[1:0]);
         if (data[1:0] == 2'b11 || (started && data[1:0] == 2'b00))
           fail($sformatf("MBIST_STATUS reads busy %b and done %b in test %0d, capture %0d",
                          data[0], data[1], test, polls));
-        if (data[0]) begin
-          started = 1;
-          running = 1;
-        end else if (running) begin
+        if (!data[0])
           break;
-        end
+        started = 1;
         repeat (test % 3)
           tap_step(0, 0, unused);
         polls++;
@@ -629,7 +672,27 @@ module isq_tb;
           fail($sformatf("MBIST_STATUS still busy after %0d polls in test %0d", polls, test));
       end
       model.end_hold(1);
+
+      // latency of the end in MBIST_STATUS
+      for (int i = 0; i < capture_edges.size(); i++) begin
+        edge_after = capture_edges[i] - test_end_edges;
+        if (edge_after < 1)
+          continue;
+        if (captures[i][1]) begin
+          done_earliest = (edge_after < done_earliest) ? edge_after : done_earliest;
+          if (edge_after < STATUS_EDGE_FIRST)
+            fail($sformatf("MBIST_STATUS reads test %0d done at tck edge %0d after its end, earlier than edge %0d",
+                           test, edge_after, STATUS_EDGE_FIRST));
+        end else begin
+          busy_latest = (edge_after > busy_latest) ? edge_after : busy_latest;
+          if (edge_after >= STATUS_EDGE_LAST)
+            fail($sformatf("MBIST_STATUS reads test %0d busy at tck edge %0d after its end, where done must show from edge %0d",
+                           test, edge_after, STATUS_EDGE_LAST));
+        end
+      end
     end
+    $display("mbist: over %0d tests, done read at tck edge %0d after the end at the earliest, busy at edge %0d at the latest",
+             tests, done_earliest, busy_latest);
   endtask
 
   // resets
