@@ -74,8 +74,8 @@ mbist-faults-mutant: $(MBIST_BUILD)/row_order/sim/isq_tb
 # request's synchronizer read inverted, which runs the handshake at twice its
 # rate, and a request that crosses through eight stages
 MBIST_STATUS_CASES = fast slow
-MBIST_STATUS_FAULT_fast = done at tck edge [0-9]* after its end, earlier than edge 4
-MBIST_STATUS_FAULT_slow = busy at tck edge [0-9]* after its end, where done must show from edge 9
+MBIST_STATUS_FAULT_fast = busy 0 and done 1 at tck edge [0-9]* after the end of test [0-9]*, where busy must show up to edge 3
+MBIST_STATUS_FAULT_slow = busy 1 and done 0 at tck edge [0-9]* after the end of test [0-9]*, where done must show from edge 9
 
 .PRECIOUS: $(MBIST_BUILD)/status_%/isq_tap.sv
 
@@ -92,7 +92,7 @@ mbist-status-faults: $(foreach case,$(MBIST_STATUS_CASES),$(MBIST_BUILD)/status_
 	  $(MBIST_BUILD)/status_$(case)/sim/isq_tb +test=mbist +period_ns=$(MBIST_PERIOD_NS) \
 	    > $(MBIST_BUILD)/status_$(case)/sim/mbist.log 2>&1; \
 	  grep -h "^BENCH" $(MBIST_BUILD)/status_$(case)/sim/mbist.log; \
-	  grep -q "^BENCH FAIL MBIST_STATUS reads test [0-9]* $(MBIST_STATUS_FAULT_$(case))" \
+	  grep -q "^BENCH FAIL MBIST_STATUS reads $(MBIST_STATUS_FAULT_$(case))" \
 	    $(MBIST_BUILD)/status_$(case)/sim/mbist.log || status=1;) \
 	exit $$status
 

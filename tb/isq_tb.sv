@@ -618,16 +618,15 @@ module isq_tb;
   always @(posedge disp_ready)
     test_end_edges = tck_edges - ((tck_rise_ns >= $realtime - period_ns) ? 1 : 0);
 
-  // short captures of MBIST_STATUS, 0 to 2 idle cycles apart. Once a start
-  // is seen, busy and done are never both low or both high, so the first
-  // capture with busy low carries the result. The first capture of a test
+  // short captures of MBIST_STATUS, 0 to 2 idle cycles apart. After a start
+  // busy and done are never both low or both high, so the first capture with
+  // busy low carries the result. The first capture of a test
   // is placed by the test's predicted end: at the third tck edge after it in
   // every second test, where busy must still show, and from the fourth to
   // the ninth edge in the others, where the status changes.
   task automatic mbist_poll(int tests);
     logic [63:0] data;
     bit unused;
-    bit started;
     int polls;
     longint end_edge;
     int first_capture;
@@ -637,7 +636,6 @@ module isq_tb;
     longint done_earliest;
     longint busy_latest;
 
-    started = 0;
     done_earliest = 1000;
     busy_latest = -1000;
     for (int test = 0; test < tests; test++) begin
@@ -659,12 +657,11 @@ module isq_tb;
         tap_dr(2, 64'h0, data);
         capture_edges.push_back(tap_capture_edge);
         captures.push_back(data[1:0]);
-        if (data[1:0] == 2'b11 || (started && data[1:0] == 2'b00))
+        if (data[1:0] == 2'b11 || data[1:0] == 2'b00)
           fail($sformatf("MBIST_STATUS reads busy %b and done %b in test %0d, capture %0d",
                          data[0], data[1], test, polls));
         if (!data[0])
           break;
-        started = 1;
         repeat (test % 3)
           tap_step(0, 0, unused);
         polls++;
@@ -678,17 +675,16 @@ module isq_tb;
         edge_after = capture_edges[i] - test_end_edges;
         if (edge_after < 1)
           continue;
-        if (captures[i][1]) begin
-          done_earliest = (edge_after < done_earliest) ? edge_after : done_earliest;
-          if (edge_after < STATUS_EDGE_FIRST)
-            fail($sformatf("MBIST_STATUS reads test %0d done at tck edge %0d after its end, earlier than edge %0d",
-                           test, edge_after, STATUS_EDGE_FIRST));
-        end else begin
-          busy_latest = (edge_after > busy_latest) ? edge_after : busy_latest;
-          if (edge_after >= STATUS_EDGE_LAST)
-            fail($sformatf("MBIST_STATUS reads test %0d busy at tck edge %0d after its end, where done must show from edge %0d",
-                           test, edge_after, STATUS_EDGE_LAST));
-        end
+        if (captures[i] == 2'b10 && edge_after < done_earliest)
+          done_earliest = edge_after;
+        if (captures[i] == 2'b01 && edge_after > busy_latest)
+          busy_latest = edge_after;
+        if (edge_after < STATUS_EDGE_FIRST && captures[i] != 2'b01)
+          fail($sformatf("MBIST_STATUS reads busy %b and done %b at tck edge %0d after the end of test %0d, where busy must show up to edge %0d",
+                         captures[i][0], captures[i][1], edge_after, test, STATUS_EDGE_FIRST - 1));
+        if (edge_after >= STATUS_EDGE_LAST && captures[i] != 2'b10)
+          fail($sformatf("MBIST_STATUS reads busy %b and done %b at tck edge %0d after the end of test %0d, where done must show from edge %0d",
+                         captures[i][0], captures[i][1], edge_after, test, STATUS_EDGE_LAST));
       end
     end
     $display("mbist: over %0d tests, done read at tck edge %0d after the end at the earliest, busy at edge %0d at the latest",
