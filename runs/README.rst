@@ -1111,3 +1111,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``tap-1.rst``
+   * - func-28
+     - sign-off design, bench, coverage and mutants on f9c642d, the bench timing MBIST_STATUS against the end of a test (all pass; 12 bench runs in 26.7 s, 7 cycles, 332 per 100 cycles; lines 99.8%, branches 96.7%, mutants 29 of 30 and 20 of 20, survivor 19, mutants 5 and 17 caught by test=mbist)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tap-1.rst``
