@@ -1110,10 +1110,6 @@ module isq_dispatch
       logic [2:0] claimed;
       logic r_urgent;
       logic r_alive;
-      logic r_first;
-      logic r_reads;
-      logic a_apart;
-      logic b_apart;
       logic [7:0] slack;
       logic a_uses;
       logic b_uses;
@@ -1153,21 +1149,13 @@ module isq_dispatch
       b_grant = ~slack[7] & (slack >= 8'd1 + {7'd0, a_uses});
       granted[s] = {1'b0, a_uses & a_grant} + {1'b0, b_uses & b_grant};
 
-      // an urgent entry books ahead of the dispatch lanes. A dispatch lane
-      // that might not fit in one row with it does not search, decided
-      // without the row tests so that the dispatch lanes' answers stay early
+      // an urgent entry claims its pipe ahead of the dispatch lanes
       r_search[s] = r_alive & (r_urgent | ~r_blocked[s]);
-      r_first = r_search[s] & r_urgent;
-      r_reads = replay[s].uop.src1_valid | replay[s].uop.src2_valid;
-      a_apart = ~(replay[s].spec & a_spec[s]) & ~(r_reads & (a.uop.src1_valid | a.uop.src2_valid));
-      b_apart = ~(replay[s].spec & b_spec[s]) & ~(r_reads & (b.uop.src1_valid | b.uop.src2_valid));
       a_search[s] = a_alive & a_ready & ~a_waits & (~a_spec[s] | a_grant)
-                  & ~(r_search[s] & ((r_pipe_hot[s] & a_pipe_hot[s]) != '0))
-                  & ~(r_first & ~a_apart);
+                  & ~(r_search[s] & ((r_pipe_hot[s] & a_pipe_hot[s]) != '0));
       b_search[s] = b_alive & b_ready & ~b_waits & (~b_spec[s] | b_grant)
                   & ~(a_alive & a_ready & ~a_waits & (a.pipe == b.pipe))
-                  & ~(r_search[s] & ((r_pipe_hot[s] & b_pipe_hot[s]) != '0))
-                  & ~(r_first & ~b_apart);
+                  & ~(r_search[s] & ((r_pipe_hot[s] & b_pipe_hot[s]) != '0));
       dr_free = ~dr_valid[s] | dr_taken[s];
       a_replay[s] = a_alive & a_ready & a_waits & dr_free & a_grant;
       b_replay[s] = b_alive & b_ready & b_waits & dr_free & b_grant & ~(a_alive & a_ready & a_waits);

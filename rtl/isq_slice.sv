@@ -277,7 +277,7 @@ module isq_slice
   assign share_012 = ports_free(ports_left, {1'b0, lane_reads[0]} + {1'b0, lane_reads[1]} + {1'b0, lane_reads[2]})
                    & ~{ROWS{spec_01 | spec_02 | spec_12}};
 
-  // candidate rows of each lane; lane 0 yields to the dispatch lanes
+  // candidate rows of each lane
   logic [ROWS-1:0] fit_0;
   logic [ROWS-1:0] open_1;
   logic [ROWS-1:0] open_2;
@@ -485,32 +485,38 @@ module isq_slice
     return result;
   endfunction
 
-  // lane 2 takes its second candidate when lane 1 books its first one
-  // there without room for both. Lane 0 yields when its first row is a
-  // dispatch lane's and cannot hold them together, and is tested for both
-  // outcomes of the clash so that the clash stays the last select
+  // lanes in age order, lane 0 first. Lane 1 waits when lane 0 books its
+  // first row without room for both. Lane 2 takes the first of its two
+  // candidates that no booking older lane blocks, or waits. The blocks are
+  // tested for both rows of lane 2 beside the search, and the wait of
+  // lane 1 is the last input
   logic [ROWS-1:0] rows_01;
   logic [ROWS-1:0] rows_02;
   logic [ROWS-1:0] rows_12;
   logic [ROWS-1:0] rows_012;
-  logic clash;
-  logic [1:0] yields;
-  logic yield_0;
+  logic wait_1;
+  logic [1:0] blocks_0;
+  logic [1:0] blocks_1;
+  logic move_2;
+  logic wait_2;
 
   assign rows_01 = fit_0 & open_1 & ~share_01;
   assign rows_02 = fit_0 & open_2 & ~share_02;
   assign rows_12 = open_1 & open_2 & ~share_12;
   assign rows_012 = fit_0 & open_1 & open_2 & ~share_012;
 
-  assign clash = lane_valid[1] & meet(rows_12, upper, reach_2, 0, reach_1, NO_LANE);
-  assign yields[0] = (lane_valid[1] & meet(rows_01, upper, reach_0, 0, reach_1, NO_LANE))
-                   | (lane_valid[2] & meet(rows_02, upper, reach_0, 0, reach_2, NO_LANE))
-                   | (lane_valid[1] & lane_valid[2] & meet(rows_012, upper, reach_0, 0, reach_1, reach_2));
-  assign yields[1] = (lane_valid[1] & meet(rows_01, upper, reach_0, 0, reach_1, NO_LANE))
-                   | (lane_valid[2] & meet(rows_02, upper, reach_2, 1, reach_0, NO_LANE));
-  assign yield_0 = clash ? yields[1] : yields[0];
+  // with lane 1 in place, lane 2's second candidate cannot be the row of
+  // both older lanes, since one of them blocks its first
+  assign wait_1 = meet(rows_01, upper, reach_0, 0, reach_1, NO_LANE);
+  assign blocks_0[0] = meet(rows_02, upper, reach_2, 0, reach_0, NO_LANE);
+  assign blocks_0[1] = meet(rows_02, upper, reach_2, 1, reach_0, NO_LANE);
+  assign blocks_1[0] = lane_valid[1] & (meet(rows_12, upper, reach_2, 0, reach_1, NO_LANE)
+                                        | meet(rows_012, upper, reach_2, 0, reach_0, reach_1));
+  assign blocks_1[1] = lane_valid[1] & meet(rows_12, upper, reach_2, 1, reach_1, NO_LANE);
+  assign move_2 = blocks_0[0] | (blocks_1[0] & ~wait_1);
+  assign wait_2 = move_2 & (blocks_0[1] | (blocks_1[1] & ~wait_1));
 
-  assign choice_2 = clash ? second_2 : first_2;
+  assign choice_2 = move_2 ? second_2 : first_2;
 
   // booked rows moved to their write rows for the next cycle's bus test.
   // A candidate is a lane's first when no candidate lies before it in its
@@ -601,36 +607,35 @@ module isq_slice
     end
     moved_second_2 = (moved_once_2 & ~(moved_outside[2] & (carry_one[2] | carry_two_2)))
                    | (moved_clear[2] & moved_outside[2] & carry_one[2] & ~carry_two_2);
-    // lane 2's clash choice comes last, so both of its rows are merged
-    // into the buses ahead of it
+    // lane 2's choice comes last, so both of its rows are merged into the
+    // buses ahead of it
     for (int p = 0; p < BUS_PIPES; p++) begin
-      logic [1:0][ROWS-1:0] older;
-      logic [1:0] lane_0;
+      logic lane_0;
+      logic lane_1;
       logic lane_2;
-      for (int c = 0; c < 2; c++) begin
-        lane_0[c] = lane_pipe[0][p] & lane_dest[0] & ~yields[c];
-        older[c] = ({ROWS{lane_0[c]}} & moved_first[0])
-                 | ({ROWS{lane_pipe[1][p] & lane_dest[1] & lane_valid[1]}} & moved_first[1]);
-      end
-      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2];
-      bus_next[p] = clash ? older[1] | ({ROWS{lane_2}} & moved_second_2) : older[0] | ({ROWS{lane_2}} & moved_first[2]);
+      lane_0 = lane_pipe[0][p] & lane_dest[0];
+      lane_1 = lane_pipe[1][p] & lane_dest[1] & lane_valid[1] & ~wait_1;
+      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2] & ~wait_2;
+      bus_next[p] = ({ROWS{lane_0}} & moved_first[0])
+                  | ({ROWS{lane_1}} & moved_first[1])
+                  | ({ROWS{lane_2}} & (move_2 ? moved_second_2 : moved_first[2]));
     end
   end
 
   // lane_valid settles last, so lanes 1 and 2 apply it after the search
 
-  assign lane_booked[0] = found[0] & ~yield_0;
-  assign lane_booked[1] = found[1] & lane_valid[1];
-  assign lane_booked[2] = (clash ? found_second_2 : found[2]) & lane_valid[2];
+  assign lane_booked[0] = found[0];
+  assign lane_booked[1] = found[1] & lane_valid[1] & ~wait_1;
+  assign lane_booked[2] = (move_2 ? found_second_2 : found[2]) & lane_valid[2] & ~wait_2;
 
   // slots booked this cycle, per pipe, for the checks
   logic [P-1:0][ROWS-1:0] set;
 
   always_comb begin
     for (int p = 0; p < P; p++) begin
-      set[p] = ({ROWS{lane_pipe[0][p] & ~yield_0}} & first_0)
-             | ({ROWS{pipe[1][p]}} & first_1)
-             | ({ROWS{pipe[2][p]}} & choice_2);
+      set[p] = ({ROWS{lane_pipe[0][p]}} & first_0)
+             | ({ROWS{pipe[1][p] & ~wait_1}} & first_1)
+             | ({ROWS{pipe[2][p] & ~wait_2}} & choice_2);
     end
   end
 
@@ -682,15 +687,15 @@ module isq_slice
       end
       last_dest <= lane_dest;
       last_rob <= lane_rob;
-      last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
-      last_prefix[2] <= (clash ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
+      last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1] & ~wait_1}};
+      last_prefix[2] <= (move_2 ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2] & ~wait_2}};
       last_hot[0] <= first_0;
       last_hot[1] <= first_1 & {ROWS{lane_valid[1]}};
       last_hot[2] <= choice_2 & {ROWS{lane_valid[2]}};
       last_booked <= lane_booked;
-      // a yielding lane 0 is dropped through its pipes and not its row, so
-      // the late yield drives 3 bits instead of 64
-      last_pipe <= {pipe[2], pipe[1], pipe[0] & {P{~yield_0}}};
+      // a waiting lane is dropped through its pipes and not its row, so the
+      // late wait drives 3 bits instead of 64
+      last_pipe <= {pipe[2] & {P{~wait_2}}, pipe[1] & {P{~wait_1}}, pipe[0]};
       for (int l = 0; l < 3; l++) begin
         last_steps[l] <= extra_steps(lane_lat[l]);
       end
@@ -720,7 +725,7 @@ module isq_slice
       group_spec <= '0;
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        group_pipe[g] <= {pipe[2], pipe[1], pipe[0] & {P{~yield_0}}};
+        group_pipe[g] <= {pipe[2] & {P{~wait_2}}, pipe[1] & {P{~wait_1}}, pipe[0]};
         group_reads[g] <= set_reads;
         group_spec[g] <= set_spec;
       end
@@ -863,7 +868,7 @@ module isq_slice
     else $error("fields set in a free calendar slot");
 
   // the fast tests against their definitions, and each dispatch lane's row
-  // against the first row of the window left to it by lane 1
+  // against the first row of the window left to it by the older lanes
   logic [ROWS-1:0] held_1;
   logic [ROWS-1:0] earliest_1;
   logic [ROWS-1:0] earliest_2;
@@ -889,25 +894,25 @@ module isq_slice
     return result;
   endfunction
 
-  logic [ROWS-1:0] held_2;
-  logic yield_expected;
+  logic [ROWS-1:0] blocked_2;
 
-  assign held_1 = first_1 & {ROWS{lane_valid[1]}};
-  assign held_2 = choice_2 & {ROWS{lane_valid[2]}};
+  assign held_1 = first_1 & {ROWS{lane_valid[1] & ~wait_1}};
+  assign blocked_2 = (first_0 & ~share_02) | (held_1 & ~share_12) | (first_0 & held_1 & ~share_012);
   assign earliest_1 = first_in_window(open_1, origin_hot);
-  assign earliest_2 = first_in_window(open_2 & ~(held_1 & ~share_12), origin_hot);
-  assign yield_expected = |(first_0 & ((held_1 & ~share_01) | (held_2 & ~share_02) | (held_1 & held_2 & ~share_012)));
+  assign earliest_2 = first_in_window(open_2 & ~blocked_2, origin_hot);
 
-  assert property (@(posedge clk) disable iff (rst) clash == (|(held_1 & first_2 & ~share_12)))
-    else $error("clash test differs from the first rows of lanes 1 and 2");
+  assert property (@(posedge clk) disable iff (rst) wait_1 == (|(first_0 & first_1 & ~share_01)))
+    else $error("lane 1's wait differs from the first rows of lanes 0 and 1");
 
-  assert property (@(posedge clk) disable iff (rst) yield_0 == yield_expected)
-    else $error("yield test differs from the dispatch lanes' rows");
+  assert property (@(posedge clk) disable iff (rst)
+                   move_2 == (|(first_2 & blocked_2)) && wait_2 == (move_2 && (|(second_2 & blocked_2))))
+    else $error("lane 2's move or wait differs from the rows of the older lanes");
 
   assert property (@(posedge clk) disable iff (rst) found_second_2 == (|second_2))
     else $error("second-candidate test differs from the search");
 
-  assert property (@(posedge clk) disable iff (rst) first_1 == earliest_1 && choice_2 == earliest_2)
+  assert property (@(posedge clk) disable iff (rst)
+                   (!lane_valid[1] || first_1 == earliest_1) && (!lane_valid[2] || wait_2 || choice_2 == earliest_2))
     else $error("dispatch lane's row is not the first one left to it in the window");
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_check

@@ -3198,14 +3198,14 @@ module isq_tb;
     model.release_fill(missed, fill_delay);
   endtask
 
-  // the rebooked branch meets a store in lane B, accepted six cycles after
-  // the second load and reading it, which books in the same cycle. Both want
-  // the first row of the window and its speculative slot. Lane A holds a
-  // multiply whose operand is written two rows later, so only lane B takes
-  // the row, and the branch, which is not urgent, must leave it. The store's
-  // row is moved onto the given calendar row from the offset of the last
-  // round
-  task automatic review_yield_to_lane_b(int row, inout int offset);
+  // the rebooked branch meets a store, accepted six cycles after the second
+  // load and reading it, which books in the same cycle. Both want the first
+  // row of the window and its speculative slot. The store is alone in lane
+  // A, or in lane B beside a multiply in lane A whose operand is written two
+  // rows later. The branch, the older, takes the row and the store must take
+  // the next one. The store's first row is moved onto the given calendar row
+  // from the offset of the last round
+  task automatic review_store_after_rebooking(int row, bit lane_b, inout int offset);
     isq_op missed;
     isq_op guess;
     isq_op branch;
@@ -3224,7 +3224,10 @@ module isq_tb;
       wait_cycles(1);
       mul = make(CLASS_MUL, 14, 13);
       store = make(CLASS_STORE, 0, 12, 31);
-      send(mul, store);
+      if (lane_b)
+        send(mul, store);
+      else
+        send(store);
       wait_quiet(800);
 
       shared = store.accept_cycle + LATENCY_LIMIT;
@@ -3234,10 +3237,11 @@ module isq_tb;
           || delay_of(guess) != LATENCY_LIMIT)
         fail($sformatf("bench: %s and %s were not accepted one and six cycles after the prompt %s",
                        branch.describe(), store.describe(), guess.describe()));
-      if (store.issue_cycle != shared)
-        fail($sformatf("lane B's %s did not issue in the first cycle %0d of its window beside a rebooking",
-                       store.describe(), shared));
-      expect_apart('{branch, store}, "rebooking beside lane B");
+      if (branch.issue_cycle != shared || store.issue_cycle != shared + 1)
+        fail($sformatf("rebooked %s and lane %s's %s issued in cycles %0d and %0d, not in the store's first cycle %0d and the next",
+                       branch.describe(), lane_b ? "B" : "A", store.describe(), branch.issue_cycle, store.issue_cycle,
+                       shared));
+      expect_apart('{branch, store}, lane_b ? "rebooking beside lane B" : "rebooking beside lane A");
     end
     if (!met)
       fail($sformatf("bench: the store's row did not meet calendar row %0d", row));
@@ -3289,7 +3293,7 @@ module isq_tb;
     int clash_offset;
     int near_offset;
     int rebook_worst;
-    int yield_offset;
+    int rebook_offset;
     model.mode = TRAFFIC_DIRECTED;
     model.miss_pct = 0;
     for (int gap = 0; gap <= 10; gap += 2)
@@ -3341,11 +3345,13 @@ module isq_tb;
     $display("review: a branch beside a replay rebooking issued at most %0d cycles after its bound", rebook_worst);
     for (int slice = 0; slice < SLICES; slice++) begin
       cfg_write_reg(CFG_SLICE_ENABLE, 32'(1 << slice));
-      yield_offset = 0;
+      rebook_offset = 0;
       for (int row = 0; row < ROWS; row++)
-        review_yield_to_lane_b(row, yield_offset);
+        review_store_after_rebooking(row, 1, rebook_offset);
       for (int row = 0; row < ROWS; row++)
-        review_rebook_keeps_row(row, yield_offset);
+        review_store_after_rebooking(row, 0, rebook_offset);
+      for (int row = 0; row < ROWS; row++)
+        review_rebook_keeps_row(row, rebook_offset);
     end
     cfg_write_reg(CFG_SLICE_ENABLE, 32'h3);
     cfg_write_reg(CFG_LATENCY, 32'h5811);
