@@ -23,6 +23,7 @@ model:
 -include scripts/images.mk
 -include scripts/views.mk
 -include scripts/mbist.mk
+-include scripts/peak.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks. synthesis and global placement take most of the
@@ -34,6 +35,7 @@ test:
 rtl-checks:
 	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) mbist-faults mbist-faults-mutant
+	$(MAKE) peak-seeds peak-seeds-fault
 
 ci-flow:
 	$(MAKE) synth
