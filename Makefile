@@ -24,6 +24,7 @@ model:
 -include scripts/views.mk
 -include scripts/mbist.mk
 -include scripts/tap.mk
+-include scripts/peak.mk
 
 # the CI test: the sign-off groups on the RTL beside the flow through global
 # placement with its checks. synthesis and global placement take most of the
@@ -36,6 +37,7 @@ rtl-checks:
 	$(MAKE) mutant-proofs mutant-proofs-fault
 	$(MAKE) mbist-faults mbist-faults-mutant mbist-status-faults
 	$(MAKE) tap-status tap-status-fault
+	$(MAKE) peak-seeds peak-seeds-fault
 
 ci-flow:
 	$(MAKE) synth
