@@ -485,83 +485,36 @@ module isq_slice
     return result;
   endfunction
 
-  // a row that is candidate number x_before + 1 of lane x and the first of
-  // lane y, with a candidate of lane z before it
-  function automatic logic meet_beyond(input logic [ROWS-1:0] rows, input logic [ROWS-1:0] above,
-                                       input reach_t x, input int x_before, input reach_t y, input reach_t z);
-    logic [GROUPS-1:0] settled;
-    logic [1:0][GROUPS-1:0] carried;
-    logic [1:0][GROUPS-1:0] carried_z;
-    logic result;
-    settled = '0;
-    carried = '0;
-    carried_z = '0;
-    for (int i = 0; i < ROWS; i++) begin
-      int previous;
-      int group;
-      logic settles;
-      logic [1:0] x_local;
-      logic row;
-      previous = (i + ROWS - 1) % ROWS;
-      group = previous / GROUP;
-      settles = ~origin_outside(above, GROUP * group, previous);
-      x_local = {x.local_one[previous] & ~x.local_two[previous], ~x.local_one[previous]};
-      row = rows[i] & ~y.local_one[previous];
-      settled[group] = settled[group] | (row & settles & x_local[x_before] & z.local_one[previous]);
-      for (int carry = 0; carry <= x_before; carry++) begin
-        carried[carry][group] = carried[carry][group]
-          | (row & ~settles & x_local[x_before - carry] & z.local_one[previous]);
-        carried_z[carry][group] = carried_z[carry][group]
-          | (row & ~settles & x_local[x_before - carry] & ~z.local_one[previous]);
-      end
-    end
-    result = 1'b0;
-    for (int g = 0; g < GROUPS; g++) begin
-      logic [1:0] x_in;
-      x_in = {x.incoming[g] & ~x.incoming_two[g], ~x.incoming[g]};
-      result = result | settled[g];
-      for (int carry = 0; carry < 2; carry++) begin
-        result = result | (carried[carry][g] & x_in[carry] & ~y.incoming[g])
-                        | (carried_z[carry][g] & x_in[carry] & ~y.incoming[g] & z.incoming[g]);
-      end
-    end
-    return result;
-  endfunction
-
   // lanes in age order, lane 0 first. Lane 1 waits when lane 0 books its
   // first row without room for both. Lane 2 takes the first of its two
-  // candidates that no booking older lane blocks, or waits. Each block of
-  // lane 2 is one row test beside the search: a row where lane 1 could
-  // wait blocks lane 2 only if lane 0 has an earlier candidate, so that
-  // lane 1's wait is no input of lane 2's choice
+  // candidates that no booking older lane blocks, or waits. The blocks are
+  // tested for both rows of lane 2 beside the search, and the wait of
+  // lane 1 is the last input
   logic [ROWS-1:0] rows_01;
   logic [ROWS-1:0] rows_02;
-  logic [ROWS-1:0] rows_12_free;
-  logic [ROWS-1:0] rows_12_held;
+  logic [ROWS-1:0] rows_12;
   logic [ROWS-1:0] rows_012;
   logic wait_1;
-  logic [1:0] blocks;
+  logic [1:0] blocks_0;
+  logic [1:0] blocks_1;
   logic move_2;
   logic wait_2;
 
   assign rows_01 = fit_0 & open_1 & ~share_01;
   assign rows_02 = fit_0 & open_2 & ~share_02;
-  assign rows_12_free = open_1 & open_2 & ~share_12 & ~(fit_0 & ~share_01);
-  assign rows_12_held = open_1 & open_2 & ~share_12 & fit_0 & ~share_01;
-  assign rows_012 = fit_0 & open_1 & open_2 & ~share_012 & share_01;
+  assign rows_12 = open_1 & open_2 & ~share_12;
+  assign rows_012 = fit_0 & open_1 & open_2 & ~share_012;
 
   // with lane 1 in place, lane 2's second candidate cannot be the row of
   // both older lanes, since one of them blocks its first
   assign wait_1 = meet(rows_01, upper, reach_0, 0, reach_1, NO_LANE);
-  assign blocks[0] = meet(rows_02, upper, reach_2, 0, reach_0, NO_LANE)
-                   | (lane_valid[1] & (meet(rows_12_free, upper, reach_2, 0, reach_1, NO_LANE)
-                                       | meet_beyond(rows_12_held, upper, reach_2, 0, reach_1, reach_0)
-                                       | meet(rows_012, upper, reach_2, 0, reach_0, reach_1)));
-  assign blocks[1] = meet(rows_02, upper, reach_2, 1, reach_0, NO_LANE)
-                   | (lane_valid[1] & (meet(rows_12_free, upper, reach_2, 1, reach_1, NO_LANE)
-                                       | meet_beyond(rows_12_held, upper, reach_2, 1, reach_1, reach_0)));
-  assign move_2 = blocks[0];
-  assign wait_2 = blocks[0] & blocks[1];
+  assign blocks_0[0] = meet(rows_02, upper, reach_2, 0, reach_0, NO_LANE);
+  assign blocks_0[1] = meet(rows_02, upper, reach_2, 1, reach_0, NO_LANE);
+  assign blocks_1[0] = lane_valid[1] & (meet(rows_12, upper, reach_2, 0, reach_1, NO_LANE)
+                                        | meet(rows_012, upper, reach_2, 0, reach_0, reach_1));
+  assign blocks_1[1] = lane_valid[1] & meet(rows_12, upper, reach_2, 1, reach_1, NO_LANE);
+  assign move_2 = blocks_0[0] | (blocks_1[0] & ~wait_1);
+  assign wait_2 = move_2 & (blocks_0[1] | (blocks_1[1] & ~wait_1));
 
   assign choice_2 = move_2 ? second_2 : first_2;
 
@@ -662,10 +615,10 @@ module isq_slice
       logic lane_2;
       lane_0 = lane_pipe[0][p] & lane_dest[0];
       lane_1 = lane_pipe[1][p] & lane_dest[1] & lane_valid[1] & ~wait_1;
-      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2];
+      lane_2 = lane_pipe[2][p] & lane_dest[2] & lane_valid[2] & ~wait_2;
       bus_next[p] = ({ROWS{lane_0}} & moved_first[0])
                   | ({ROWS{lane_1}} & moved_first[1])
-                  | ({ROWS{lane_2}} & (move_2 ? moved_second_2 & {ROWS{~blocks[1]}} : moved_first[2]));
+                  | ({ROWS{lane_2}} & (move_2 ? moved_second_2 : moved_first[2]));
     end
   end
 
@@ -673,7 +626,7 @@ module isq_slice
 
   assign lane_booked[0] = found[0];
   assign lane_booked[1] = found[1] & lane_valid[1] & ~wait_1;
-  assign lane_booked[2] = (move_2 ? found_second_2 & ~blocks[1] : found[2]) & lane_valid[2];
+  assign lane_booked[2] = (move_2 ? found_second_2 : found[2]) & lane_valid[2] & ~wait_2;
 
   // slots booked this cycle, per pipe, for the checks
   logic [P-1:0][ROWS-1:0] set;
@@ -734,9 +687,8 @@ module isq_slice
       end
       last_dest <= lane_dest;
       last_rob <= lane_rob;
-      // a waiting lane leaves no booking record, so its prefix is not read
-      last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1]}};
-      last_prefix[2] <= (move_2 ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2]}};
+      last_prefix[1] <= reach_1.one & {ROWS{lane_valid[1] & ~wait_1}};
+      last_prefix[2] <= (move_2 ? reach_2.two : reach_2.one) & {ROWS{lane_valid[2] & ~wait_2}};
       last_hot[0] <= first_0;
       last_hot[1] <= first_1 & {ROWS{lane_valid[1]}};
       last_hot[2] <= choice_2 & {ROWS{lane_valid[2]}};
