@@ -18,7 +18,8 @@ Bench runs are named by their plusargs. The RTL assertions are compiled into the
 out of the mutant runs. Every bench run passed in whole-2, the sign-off run on route-4's final
 database with the frozen RTL, both on the RTL and in gate-level simulation of the synthesized and
 the routed netlist. The peak workload reached 340 operations per 100 cycles there against the
-specification's 400, and 332 with the mended booking (func-19, func-26), so O5 stays open. The Murphi models check the replay rules and not the RTL.
+specification's 400, 332 with the replay lane that yields (func-19, func-26) and 336 with the
+replay lane booking first (func-29), so O5 stays open. The Murphi models check the replay rules and not the RTL.
 Their last run, given in the Cataract-ISQ design specification, Protocol models, found no error,
 and the fault cases that take the O1 or the S2 rule out of either model were each caught. The
 models have not been run since the RTL changes of rq-1.

@@ -163,8 +163,8 @@ registered booking records of the next cycle, so it can book in the cycle after 
 This departs from the rule above that the lanes take the two oldest operations whose producers are
 all booked. An operation that waits for its producer holds its lane, so a bookable operation
 behind it waits too. In the peak workload a slice's dispatch lanes held an operation with an
-unbooked producer in about 12% of lane cycles (run func-6), and the block accepts 332 operations
-per 100 cycles against the 400 of the goal (run func-26). The departure costs little of that. Trial RTL that put
+unbooked producer in about 12% of lane cycles (run func-6), and the block accepts 336 operations
+per 100 cycles against the 400 of the goal (run func-29). The departure costs little of that. Trial RTL that put
 the bookable operations first among the three behind the lanes and traded a waiting lane for a
 bookable one reached 346, for 30% more cells in the booking buffer, and is not in the design (run
 lanes-1). With it, the rule above would have filled only a further 0.2% of lane cycles from the
@@ -221,17 +221,23 @@ multiply's write bus.
 The replay lane takes the presented entry into a hold register and books it in a later cycle, on a
 pipe that no dispatch lane of the slice holds, unless the entry is urgent. A speculative operation
 in the hold keeps its replay entry reserved. The three lanes of a slice search their own rows at
-once, and the dispatch lanes take no account of the replay lane. Lane B takes its second candidate
-where lane A books its first and the row cannot hold both. An entry that is not urgent also yields
-its row. When its first row is one that a dispatch lane books and the row cannot hold both, or all
-three, the replay lane does not book and tries again from the hold in the next cycle. An urgent
-entry never yields. While an urgent entry is in the hold, a dispatch lane of the slice does not book
-if both operations are speculative or both read registers, since a row could then hold either but
-not both. The tests use the in-group prefixes of the searches and take the group carries last. The
-yield is tested for both of lane B's candidates, so lane B's choice remains the last select and only
-the replay lane's answer follows it. An empty hold loads the presented entry's fields in every
-cycle, and only its valid bit waits for the booking answer, which comes late because it rests on a
-scoreboard read of the replay queue's own output.
+once and are then taken in age order, the replay lane first. The replay lane books its first row.
+Lane A waits for the next cycle when its first row is the replay lane's and the row cannot hold
+both. Lane B takes its first candidate unless that row is the replay lane's or the row of a lane A
+that books, and the row cannot hold them together, or all three. It then takes its second
+candidate under the same test, or waits for the next cycle when that is blocked too. A lane that
+waits keeps its operation for the next search, so every operation books the first row with free
+resources that the older lanes of its cycle leave. The tests use the in-group prefixes of the
+searches and take the group carries last. Lane B's tests are made for both of its candidates
+beside the search, and lane A's wait is their last input. A waiting lane is dropped through its
+pipe bits, its prefix and its booking answer, not through its row. An empty hold loads the
+presented entry's fields in every cycle, and only its valid bit waits for the booking answer,
+which comes late because it rests on a scoreboard read of the replay queue's own output.
+
+Over seeds 1 to 100 of the peak workload this order accepts 839,644 operations, 335.86 per 100
+cycles, against 838,900 with the booking before the four mends of the RTL (``make peak-seeds``,
+run peak-1). A replay lane that yields its row to the dispatch lanes, with the dispatch lanes held
+back while an urgent entry waits, accepted 835,436 (334.17).
 
 The booked words of a slice's three lanes are registered whole at the end of D3, and each pipe's
 word for D4 is chosen after the register by a registered select. The booking decisions of D3 thus

@@ -1121,3 +1121,53 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``tap-1.rst``
+   * - peak-1
+     - peak workload over seeds 1 to 800 (Verilator, RTL) on the booking before the mends (257d781), the replay lane that yields (eb2d110), the replay lane first (d835431) and two trial orders; make peak-seeds on seeds 1 to 100 reads 839,644 against the floor of 838,900, 835,436 on eb2d110 and 836,768 on its fault case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``peak-1.rst``
+   * - book-g, book-h, book-h2
+     - unit timing of the booking block (flow's synthesis, ideal clock, no wires) for the trial order with two candidates in lane A, d835431 and abfd612, against main-eb2d110; loop slack with ABC's buffers / buffer trees of gain 4: 43.7 / -540.9, 109.6 / -426.0, 99.3 / -441.5 and 113.0 / -357.8
+     - see stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 137,699, 131,755, 133,266 and 133,669 unit cells
+     - not read
+     - ``route-15.rst``
+   * - route-15
+     - booking lanes in age order, the replay lane first (d835431, without the MBIST status copy), placement
+     - -139.9 plain at placement, -258.1 scaled
+     - -66.3 plain at placement
+     - not read
+     - n/a
+     - not routed
+     - 194,633
+     - not read
+     - ``route-15.rst``
+   * - route-16
+     - route-15 with lane B's blocks as single row tests (abfd612, reverted), placement stopped in repair
+     - -443.6 scaled in the sixth round of repair (route-15: -368.5)
+     - not read
+     - not read
+     - n/a
+     - not routed
+     - 198,344
+     - not read
+     - ``route-15.rst``
+   * - func-29
+     - sign-off design, bench, coverage and mutants on the merge of the MBIST status copy and abfd612 (all pass; 12 bench runs in 37.6 s beside a placement, 7 cycles, 336 per 100 cycles; lines 99.8%, branches 96.7%, mutants 29 of 30 and 20 of 20, survivor 19)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``peak-1.rst``
