@@ -1171,3 +1171,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``peak-1.rst``
+   * - func-30
+     - sign-off design, bench, coverage and mutants on 3b9c115, main's RTL with the booking lanes in age order (d835431) and the MBIST status copy (all pass; 12 bench runs in 35.1 s beside a synthesis and rtl-checks, 7 cycles, 336 per 100 cycles; lines 99.8%, branches 96.7%, mutants 29 of 30 and 20 of 20, survivor 19); on the same tree make rtl-checks passes (peak-seeds 839,644, its fault case 836,768) and the floorplan reads 52.0%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``peak-1.rst``
