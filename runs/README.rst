@@ -1172,7 +1172,7 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - ``peak-1.rst``
    * - func-30
-     - sign-off design, bench, coverage and mutants on 3b9c115, main's RTL with the booking lanes in age order (d835431) and the MBIST status copy (all pass; 12 bench runs in 35.1 s beside a synthesis and rtl-checks, 7 cycles, 336 per 100 cycles; lines 99.8%, branches 96.7%, mutants 29 of 30 and 20 of 20, survivor 19); on the same tree make rtl-checks passes (peak-seeds 839,644, its fault case 836,768) and the floorplan reads 52.0%
+     - sign-off design, bench, coverage and mutants on 3b9c115, main's RTL with the booking lanes in age order (d835431) and the MBIST status copy (all pass; 12 bench runs in 35.1 s beside a synthesis and rtl-checks, 7 cycles, 336 per 100 cycles; lines 99.8%, branches 96.7%, mutants 29 of 30 and 20 of 20, survivor 19); on the same tree make rtl-checks passes (peak-seeds 839,644, its fault case 836,768) and the floorplan check reads 52.2%
      - n/a
      - n/a
      - n/a
@@ -1181,3 +1181,63 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``peak-1.rst``
+   * - vt-1
+     - every cell with negative slack on the scaled estimate swapped to SLVT on route-15's placed database, four rounds (the steps of ``runs/route-17-probe.tcl``)
+     - -117.8 plain, -235.1 scaled (route-15: -139.9, -259.9), at 40.1% SLVT
+     - -48.6 plain
+     - not read
+     - n/a
+     - n/a
+     - 194,685
+     - not read
+     - ``route-17.rst``
+   * - fan1, fan2, fan3
+     - unit timing of the booking block (flow's synthesis, ideal clock, no wires) for 026056b, ad7b439 and 338e6db; worst slack of the block with ABC's buffers / buffer trees of gain 4: +78.3 / -545.5, +65.4 / -478.4 and +120.1 / -435.6 (book-h: +99.5 / -489.1)
+     - see stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 136,932, 136,687 and 140,214 unit cells
+     - not read
+     - ``route-17.rst``
+   * - route-17
+     - booking decisions registered apart from the rows they pick (ad7b439, branch fanout, copies merged by synthesis), placement
+     - -196.6 plain at placement, -325.1 scaled
+     - -26.6 plain at placement
+     - not read
+     - n/a
+     - not routed
+     - 199,347
+     - not read; 53.25% at the floorplan
+     - ``route-17.rst``
+   * - route-18
+     - route-17 with every copy kept and the dispatch lanes' row-test fields picked per group of rows (338e6db, branch fanout), placement
+     - -81.0 plain at placement, -196.2 scaled
+     - -13.2 plain at placement
+     - not read
+     - n/a
+     - not routed
+     - 202,962
+     - not read; 54.04% at the floorplan, over the check's 53%
+     - ``route-17.rst``
+   * - route-19
+     - the per-group pick alone on main's slice (be25737, branch p2only), placement
+     - -179.2 plain at placement, -302.5 scaled
+     - -93.5 plain at placement
+     - not read
+     - n/a
+     - not routed
+     - 204,048
+     - not read; 53.40% at the floorplan
+     - ``route-17.rst``
+   * - func-31, func-32, func-33
+     - sign-off design, bench, coverage and mutants on 026056b, 1537931 and be25737 from their worktrees (see the record)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route-17.rst``
