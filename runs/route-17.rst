@@ -52,13 +52,13 @@ decisions (``early_a``, ``early_b``, ``lane_lat``, ``queue_head`` and ``queue_co
 vt-1: threshold voltage is not the lever
 ----------------------------------------
 
-On the same database every combinational cell and flip-flop whose output has negative slack on
-the scaled estimate was swapped to its SLVT twin, in four rounds with a fresh estimate after each
-(the steps of ``runs/route-17-probe.tcl`` with SLVT_ROUNDS=4). The first round swapped 39,542 cells and took SLVT to
-40.1% of 194,685 cells, over the specification's 32%. The scaled worst slack went from -259.9 to
--235.1 ps and the plain one from -139.9 to -117.8 ps; a margin of +60 ps (47,596 cells) gave the
-same. The failing cone holds about 40,000 cells, and the placement repair's own SLVT rounds already
-reach its worst paths, so the flow was left as it is.
+On the same database every combinational cell and flip-flop whose output has negative slack on the
+scaled estimate was swapped to its SLVT twin, in four rounds with a fresh estimate after each (the
+steps of ``runs/route-17-probe.tcl`` with SLVT_ROUNDS=4). The first round swapped 39,542 cells and
+took SLVT to 40.1% of 194,685 cells, over the specification's 32%. The scaled worst slack went from
+-259.9 to -235.1 ps and the plain one from -139.9 to -117.8 ps; a margin of +60 ps (47,596 cells)
+gave the same. The failing cone holds about 40,000 cells, and the placement repair's own SLVT rounds
+already reach its worst paths, so the flow was left as it is.
 
 The changes
 -----------
@@ -123,14 +123,19 @@ worktrees, so the lock comparison is not applicable there:
      - 29 of 30, 20 of 20; survivor 19 as on main
    * - func-32
      - 1537931 (route-18)
-     - FUNC32_BENCH
-     - FUNC32_COV
-     - FUNC32_MUT
+     - 17 of 17, 12 runs in 27.5 s
+     - 99.8%, 96.7%
+     - 28 of 30, 20 of 20; survivors 21 and 31
    * - func-33
      - be25737 (route-19)
      - 17 of 17, 12 runs in 34.8 s
      - 99.8%, 96.7%
      - 28 of 30, 20 of 20; survivors 18 (main's 19) and 20
+
+func-32's survivor 31 inverts one row of slice 1's registered write row of lane B's second
+candidate where the write-bus picks read it, and no bench run shows the change: a bench weakness
+of the branch, with no case written for it. Survivor 21 holds the main clock gate's enable at 1, in
+clock control logic that neither branch changes; func-30 did not report it on main.
 
 func-33's survivor 20 inverts the reset value of one bit of group 4's copy of which lanes left.
 During reset and in the first cycle after it every candidate is empty, so each pick gives the same
@@ -217,20 +222,31 @@ taps and macros over the core, ``scripts/check_floorplan.tcl``), which main read
      - 199,347
      - 202,962
      - 204,048
+   * - Tree stage, scaled (ps)
+     - not run
+     - not run
+     - -219.9, 1,091 endpoints; hold +27.0 at SS, +8.6 at FF
+     - not run
+   * - Global route, scaled (ps)
+     - not run
+     - not run
+     - ROUTE18_GRT
+     - not run
 
 route-19, the pick alone, is worse than route-15 at every stage: its slice's prefixes, write
 buses and group copies fail by 164 to 179 ps, since the decisions still gate them before the
 register. The two changes help only together.
 
 route-17's slice endpoints improved (the prefixes no longer fail, the write rows by at most 59 ps)
-but its dispatch lane registers and queue pointers got worse, to -196.6 ps, behind a 70 ps buffer
-on the booking answer's way into the booking buffer. On route-18 every failing family is a register
+but its dispatch lane registers and queue pointers got worse, to -196.6 ps, behind a 70 ps buffer on
+the booking answer's way into the booking buffer. On route-18 every failing family is a register
 that the decisions load: the records' valid bits (-81.0 ps), lane B's group pipe copies (-80.2),
 ``disp_ready_q`` (-76.2), the left copies (-74.8), the bypass and write-bus copies (-74.1, -71.6);
-the raw rows follow at -50.6 ps. The groups that start its worst paths again lie within 25 ps of each other (-56 to -81 ps), so
-the loop is balanced. Its worst path starts at a bypass copy, moves the previous booking's prefix
-by its latency, builds a dependent's row mask in the booking buffer, and reaches the search's
-candidate rows at 696 ps; the search ends at 937 ps and the booking answer at 969 ps::
+the raw rows follow at -50.6 ps. The groups that start its worst paths again lie within 25 ps of
+each other (-56 to -81 ps), so the loop is balanced. Its worst path starts at a bypass copy, moves
+the previous booking's prefix by its latency, builds a dependent's row mask in the booking buffer,
+and reaches the search's candidate rows at 696 ps; the search ends at 937 ps and the booking answer
+at 969 ps::
 
     Startpoint: u_book.g_slice[1].u_slice.g_bypass[3].u_bypass/q[2]$_SDFF_PP0_
          2    5.4   41.4   46.7  239.9 ^ _185396_/Y (AO33x2_ASAP7_75t_SL)
