@@ -1212,11 +1212,11 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read; 53.25% at the floorplan
      - ``route-17.rst``
    * - route-18
-     - route-17 with every copy kept and the dispatch lanes' row-test fields picked per group of rows (338e6db, branch fanout), placement
-     - -81.0 plain at placement, -196.2 scaled
+     - route-17 with every copy kept and the dispatch lanes' row-test fields picked per group of rows (338e6db, branch fanout), placement, tree and global route
+     - -81.0 plain at placement, -196.2 scaled; -219.9 scaled at the tree; -565.5 scaled (-421.6 plain) at global route, -25.8 at FF
      - -13.2 plain at placement
-     - not read
-     - n/a
+     - +18.3 SS, +4.2 FF at global route
+     - none at global route
      - not routed
      - 202,962
      - not read; 54.04% at the floorplan, over the check's 53%
