@@ -57,6 +57,11 @@ $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY
 ROUTE_MEMORY_GB ?= 40
 ROUTE_CORES ?= 8
 ROUTE_SETUP_FLOOR_PS ?= -10
+# a detailed route started below the floor is a run of its own: set
+# ROUTE_BELOW_FLOOR to the run's name, and the stage writes the name, global
+# route's figure and the floor to 5_route_below_floor.txt among the reports.
+# the floor itself stays as it is.
+ROUTE_BELOW_FLOOR ?=
 
 $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY)
 	@overflow=$$(awk '$$1 == "Total" {overflow = $$NF} END {print overflow}' $(FLOW_LOGS)/5_1_grt.log); \
@@ -64,8 +69,15 @@ $(FLOW_STAMPS)/route-$(FLOW_DROUTE_KEY): $(FLOW_STAMPS)/global_route-$(FLOW_ROUT
 	  echo "route: global route overflow '$$overflow', see $(FLOW_REPORTS)/5_global_route_congestion.rpt"; exit 1; \
 	fi
 	@wns=$$(awk '$$1 == "slow" {print $$2}' $(FLOW_REPORTS)/5_global_route_timing.rpt); \
-	if ! awk -v wns="$$wns" -v floor=$(ROUTE_SETUP_FLOOR_PS) 'BEGIN {exit !(wns != "" && wns + 0 >= floor + 0)}'; then \
-	  echo "route: setup after global route '$$wns' ps at SS, below $(ROUTE_SETUP_FLOOR_PS) ps"; exit 1; \
+	rm -f $(FLOW_REPORTS)/5_route_below_floor.txt; \
+	if [ -z "$$wns" ]; then \
+	  echo "route: no setup figure at SS in $(FLOW_REPORTS)/5_global_route_timing.rpt"; exit 1; \
+	elif ! awk -v wns="$$wns" -v floor=$(ROUTE_SETUP_FLOOR_PS) 'BEGIN {exit !(wns + 0 >= floor + 0)}'; then \
+	  if [ -z "$(ROUTE_BELOW_FLOOR)" ]; then \
+	    echo "route: setup after global route '$$wns' ps at SS, below $(ROUTE_SETUP_FLOOR_PS) ps"; exit 1; \
+	  fi; \
+	  echo "route: run $(ROUTE_BELOW_FLOOR) starts detailed routing below the floor: setup after global route $$wns ps at SS, floor $(ROUTE_SETUP_FLOOR_PS) ps" \
+	    | tee $(FLOW_REPORTS)/5_route_below_floor.txt; \
 	fi
 	@available=$$(awk '$$1 == "MemAvailable:" {print int($$2 / 1048576)}' /proc/meminfo); \
 	if [ $$available -lt $(ROUTE_MEMORY_GB) ]; then \
