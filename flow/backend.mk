@@ -51,11 +51,13 @@ $(FLOW_STAMPS)/global_route-$(FLOW_ROUTE_KEY): $(FLOW_STAMPS)/cts-$(FLOW_CTS_KEY
 # factor, so the report predicts the extracted slack. the ECO's threshold
 # swaps then gained 7.1 ps, so a global route at -10 ps ends about 3 ps
 # short with the same gain, and the floor admits nothing further off. the
-# router's memory grows with its threads: its first pass peaked at 47.8 GB
-# with twelve threads (route-4), more than the machine's 47 GB without swap,
-# so it runs with eight and alone.
+# router's memory follows its clips, not its threads: twelve threads and
+# eight reached the same figures at each step of the first pass (route-5),
+# and with gcells of 1.14 um the router peaked at 33.2 GB with eight
+# (route-7). it runs alone, with twelve threads, which leaves three cores
+# to the machine.
 ROUTE_MEMORY_GB ?= 40
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 12
 ROUTE_SETUP_FLOOR_PS ?= -10
 # a detailed route started below the floor is a run of its own: set
 # ROUTE_BELOW_FLOOR to the run's name, and the stage writes the name, global
