@@ -7,13 +7,18 @@ give what the chip needs to place, connect, time and test it. Function, port pro
 registers are defined in the Cataract-ISQ interface specification, and the design in the
 Cataract-ISQ design specification.
 
-Every figure taken from a view was measured on the views that run views-1 built from route-4's
-final database. That database is only partly routed, because the router stopped after its first
-pass and the wiring still holds shorts and spacing errors (run route-4), so these figures must
-be refreshed from the final database. The tables of the outline, the pins, the supply pins, the
-bump sites and the model arcs are written by ``scripts/integration_tables.py`` from the committed
-abstract (``views/isq.lef``), the committed timing models (``views/isq_*.lib``) and the bump
-sites (``signoff/isq.bumps.toml``). ``make views-check`` fails when they no longer match.
+The committed views, and every figure below that names no other run, come from route-8's final
+database (commit 4732f25), the last finished layout. It was built from the RTL before four mends of
+defects seen at the ports, so the views describe a block that still has them: a register given to a
+new destination can be made ready by its previous producer's result, a queued MBIST start lets
+``disp_ready`` rise for one cycle between the two tests, an operation booked beside a replay
+rebooking can take a row up to 62 cycles after its first free one, and a capture of MBIST_STATUS
+can show busy and done both low, or both high, for one ``jtag_tck`` cycle. The views must be made
+again from a layout of the current RTL before the block is integrated. The tables of the outline,
+the pins, the supply pins, the bump sites and the model arcs are written by
+``scripts/integration_tables.py`` from the committed abstract (``views/isq.lef``), the committed
+timing models (``views/isq_*.lib``) and the bump sites (``signoff/isq.bumps.toml``). ``make
+views-check`` fails when they no longer match.
 
 Views
 -----
@@ -421,7 +426,7 @@ derates and uncertainty were in force when the models were written.
      - ``BC_NLDM_LIB_FILES``
 
 The worst arcs of each interface in the models are given below in ps, with outputs read at the
-10 fF port load (views-1 on route-4, to be refreshed).
+10 fF port load (route-8's views).
 
 .. begin generated: models
 
@@ -901,11 +906,10 @@ The handshake and the drain are given in the Cataract-ISQ interface specificatio
 Open items
 ----------
 
-- Every view here comes from route-4, whose routing is unfinished (49,426 router markers, and
-  71,409 rule violations and 9,701 shorts at sign-off in whole-2). The committed abstract and
-  models, the figures above and the tables must be made again from the final database.
-- Setup misses by 477.2 ps at SS and hold by 0.4 ps at FF on route-4 (whole-2), so the models
-  describe a block that does not yet meet its own timing.
+- Every view here comes from route-8's final database, built from the RTL before the four mends
+  named at the top of these notes, and holds those defects.
+- Setup misses by 119.1 ps at SS and hold by 2.4 ps at FF on that database (whole-3), so the
+  models describe a block that does not meet its own timing.
 - The three SPEF files are one extraction, since the kit has one set of extraction rules.
 - The models are written with the functional mode only. Shift and MBIST timing at the chip level
   must use the mode SDCs with the netlist and SPEF.

@@ -1241,3 +1241,13 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - n/a
      - n/a
      - ``route-17.rst``
+   * - route-20
+     - main's RTL with the four mends (stage inputs of 4145d3c, clean build on 8171810), through global route, then detailed route started below the floor as a run of its own (router in pass 2 when stopped by the session's end)
+     - -329.5 scaled at global route (-207.9 plain); -180.7 plain at placement, -342.9 scaled after the tree; not read after routing
+     - -198.6 scaled at global route, 1,217 endpoints
+     - +18.2 at SS, +5.3 at FF at global route
+     - 0
+     - 20,166 router violations after pass 1, stopped in pass 2
+     - 201,995 at global route
+     - not read; 52.2% at the floorplan
+     - ``route-20.rst``
