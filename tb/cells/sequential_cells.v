@@ -104,6 +104,67 @@ module DFFASRHQNx1_ASAP7_75t_L (CLK, D, QN, RESETN, SETN);
   assign #0.010 QN = ~state;
 endmodule
 
+// the same flip-flops in the other threshold voltages, which repair and the
+// routed ECO can give them
+module DFFHQNx1_ASAP7_75t_R (CLK, D, QN);
+  input CLK, D;
+  output QN;
+  wire state;
+  cells_flop_rise flop (state, D, CLK);
+  assign #0.010 QN = ~state;
+endmodule
+
+module DFFHQNx1_ASAP7_75t_SL (CLK, D, QN);
+  input CLK, D;
+  output QN;
+  wire state;
+  cells_flop_rise flop (state, D, CLK);
+  assign #0.010 QN = ~state;
+endmodule
+
+module DFFLQx4_ASAP7_75t_R (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_flop_fall flop (state, D, CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DFFLQx4_ASAP7_75t_SL (CLK, D, Q);
+  input CLK, D;
+  output Q;
+  wire state;
+  cells_flop_fall flop (state, D, CLK);
+  assign #0.010 Q = state;
+endmodule
+
+module DFFASRHQNx1_ASAP7_75t_R (CLK, D, QN, RESETN, SETN);
+  input CLK, D, RESETN, SETN;
+  output QN;
+  wire state;
+  cells_flop_rise_set_clear flop (state, D, CLK, ~SETN, ~RESETN);
+  assign #0.010 QN = ~state;
+endmodule
+
+// route-21's final database has the core reset synchronizer's last stage in SLVT
+module DFFASRHQNx1_ASAP7_75t_SL (CLK, D, QN, RESETN, SETN);
+  input CLK, D, RESETN, SETN;
+  output QN;
+  wire state;
+  cells_flop_rise_set_clear flop (state, D, CLK, ~SETN, ~RESETN);
+  assign #0.010 QN = ~state;
+endmodule
+
+module SDFHx1_ASAP7_75t_R (CLK, D, QN, SE, SI);
+  input CLK, D, SE, SI;
+  output QN;
+  wire selected;
+  wire state;
+  assign selected = (SE & SI) | (~SE & D) | (D & SI);
+  cells_flop_rise flop (state, selected, CLK);
+  assign #0.010 QN = ~state;
+endmodule
+
 module SDFHx1_ASAP7_75t_L (CLK, D, QN, SE, SI);
   input CLK, D, SE, SI;
   output QN;
