@@ -7,15 +7,9 @@ give what the chip needs to place, connect, time and test it. Function, port pro
 registers are defined in the Cataract-ISQ interface specification, and the design in the
 Cataract-ISQ design specification.
 
-The committed views, and every figure below that names no other run, come from route-8's final
-database (commit 4732f25), the last finished layout. It was built from the RTL before four mends of
-defects seen at the ports, so the views describe a block that still has them: a register given to a
-new destination can be made ready by its previous producer's result, a queued MBIST start lets
-``disp_ready`` rise for one cycle between the two tests, an operation booked beside a replay
-rebooking can take a row up to 62 cycles after its first free one, and a capture of MBIST_STATUS
-can show busy and done both low, or both high, for one ``jtag_tck`` cycle. The views must be made
-again from a layout of the current RTL before the block is integrated. The tables of the outline,
-the pins, the supply pins, the bump sites and the model arcs are written by
+The committed views, and every figure below that names no other run, come from route-21's final
+database, the last finished layout, built from the current RTL (commit 817a007's stage inputs).
+Setup misses at SS on it (Open items). The tables of the outline, the pins, the supply pins, the bump sites and the model arcs are written by
 ``scripts/integration_tables.py`` from the committed abstract (``views/isq.lef``), the committed
 timing models (``views/isq_*.lib``) and the bump sites (``signoff/isq.bumps.toml``). ``make
 views-check`` fails when they no longer match.
@@ -110,187 +104,187 @@ edge has no pins.
      - 256
      - north
      - M5
-     - x 0.732 to 50.364
+     - x 1.404 to 63.612
    * - ``disp_lane_valid[3:0]``
      - input
      - 4
      - north
      - M5
-     - x 1.980 to 10.044
-   * - ``disp_valid``
-     - input
-     - 1
-     - north
-     - M5
-     - x 43.452
+     - x 10.044 to 10.332
    * - ``disp_ready``
      - output
      - 1
      - north
      - M5
-     - x 131.868
+     - x 16.764
+   * - ``disp_valid``
+     - input
+     - 1
+     - north
+     - M5
+     - x 62.652
    * - ``issue_uop[383:0]``
      - output
      - 384
      - south
      - M5
-     - x 64.188 to 165.084
+     - x 51.132 to 163.932
    * - ``issue_valid[5:0]``
      - output
      - 6
      - south
      - M5
-     - x 91.740 to 138.108
+     - x 83.964 to 123.804
    * - ``cfg_rdata[31:0]``
      - output
      - 32
      - west
      - M4
-     - y 49.404 to 67.548
-   * - ``scan_in[7:0]``
-     - input
-     - 8
-     - west
-     - M4
-     - y 50.748 to 147.900
-   * - ``scan_out[7:0]``
-     - output
-     - 8
-     - west
-     - M4
-     - y 50.940 to 148.092
-   * - ``jtag_trst_n``
-     - input
-     - 1
-     - west
-     - M4
-     - y 59.580
+     - y 49.404 to 87.228
    * - ``lsu_done_preg[15:0]``
      - input
      - 16
      - west
      - M4
-     - y 59.676 to 63.324
-   * - ``lsu_done_discard[1:0]``
-     - input
-     - 2
-     - west
-     - M4
-     - y 60.444 to 61.980
-   * - ``lsu_done_miss[1:0]``
-     - input
-     - 2
-     - west
-     - M4
-     - y 60.732 to 61.692
-   * - ``lsu_done_valid[1:0]``
-     - input
-     - 2
-     - west
-     - M4
-     - y 60.924 to 63.036
-   * - ``test_mode``
-     - input
-     - 1
-     - west
-     - M4
-     - y 61.596
-   * - ``jtag_tms``
-     - input
-     - 1
-     - west
-     - M4
-     - y 62.652
+     - y 49.788 to 53.532
    * - ``jtag_tdi``
      - input
      - 1
      - west
      - M4
-     - y 63.132
+     - y 50.460
    * - ``jtag_tdo``
      - output
      - 1
      - west
      - M4
-     - y 63.228
+     - y 50.556
+   * - ``lsu_done_miss[1:0]``
+     - input
+     - 2
+     - west
+     - M4
+     - y 50.748 to 51.708
+   * - ``jtag_trst_n``
+     - input
+     - 1
+     - west
+     - M4
+     - y 51.420
+   * - ``lsu_done_discard[1:0]``
+     - input
+     - 2
+     - west
+     - M4
+     - y 51.612 to 51.804
    * - ``jtag_tck``
      - input
      - 1
      - west
      - M4
-     - y 64.668
-   * - ``lsu_fill_preg[7:0]``
+     - y 51.996
+   * - ``jtag_tms``
+     - input
+     - 1
+     - west
+     - M4
+     - y 52.092
+   * - ``lsu_done_valid[1:0]``
+     - input
+     - 2
+     - west
+     - M4
+     - y 53.052 to 53.148
+   * - ``scan_in[7:0]``
      - input
      - 8
      - west
      - M4
-     - y 65.052 to 69.276
+     - y 53.244 to 147.996
+   * - ``scan_out[7:0]``
+     - output
+     - 8
+     - west
+     - M4
+     - y 53.436 to 148.092
+   * - ``test_mode``
+     - input
+     - 1
+     - west
+     - M4
+     - y 57.084
    * - ``lsu_fill_valid``
      - input
      - 1
      - west
      - M4
-     - y 65.532
-   * - ``rst_n``
+     - y 57.564
+   * - ``lsu_fill_preg[7:0]``
      - input
-     - 1
+     - 8
      - west
      - M4
-     - y 65.916
-   * - ``cfg_req``
-     - input
-     - 1
-     - west
-     - M4
-     - y 66.588
-   * - ``cfg_ack``
-     - output
-     - 1
-     - west
-     - M4
-     - y 66.780
-   * - ``cfg_addr[3:0]``
-     - input
-     - 4
-     - west
-     - M4
-     - y 67.164 to 68.028
+     - y 57.660 to 59.196
    * - ``lsu_fill_discard``
      - input
      - 1
      - west
      - M4
-     - y 67.260
+     - y 57.852
+   * - ``cfg_ack``
+     - output
+     - 1
+     - west
+     - M4
+     - y 79.836
+   * - ``cfg_addr[3:0]``
+     - input
+     - 4
+     - west
+     - M4
+     - y 80.892 to 84.348
    * - ``cfg_rst_n``
      - input
      - 1
      - west
      - M4
-     - y 67.356
-   * - ``cfg_wdata[31:0]``
+     - y 81.084
+   * - ``cfg_req``
      - input
-     - 32
+     - 1
      - west
      - M4
-     - y 67.452 to 147.804
+     - y 81.756
    * - ``cfg_write``
      - input
      - 1
      - west
      - M4
-     - y 68.604
-   * - ``cfg_clk``
+     - y 82.908
+   * - ``rst_n``
      - input
      - 1
      - west
      - M4
-     - y 71.292
+     - y 84.828
+   * - ``cfg_wdata[31:0]``
+     - input
+     - 32
+     - west
+     - M4
+     - y 85.596 to 147.900
    * - ``lsu_fill_delay[5:0]``
      - input
      - 6
      - west
      - M4
-     - y 93.276 to 95.964
+     - y 86.748 to 89.724
+   * - ``cfg_clk``
+     - input
+     - 1
+     - west
+     - M4
+     - y 90.300
    * - ``clk``
      - input
      - 1
@@ -302,19 +296,19 @@ edge has no pins.
      - 9
      - west
      - M4
-     - y 145.212 to 146.364
+     - y 102.300 to 104.796
    * - ``rob_flush_valid``
      - input
      - 1
      - west
      - M4
-     - y 145.404
+     - y 105.276
    * - ``scan_en``
      - input
      - 1
      - west
      - M4
-     - y 145.596
+     - y 146.364
 
 .. end generated: pins
 
@@ -426,7 +420,7 @@ derates and uncertainty were in force when the models were written.
      - ``BC_NLDM_LIB_FILES``
 
 The worst arcs of each interface in the models are given below in ps, with outputs read at the
-10 fF port load (route-8's views).
+10 fF port load (route-21's views).
 
 .. begin generated: models
 
@@ -443,165 +437,171 @@ The worst arcs of each interface in the models are given below in ps, with outpu
    * - ``cfg_clk``
      - ``cfg_clk``
      - clock insertion, latest
-     - 59.6
-     - 42.3
-     - 33.2
+     - 58.9
+     - 41.5
+     - 32.4
    * - ``cfg_clk``
      - ``cfg_clk``
      - clock insertion, earliest
-     - 48.7
-     - 36.8
-     - 30.1
+     - 47.8
+     - 35.9
+     - 29.1
    * - ``clk``
      - ``clk``
      - clock insertion, latest
-     - 470.8
-     - 340.2
-     - 276.8
+     - 427.5
+     - 318.6
+     - 260.5
    * - ``clk``
      - ``clk``
      - clock insertion, earliest
-     - 352.0
-     - 263.8
-     - 213.9
+     - 337.4
+     - 261.9
+     - 213.2
    * - ``jtag_tck``
      - ``jtag_tck``
      - clock insertion, latest
-     - 67.0
-     - 48.9
-     - 39.3
+     - 146.8
+     - 115.2
+     - 97.0
    * - ``jtag_tck``
      - ``jtag_tck``
      - clock insertion, earliest
-     - 54.0
-     - 40.8
-     - 33.3
+     - 120.0
+     - 96.2
+     - 81.8
    * - TAP
      - ``jtag_tck``
      - setup
-     - 138.8
-     - 89.2
-     - 61.3
+     - 194.4
+     - 118.2
+     - 78.4
    * - TAP
      - ``jtag_tck``
      - hold
-     - -13.8
-     - -3.5
-     - 2.2
+     - 17.5
+     - 20.5
+     - 22.0
    * - TAP
      - ``jtag_tck``
      - clock to output, falling edge
-     - 194.0
-     - 135.0
-     - 102.7
+     - 283.6
+     - 210.1
+     - 168.1
    * - dispatch
      - ``clk``
      - setup
-     - 67.0
-     - 44.5
-     - 51.1
+     - 81.4
+     - 48.0
+     - 45.0
    * - dispatch
      - ``clk``
      - hold
-     - 263.9
-     - 203.1
-     - 171.7
+     - 249.5
+     - 194.6
+     - 165.6
    * - dispatch
      - ``clk``
      - clock to output
-     - 652.6
-     - 475.0
-     - 378.2
+     - 637.7
+     - 482.6
+     - 390.3
    * - dispatch
      - ``rst_n``
      - through
-     - 327.3
-     - 246.1
-     - 196.3
+     - 195.9
+     - 140.9
+     - 111.2
    * - flush
      - ``clk``
      - setup
-     - 26.0
-     - 38.2
-     - 48.7
+     - 28.8
+     - 33.0
+     - 44.9
    * - flush
      - ``clk``
      - hold
-     - 241.5
-     - 184.0
-     - 155.2
+     - 180.9
+     - 136.4
+     - 109.9
    * - issue
      - ``clk``
      - clock to output
-     - 811.7
-     - 585.7
-     - 460.8
+     - 867.4
+     - 630.3
+     - 494.2
    * - load completion
      - ``clk``
      - setup
-     - 26.9
-     - 17.4
-     - 9.1
+     - 23.0
+     - 7.2
+     - 0.3
    * - load completion
      - ``clk``
      - hold
-     - 216.2
-     - 164.2
-     - 141.0
+     - 199.6
+     - 153.1
+     - 129.2
    * - register port
      - ``cfg_clk``
      - setup
-     - 308.1
-     - 203.4
-     - 147.9
+     - 310.4
+     - 203.8
+     - 147.5
    * - register port
      - ``cfg_clk``
      - hold
-     - -18.1
-     - -6.5
-     - 0.8
+     - -40.9
+     - -21.4
+     - -9.9
    * - register port
      - ``cfg_clk``
      - clock to output
-     - 290.8
-     - 202.7
-     - 152.0
+     - 266.7
+     - 185.3
+     - 139.5
    * - resets
      - ``cfg_clk``
      - setup
-     - 4.9
-     - -0.9
-     - -3.6
+     - 11.7
+     - 1.7
+     - -3.4
    * - resets
      - ``clk``
      - setup
-     - -101.8
-     - -86.8
-     - -77.2
+     - -244.4
+     - -190.9
+     - -158.6
+   * - resets
+     - ``jtag_tck``
+     - setup
+     - -3.3
+     - -10.3
+     - -14.3
    * - scan
      - ``clk``
      - setup
-     - -159.7
-     - -111.0
-     - -82.8
+     - -165.8
+     - -119.4
+     - -90.2
    * - scan
      - ``clk``
      - hold
-     - 319.8
-     - 243.5
-     - 201.6
+     - 263.8
+     - 206.0
+     - 173.7
    * - scan
      - ``cfg_clk``
      - clock to output
-     - 182.1
-     - 128.9
-     - 98.2
+     - 179.7
+     - 126.9
+     - 96.3
    * - scan
      - ``clk``
      - clock to output
-     - 809.7
-     - 577.2
-     - 448.3
+     - 822.3
+     - 588.5
+     - 484.9
 
 .. end generated: models
 
@@ -780,6 +780,10 @@ on top of it, and the specification gives no chip-wide budget.
      - ``VDD``
      - ``VSS``
      - Run
+   * - Sign-off, typical corner, peak workload (103 mW)
+     - 1.95% (81% of 2.4%)
+     - 1.78% (74% of 2.4%)
+     - layout-5 on route-21
    * - Sign-off, typical corner, peak workload (100.1 mW)
      - 1.46% (61% of 2.4%)
      - 1.48% (62% of 2.4%)
@@ -804,10 +808,12 @@ Scan
    * - Chains
      - 8, from ``scan_in[k]`` to ``scan_out[k]``, stitched by placement after global placement
    * - Length
-     - 2,165 flip-flops each, 17,320 in all (route-4, ``make scan-shift``)
+     - 2,199 flip-flops in chains 0 and 1 and 2,200 in chains 2 to 7, 17,598 in all (route-21,
+       ``make scan-shift`` on the final database)
    * - Inversion
-     - Every chain inverts the shifted data, because the scan flip-flop SDFHx1 has only an
-       inverted output (2,165 inversions in each chain, route-4)
+     - The scan flip-flop SDFHx1 has only an inverted output, so each flip-flop inverts the
+       shifted data: chains 0 and 1 (2,199 inversions) invert it, and chains 2 to 7 (2,200) do
+       not (route-21)
    * - Controls
      - ``scan_en`` (shift, and the clock gates' test enable), ``test_mode`` (static, opens both
        clock gates)
@@ -906,10 +912,9 @@ The handshake and the drain are given in the Cataract-ISQ interface specificatio
 Open items
 ----------
 
-- Every view here comes from route-8's final database, built from the RTL before the four mends
-  named at the top of these notes, and holds those defects.
-- Setup misses by 119.1 ps at SS and hold by 2.4 ps at FF on that database (whole-3), so the
-  models describe a block that does not meet its own timing.
+- Setup misses by 270.6 ps at SS on route-21's final database (887 endpoints, TNS -141.1 ns, the
+  flow's finish report), so the models describe a block that does not meet its own timing. Hold
+  keeps +20.3 ps at SS and +5.6 ps at FF there, and 20 pins are over the 320 ps slew limit at SS.
 - The three SPEF files are one extraction, since the kit has one set of extraction rules.
 - The models are written with the functional mode only. Shift and MBIST timing at the chip level
   must use the mode SDCs with the netlist and SPEF.

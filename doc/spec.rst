@@ -1049,7 +1049,7 @@ is 32%, and the five points between them (about 9,000 cells) are kept for the ce
 and the routed ECO add or resize afterwards, since those may also come out SLVT. The routed ECO
 swaps thresholds only, within the same 27%, and one step slower on failing hold paths that keep
 40 ps of setup slack. Placement leaves 15.1% of cells SLVT (grid-1), and the final database of
-route-8 17.8% after the ECO's swaps, which gained 7.1 ps there, so the loop is held by its logic
+route-21 24.1% after the ECO's swaps, which gained 4.8 ps there, so the loop is held by its logic
 depth and wires, not by the cap.
 
 The paths planned to bind are the D3 search and calendar update with its bypass, the ten 128:1

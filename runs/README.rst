@@ -1252,12 +1252,22 @@ reports, quoted in the record. Setup figures are at the SS corner unless a recor
      - not read; 52.2% at the floorplan
      - ``route-20.rst``
    * - route-21
-     - main's RTL with the four mends (817a007, clean build), through global route, then ``make signoff``, which routed below the floor as a run of its own (router in pass 1 when stopped by the session's end)
-     - -305.7 scaled at global route (-184.8 plain); -180.7 plain at placement, -343.3 scaled after the tree; not read after routing
-     - -198.6 scaled at global route, 1,119 endpoints
-     - +18.2 at SS, +5.2 at FF at global route
+     - main's RTL with the four mends (817a007, clean build), through global route, then ``make signoff``'s finish stage, which routed below the floor as a run of its own (over two sessions: stopped in pass 1, then started again at the detailed route in the same build folder), the ECO, the finish and the views
+     - -270.6 at SS after the ECO (-275.4 before it); -305.7 scaled at global route (-184.8 plain); -180.7 plain at placement, -343.3 scaled after the tree
+     - -141.1 after the ECO, 887 endpoints
+     - +20.3 at SS, +5.6 at FF after the ECO
      - 0
-     - 100,783 router violations after pass 0, stopped in pass 1
-     - 201,885 at global route
+     - router: no violation after pass 7
+     - 201,885
+     - not read
+     - ``route-21.rst``
+   * - layout-5
+     - the sign-off's groups on route-21's final database, each run with ``--only`` in a folder of its own (timing, layout and decks; rebuilt; logic; function and project): setup and slew open on their pending rows, the rest that finished pass
+     - -270.6 at SS (887 of 35,903 endpoints)
+     - -141.1
+     - +5.6 at FF, +20.3 at SS
+     - n/a
+     - nothing beyond the rules stock blocks break, in 96 of 480 windows
+     - 201,885
      - not read
      - ``route-21.rst``
